@@ -40,14 +40,16 @@ set_load 10 [all_outputs]
 # the slice's height. It gets 40% of the ring period (2,000 ps), and the hop across the channel
 # to the next slice gets 3,000 ps.
 
-# clk_core ports: descriptors, beats, PRDT lookups and refills, status, scan chains 0 to 6
+# clk_core ports: descriptors, beats, PRDT lookups and refills, status, scan chains 0 to 10
 set core_clock [at_mean_arrival clk_core]
 set core_inputs [get_ports {core_rst_n wake fab_phase slice_index* test_mode scan_en
   {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}
+  {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]}
   desc_valid desc_rtt desc_tag* desc_offset* desc_count* desc_slot*
   beat_valid beat_data* beat_bytes* beat_last frame_sent reply_* refill_ready refill_done*}]
 set core_outputs [get_ports {tags_open busy ring_wake accept_in* accept_rtt*
   {scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}
+  {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]}
   desc_credit beat_credit lookup_* refill_valid refill_tag* refill_window* refill_addr*}]
 set_input_delay {*}$core_clock -max 565 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -65,10 +67,10 @@ set_input_delay {*}$fab_clock -min 0 $fab_inputs
 set_output_delay {*}$fab_clock -max 1506 $fab_outputs
 set_output_delay {*}$fab_clock -min 0 $fab_outputs
 
-# clk_ring ports: the register ring and scan chain 7
+# clk_ring ports: the register ring and scan chain 11
 set ring_clock [at_mean_arrival clk_ring]
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* {scan_in[7]}}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data* {scan_out[7]}}]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data* {scan_in[11]}}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* {scan_out[11]}}]
 set_input_delay {*}$ring_clock -max 3000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs

@@ -52,11 +52,11 @@ Clocks, resets and test
      - scan shift enable
    * - ``scan_in``
      - in
-     - 72
+     - 104
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 72
+     - 104
      - scan chain outputs
 
 ``clk_fab`` is ``clk_core`` divided by 2 and ``clk_link`` is ``clk_core`` divided by 4, both generated in the block with their rising edges on rising edges of ``clk_core``. In the functional mode ``test_mode``, ``scan_en`` and ``scan_in`` must be 0.
@@ -368,7 +368,7 @@ Resets
 
 ``clk_core`` must run while ``rst_core_n`` is asserted, and ``clk_ring`` while ``rst_ring_n`` is. ``clk_fab_out`` and ``clk_link_out`` stop low within three ``clk_core`` cycles after ``rst_core_n`` is asserted, each after a whole period, and start again within three ``clk_core`` cycles after it rises.
 
-After ``rst_core_n`` rises, the block holds ``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` at 0 for 32 ``clk_core`` cycles (two of them in the reset synchronizer), while the dividers start and the domains leave reset in the order ``clk_core``, ``clk_fab``, ``clk_link``. The first transfer can then take place at the next rising edge of its clock. While ``rst_core_n`` is asserted these outputs are 0 as well, so no ``tl_`` or ``axi_`` port takes a transfer. While ``rst_ring_n`` is asserted ``ring_out_valid`` is 0 and words at ``ring_in_`` are dropped, and the other ports go on. The ring's reset synchronizer releases two or three ``clk_ring`` edges after ``rst_ring_n`` rises, so a word that arrives at an edge less than three ``clk_ring`` cycles after the rise may be dropped as well, and every later word enters.
+After ``rst_core_n`` rises, the block holds ``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` at 0 for 32 ``clk_core`` cycles (two of them in the reset synchronizer), while the dividers start and the domains leave reset in the order ``clk_core``, ``clk_fab``, ``clk_link``. Each port's outputs are then released at the next rising edge of the port's own clock (``clk_fab`` for ``axi_``, ``clk_link`` for ``tl_``), so the first transfer can take place one period of that clock later: at the second ``clk_fab`` edge and the second ``clk_link`` edge after the 32 cycles. While ``rst_core_n`` is asserted these outputs are 0 as well, so no ``tl_`` or ``axi_`` port takes a transfer. While ``rst_ring_n`` is asserted ``ring_out_valid`` is 0 and words at ``ring_in_`` are dropped, and the other ports go on. The ring's reset synchronizer releases two or three ``clk_ring`` edges after ``rst_ring_n`` rises, so a word that arrives at an edge less than three ``clk_ring`` cycles after the rise may be dropped as well, and every later word enters.
 
 ``rst_core_n`` alone clears every tag and every queue. Because the neighbors on the AXI and transport ports keep state that the block cannot clear, it must be asserted together with their resets, or alone after ``DRAIN.IDLE`` reads 1. A ring access in progress at its node when ``rst_core_n`` is asserted completes with kind 3. ``rst_ring_n`` alone loses the words on the ring and pending responses. An access that had reached its node's ``clk_core`` side before it takes effect; its response is lost.
 

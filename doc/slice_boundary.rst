@@ -45,10 +45,10 @@ Clocks, resets and control
      - in
      - static
      - as at the top
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
      - shift
-     - chains 0 to 6 on the ``clk_core`` family, chain 7 on ``clk_ring``
+     - chains 0 to 10 on the ``clk_core`` family, chain 11 on ``clk_ring``
    * - ``tags_open``
      - out
      - ``clk_core``

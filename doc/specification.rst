@@ -214,7 +214,7 @@ Crossings. Every crossing is between ``clk_core`` and one divided clock, and non
 
 Clock gates. Each slice gates its ``clk_core`` and ``clk_fab`` at its root with one clock-gate cell each, enabled by ``wake``. The top registers ``wake`` as the OR of the slice's ``tags_open``, ``busy`` and ``ring_wake`` and of the top's core reset, so the slice's clocks run while it is in reset and while any work is in flight. ``busy`` covers the slice's queues, partial lines, writes, reads, refills and RTTs whose frames have not been sent, and the top also takes ``DRAIN.IDLE`` from it. ``ring_wake`` covers ring accesses, and ``tags_open`` covers open and closing tags. The ring node's core side and the ``ring_wake`` register run on the ungated ``clk_core``, so a ring access can wake a sleeping slice. Finer gates come from synthesis, which gates register groups that share an enable and includes each group's synchronous reset in its enable. The root gates must sit after the dividers for the idle power target, which is why the trees are built to matching latency.
 
-Scan shift. In ``shift`` the tester drives the 100 MHz shift clock on ``clk_core`` and ``clk_ring``. ``test_mode`` bypasses the dividers, holds the root clock gates on and holds the internal resets inactive. The fine-grained gates that synthesis adds take ``scan_en`` as their test enable, so they pass every shift edge and follow their enables in capture. The block has 72 chains. Chains 8\ *s* to 8\ *s* + 7 are slice *s*'s chains 0 to 7, and chains 64 to 71 are the top's own. In each group of eight the first seven are on the ``clk_core`` family and the last is on ``clk_ring``, because the two shift clocks arrive from different pins with unknown skew. A lockup latch is placed wherever a chain passes from one clock tree branch to another, for example from a gated slice root to the ungated one.
+Scan shift. In ``shift`` the tester drives the 100 MHz shift clock on ``clk_core`` and ``clk_ring``. ``test_mode`` bypasses the dividers, holds the root clock gates on and holds the internal resets inactive. The fine-grained gates that synthesis adds take ``scan_en`` as their test enable, so they pass every shift edge and follow their enables in capture. The block has 104 chains, sized so that none is longer than about 2,000 flip-flops: a slice has about 19,600 flip-flops and the top's own logic about 9,200. Chains 12\ *s* to 12\ *s* + 11 are slice *s*'s chains 0 to 11, and chains 96 to 103 are the top's own. In a slice, chains 0 to 10 are on the ``clk_core`` family and chain 11 is on ``clk_ring``; at the top, chains 96 to 102 are on the ``clk_core`` family and chain 103 is on ``clk_ring``, because the two shift clocks arrive from different pins with unknown skew. A lockup latch is placed wherever a chain passes from one clock tree branch to another, for example from a gated slice root to the ungated one.
 
 Resets
 ------
@@ -223,7 +223,7 @@ Resets
 
 Release. The clock generator's counter is held through the core synchronizer's output, which it applies at core edges. On assertion it runs on to its next 0 and holds there, so both divided clocks finish their period and stop low, and ``clk_fab_out`` and ``clk_link_out`` stop with them. It starts again when the core synchronizer releases, two core cycles after ``rst_core_n`` rises. A core counter then holds the core domain's release for 16 cycles. The ``clk_fab`` domain releases at its second edge after the core domain, and the ``clk_link`` domain at its second edge after that, so all three are out of reset within 30 cycles. The core domain, which every crossing reaches or leaves, comes out first. No work can start before the ports open, and by then all three domains are out of reset. The ports stay closed for the time that *Samothrace-RAB interface* gives under Resets, which covers 16 edges of ``clk_fab_out`` and 8 of ``clk_link_out``. A neighbor that is reset with the block and resets synchronously on those clocks can do so in that window.
 
-Closed ports. A gate after the output registers forces 0 onto the valid and ready outputs of the ``tl_`` and ``axi_`` ports (``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready``). It closes at once through the core synchronizer's output when ``rst_core_n`` is asserted, and opens 32 core cycles after ``rst_core_n`` rises. ``ring_out_valid`` has the same gate from the ring synchronizer. The gates are needed because the output registers reset only at a clock edge, and the divided clocks do not run during the assertion. Words that arrive at ``ring_in_`` while ``rst_ring_n`` is asserted are dropped. A ring request for a node whose core side is in reset passes on unchanged and leaves as a refused request. No port therefore takes a transfer while the logic behind it is in reset.
+Closed ports. A gate after the output registers forces 0 onto the valid and ready outputs of the ``tl_`` and ``axi_`` ports (``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready``). Each port has its own gate register on its own clock (``clk_link`` or ``clk_fab``), because a ``clk_core`` register that changes one core cycle before a port's edge leaves no room for the port budget. A gate closes at once, through an asynchronous clear from the core synchronizer's output, when ``rst_core_n`` is asserted. It opens at the first edge of its clock after the 32 core cycles of the hold, so the first transfer comes one period of that clock later. ``ring_out_valid`` has the same gate from the ring synchronizer. The gates are needed because the output registers reset only at a clock edge, and the divided clocks do not run during the assertion. Words that arrive at ``ring_in_`` while ``rst_ring_n`` is asserted are dropped. A ring request for a node whose core side is in reset passes on unchanged and leaves as a refused request. No port therefore takes a transfer while the logic behind it is in reset.
 
 Minimum lengths. The assertion of ``rst_core_n`` needs these edges, and the release hold gives the rest.
 

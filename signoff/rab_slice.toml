@@ -29,7 +29,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["ring_in_*", "ring_out_*", "ring_rst_n", "scan_in[7]", "scan_out[7]"]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n", "scan_in[11]", "scan_out[11]"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]

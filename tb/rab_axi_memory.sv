@@ -376,7 +376,7 @@ module rab_axi_memory (
     end
 
     // ready outputs in reset and after
-    if (ready_due($realtime)) begin
+    if (ready_due($realtime, 2)) begin
       if (cb.axi_bready !== 1'b1 || cb.axi_rready !== 1'b1)
         fail($sformatf("bready %b rready %b out of reset", cb.axi_bready, cb.axi_rready));
     end else if (port_hold($realtime) && (cb.axi_bready !== 1'b0 || cb.axi_rready !== 1'b0 ||

@@ -127,8 +127,10 @@ package rab_bench_pkg;
   // words at edges less than three clk_ring cycles after rst_ring_n rises may be dropped
   int ring_ready_slack = 3;
 
-  function automatic bit ready_due(realtime now);
-    return !core_in_reset && core_edge_index(now) > 32 + ready_slack_cycles;
+  // a port's gate follows the hold at its own clock's next edge, so the first transfer comes
+  // one period of that clock after the hold
+  function automatic bit ready_due(realtime now, int port_period_cycles);
+    return !core_in_reset && core_edge_index(now) > 32 + port_period_cycles + ready_slack_cycles;
   endfunction
 
   function automatic bit port_hold(realtime now);

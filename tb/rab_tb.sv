@@ -15,8 +15,8 @@ module rab_tb;
   wire neighbor_reset;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [71:0] scan_in = 0;
-  wire [71:0] scan_out;
+  logic [103:0] scan_in = 0;
+  wire [103:0] scan_out;
   wire clk_link_out;
   wire clk_fab_out;
 

@@ -75,10 +75,10 @@ module rab_transport_source (
     if (port_hold($realtime)) begin
       if (cb.tl_rx_ready !== 1'b0)
         fail("tl_rx_ready high in the reset hold");
-    end else if (first_edge_pending && ready_due($realtime)) begin
+    end else if (first_edge_pending && ready_due($realtime, 4)) begin
       first_edge_pending = 0;
       if (valid_now && cb.tl_rx_ready !== 1'b1)
-        fail("tl_rx_ready low at the first clk_link edge after the reset hold");
+        fail("tl_rx_ready low at the second clk_link edge after the reset hold");
     end
 
     source_stall_count = valid_now && cb.tl_rx_ready !== 1'b1 ? source_stall_count + 1 : 0;

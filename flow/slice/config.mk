@@ -43,11 +43,26 @@ export PRE_IO_PLACEMENT_TCL = flow/slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# scan: flip-flops swapped after the floorplan, chains stitched by location after the first
+# global placement (flow/common/scan.tcl); chains 0 to 10 on the clk_core family, 11 on clk_ring
+export SCAN_SCRIPT = flow/common/scan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export SCAN_CORE_CHAINS = 0 1 2 3 4 5 6 7 8 9 10
+export SCAN_RING_CHAINS = 11
+export SCAN_RING_CLOCK = clk_ring
+export SCAN_ROOT_GATES = *u_core_gate.u_icg *u_fab_gate.u_icg
+export SCAN_EXCLUDE = *u_sync_ring.stage1* *u_sync_core.stage1*
+export SCAN_LOCKUP = DLLx1_ASAP7_75t_L
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_BANDS = 4
+
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_DETAIL_PLACE_TCL = flow/slice/post_place.tcl
 
-# clock tree
+# clock tree: BUFx12 on wires estimated on M5 (flow/slice/parasitics.tcl)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # timing repair waits until the constraints are read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/slice/post_cts.tcl

@@ -1,11 +1,31 @@
 # outline from the synthesized cell area
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+# Scan swaps the flip-flops for wider scan flip-flops after the floorplan
+# (flow/common/scan.tcl), so their area is counted here as it will be.
+set db [ord::get_db]
 set cell_area 0.0
+set scan_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQN(x[123]_ASAP7_75t_[RLS]+)$} [$master getName] -> suffix]} {
+    set excluded 0
+    foreach pattern $::env(SCAN_EXCLUDE) {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      set scan_master [$db findMaster SDFH$suffix]
+      set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $micron / $micron}]
+      set scan_growth [expr {$scan_growth + $scan_area - $area}]
+    }
+  }
 }
+puts [format "slice outline: %.1f um2 of cells, %.1f um2 more with scan" $cell_area $scan_growth]
+set cell_area [expr {$cell_area + $scan_growth}]
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]

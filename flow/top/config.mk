@@ -48,10 +48,37 @@ export IO_PLACER_V = M5
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# scan: as in the slice (flow/common/scan.tcl); chains 96 to 102 on the clk_core family and
+# 103 on clk_ring, the slices' chains passing straight through their own ports
+export SCAN_SCRIPT = flow/common/scan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export SCAN_CORE_CHAINS = 96 97 98 99 100 101 102
+export SCAN_RING_CHAINS = 103
+export SCAN_RING_CLOCK = clk_ring
+export SCAN_ROOT_GATES = none
+export SCAN_EXCLUDE = *u_sync_ring.stage1* *u_sync_core.stage1*
+export SCAN_LOCKUP = DLLx1_ASAP7_75t_L
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_BANDS = 4
+
 # placement
 export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = flow/top/post_place.tcl
+export TOP_SDC = $(SDC_FILE)
+
+# clock tree
+# timing repair waits until the constraints are read again against the built tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/top/fastroute.tcl
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# final report: M8 and M9 get the extraction rules' resistance, which the platform leaves out
+export PRE_FINAL_REPORT_TCL = flow/top/final_report.tcl

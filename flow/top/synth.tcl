@@ -10,9 +10,13 @@ chformal -remove
 delete t:\$print
 opt -purge
 
-# clock gates from register enables, with the scan enable tied low until scan insertion connects it
+# clock gates from register enables
+# their test enable is scan_en, so they are on while shifting and follow their enables in capture
 clockgate -pos $::env(TOP_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(TOP_CLOCK_GATE_MIN_FLOPS)
+foreach gate [tee -q -s result.string select -list t:$::env(TOP_CLOCK_GATE)] {
+  connect -port [lindex [split $gate /] 1] SE scan_en
+}
 
 # registers keep their RTL names
 splitnets

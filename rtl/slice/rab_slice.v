@@ -13,9 +13,9 @@ module rab_slice #(
     input          test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input          scan_en,
-    input  [7:0]   scan_in,
+    input  [11:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output [7:0]   scan_out,
+    output [11:0]  scan_out,
     output         tags_open,
     output reg     busy,
     output reg     ring_wake,
@@ -86,7 +86,7 @@ module rab_slice #(
     localparam TAGS = TAGS_PER_SLICE;
 
     // scan chains stitched by the flow
-    assign scan_out = 8'd0;
+    assign scan_out = 12'd0;
 
     // reset registers
     reg core_awake_rst_n;

@@ -101,7 +101,7 @@ module rab_axi_master (
 
     integer i;
 
-    // port readiness, a clk_core register that changes only between clk_fab edges
+    // port readiness, from the gate register of the fab domain
     wire port_ready = fab_rst_n && ports_open;
 
     // write responses, registered at the port

@@ -46,6 +46,9 @@ module rab_prdt_cache #(
     localparam SLOTS = 1 << INDEX_BITS;
     localparam [4:0] T_TAG = T[4:0];
 
+    // only the tag bits that the tag count needs are kept from the slices
+    localparam [4:0] TAG_MASK = (5'd1 << TAG_BITS) - 5'd1;
+
     // window flags of each tag, at {slice, tag}
     // the window number itself is written into the reserved bytes 8 to 11 of each of the
     // window's four rows and compared after the bank read
@@ -87,7 +90,7 @@ module rab_prdt_cache #(
     always @(posedge clk_core) begin
         for (s = 0; s < 8; s = s + 1) begin
             if (lookup_valid[s]) begin
-                request_tag[s] <= lookup_tag[5*s +: 5];
+                request_tag[s] <= lookup_tag[5*s +: 5] & TAG_MASK;
                 request_entry[s] <= lookup_entry[16*s +: 16];
             end
         end
@@ -109,7 +112,7 @@ module rab_prdt_cache #(
 
     always @(posedge clk_core) begin
         for (s = 0; s < 8; s = s + 1) begin
-            seen_tag[s] <= refill_tag[5*s +: 5];
+            seen_tag[s] <= refill_tag[5*s +: 5] & TAG_MASK;
             seen_window[s] <= refill_window[14*s +: 14];
             seen_addr[s] <= refill_addr[34*s +: 34];
         end

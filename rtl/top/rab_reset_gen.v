@@ -12,8 +12,8 @@ module rab_reset_gen (
     output fab_rst_n,
     output link_rst_n,
     output ring_rst_n,
-    output ports_open,
-    output port_gate,
+    output fab_gate,
+    output link_gate,
     output ring_gate
 );
 
@@ -25,8 +25,8 @@ module rab_reset_gen (
     );
 
     // release hold
-    // the core domain leaves reset 16 cycles after the synchronizer, and the port handshakes
-    // open 32 cycles after rst_core_n rises, always at an edge that is not a clk_fab edge
+    // the core domain leaves reset 16 cycles after the synchronizer, and the port gates are
+    // requested 32 cycles after rst_core_n rises, always at an edge that is not a clk_fab edge
     reg [4:0] hold_count;
     reg       core_release;
     reg       open_reg;
@@ -73,9 +73,31 @@ module rab_reset_gen (
         .rst_sync_n (ring_rst_n)
     );
 
-    // port gates close without a clock through the synchronizer outputs
-    assign ports_open = open_reg | test_mode;
-    assign port_gate = core_sync_n & ports_open;
+    // port gates
+    // Each port's handshake outputs are gated by a register of the port's own clock, which
+    // follows the request at that clock's next edge and which the core synchronizer clears
+    // without a clock. A core register could not meet the port budgets of clk_fab and clk_link.
+    reg fab_open;
+    reg link_open;
+
+    always @(posedge clk_fab_root or negedge core_sync_n) begin
+        if (!core_sync_n) begin
+            fab_open <= 1'b0;
+        end else begin
+            fab_open <= open_reg;
+        end
+    end
+
+    always @(posedge clk_link_root or negedge core_sync_n) begin
+        if (!core_sync_n) begin
+            link_open <= 1'b0;
+        end else begin
+            link_open <= open_reg;
+        end
+    end
+
+    assign fab_gate = fab_open | test_mode;
+    assign link_gate = link_open | test_mode;
     assign ring_gate = ring_rst_n;
 
 endmodule

@@ -101,7 +101,6 @@ module rab_rtt_queue #(
     // the queue changes only at the end of link_start cycles, so the oldest waiting entry
     // is judged from registers that were loaded after its last change
     reg        candidate_valid;
-    reg        candidate_open;
     reg        candidate_fits;
     reg [2:0]  candidate_slice;
     reg [4:0]  candidate_local;
@@ -116,12 +115,35 @@ module rab_rtt_queue #(
     end
 
     always @(posedge clk_core) begin
-        candidate_open <= rtt_map[judge_tag];
         candidate_fits <= space_left >= {1'b0, judge_beats};
         candidate_slice <= judge_slice;
         candidate_local <= judge_local;
         candidate_beats <= judge_beats;
     end
+
+    // open bit of the judged tag
+    // The map sits beside the slices, so the tag's local number is registered first, each
+    // slice's bit is selected next to its part of the map, and the slice's bit is picked in
+    // the link_start cycle. The map is still read in the cycle before link_start, as the
+    // candidate registers are.
+    reg  [4:0] judge_local_reg;
+    reg  [7:0] slice_open;
+
+    always @(posedge clk_core) begin
+        judge_local_reg <= judge_local;
+    end
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : open_select
+            always @(posedge clk_core) begin
+                slice_open[g] <= rtt_map[g * T + judge_local_reg];
+            end
+        end
+    endgenerate
+
+    wire        candidate_open = slice_open[candidate_slice];
 
     wire        judge_present = candidate_valid && link_start;
     wire        judge_drop = judge_present && !candidate_open;
@@ -215,8 +237,6 @@ module rab_rtt_queue #(
     assign head_base = entry_base[head];
     assign head_slice = entry_slice[head];
 
-    genvar g;
-
     generate
         for (g = 0; g < DEPTH; g = g + 1) begin : slot
             assign slot_base[9*g+8:9*g] = entry_base[g];
@@ -226,5 +246,21 @@ module rab_rtt_queue #(
     assign slot_reserved = reserved;
 
     assign idle = count == 4'd0;
+
+`ifndef SYNTHESIS
+    // the open bit is selected two cycles ahead, so the judged entry must not change between
+    // link_start cycles
+    reg [4:0] judge_local_used;
+
+    always @(posedge clk_core) begin
+        judge_local_used <= judge_local_reg;
+    end
+
+    always @(posedge clk_core) begin
+        if (core_rst_n && judge_present && judge_local_used != judge_local) begin
+            $error("RTT queue: judged entry changed between link_start cycles");
+        end
+    end
+`endif
 
 endmodule

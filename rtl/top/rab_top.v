@@ -10,8 +10,8 @@ module rab_top #(
     output           clk_fab_out,
     input            test_mode,
     input            scan_en,
-    input  [71:0]    scan_in,
-    output [71:0]    scan_out,
+    input  [103:0]   scan_in,
+    output [103:0]   scan_out,
 
     // transport receive stream
     input            tl_rx_valid,
@@ -85,8 +85,8 @@ module rab_top #(
     wire fab_rst_n;
     wire link_rst_n;
     wire ring_rst_n;
-    wire ports_open;
-    wire port_gate;
+    wire fab_gate;
+    wire link_gate;
     wire ring_gate;
     wire [7:0] slice_fab_phase;
 
@@ -119,8 +119,8 @@ module rab_top #(
         .fab_rst_n     (fab_rst_n),
         .link_rst_n    (link_rst_n),
         .ring_rst_n    (ring_rst_n),
-        .ports_open    (ports_open),
-        .port_gate     (port_gate),
+        .fab_gate      (fab_gate),
+        .link_gate     (link_gate),
         .ring_gate     (ring_gate)
     );
 
@@ -240,7 +240,7 @@ module rab_top #(
     ) u_parser (
         .clk_link        (clk_link),
         .link_rst_n      (link_rst_n),
-        .ports_open      (ports_open),
+        .ports_open      (link_gate),
         .tl_rx_valid     (tl_rx_valid),
         .tl_rx_ready     (rx_ready),
         .tl_rx_data      (tl_rx_data),
@@ -519,7 +519,7 @@ module rab_top #(
     rab_axi_master u_axi_master (
         .clk_fab      (clk_fab),
         .fab_rst_n    (fab_rst_n),
-        .ports_open   (ports_open),
+        .ports_open   (fab_gate),
         .aw_valid     (slice_aw_valid),
         .aw_ready     (aw_ready),
         .aw_entry     (slice_aw_entry),
@@ -646,7 +646,7 @@ module rab_top #(
         .clk_core      (clk_core_root),
         .clk_link      (clk_link),
         .link_rst_n    (link_rst_n),
-        .ports_open    (ports_open),
+        .ports_open    (link_gate),
         .fab_phase     (fab_phase),
         .link_start    (link_start),
         .head_valid    (head_valid),
@@ -742,8 +742,8 @@ module rab_top #(
         .slice_index       (3'd0),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[7:0]),
-        .scan_out          (scan_out[7:0]),
+        .scan_in           (scan_in[11:0]),
+        .scan_out          (scan_out[11:0]),
         .tags_open         (slice_tags_open[0]),
         .busy              (slice_busy[0]),
         .ring_wake         (slice_ring_wake[0]),
@@ -819,8 +819,8 @@ module rab_top #(
         .slice_index       (3'd1),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[15:8]),
-        .scan_out          (scan_out[15:8]),
+        .scan_in           (scan_in[23:12]),
+        .scan_out          (scan_out[23:12]),
         .tags_open         (slice_tags_open[1]),
         .busy              (slice_busy[1]),
         .ring_wake         (slice_ring_wake[1]),
@@ -896,8 +896,8 @@ module rab_top #(
         .slice_index       (3'd2),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[23:16]),
-        .scan_out          (scan_out[23:16]),
+        .scan_in           (scan_in[35:24]),
+        .scan_out          (scan_out[35:24]),
         .tags_open         (slice_tags_open[2]),
         .busy              (slice_busy[2]),
         .ring_wake         (slice_ring_wake[2]),
@@ -973,8 +973,8 @@ module rab_top #(
         .slice_index       (3'd3),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[31:24]),
-        .scan_out          (scan_out[31:24]),
+        .scan_in           (scan_in[47:36]),
+        .scan_out          (scan_out[47:36]),
         .tags_open         (slice_tags_open[3]),
         .busy              (slice_busy[3]),
         .ring_wake         (slice_ring_wake[3]),
@@ -1050,8 +1050,8 @@ module rab_top #(
         .slice_index       (3'd4),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[39:32]),
-        .scan_out          (scan_out[39:32]),
+        .scan_in           (scan_in[59:48]),
+        .scan_out          (scan_out[59:48]),
         .tags_open         (slice_tags_open[4]),
         .busy              (slice_busy[4]),
         .ring_wake         (slice_ring_wake[4]),
@@ -1127,8 +1127,8 @@ module rab_top #(
         .slice_index       (3'd5),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[47:40]),
-        .scan_out          (scan_out[47:40]),
+        .scan_in           (scan_in[71:60]),
+        .scan_out          (scan_out[71:60]),
         .tags_open         (slice_tags_open[5]),
         .busy              (slice_busy[5]),
         .ring_wake         (slice_ring_wake[5]),
@@ -1204,8 +1204,8 @@ module rab_top #(
         .slice_index       (3'd6),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[55:48]),
-        .scan_out          (scan_out[55:48]),
+        .scan_in           (scan_in[83:72]),
+        .scan_out          (scan_out[83:72]),
         .tags_open         (slice_tags_open[6]),
         .busy              (slice_busy[6]),
         .ring_wake         (slice_ring_wake[6]),
@@ -1281,8 +1281,8 @@ module rab_top #(
         .slice_index       (3'd7),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[63:56]),
-        .scan_out          (scan_out[63:56]),
+        .scan_in           (scan_in[95:84]),
+        .scan_out          (scan_out[95:84]),
         .tags_open         (slice_tags_open[7]),
         .busy              (slice_busy[7]),
         .ring_wake         (slice_ring_wake[7]),
@@ -1347,18 +1347,18 @@ module rab_top #(
     );
 
     // top scan chains are stitched at scan insertion
-    assign scan_out[71:64] = scan_in[71:64];
+    assign scan_out[103:96] = scan_in[103:96];
 
     // port gates
     // the output registers reset only at clock edges and the divided clocks stop in reset,
-    // so the handshake outputs are gated from the reset synchronizers as well
-    assign tl_rx_ready = rx_ready && port_gate;
-    assign tl_tx_valid = tx_valid && port_gate;
-    assign axi_awvalid = awvalid && port_gate;
-    assign axi_wvalid = wvalid && port_gate;
-    assign axi_arvalid = arvalid && port_gate;
-    assign axi_bready = bready && port_gate;
-    assign axi_rready = rready && port_gate;
+    // so the handshake outputs are gated by registers that the reset clears without a clock
+    assign tl_rx_ready = rx_ready;
+    assign tl_tx_valid = tx_valid && link_gate;
+    assign axi_awvalid = awvalid && fab_gate;
+    assign axi_wvalid = wvalid && fab_gate;
+    assign axi_arvalid = arvalid && fab_gate;
+    assign axi_bready = bready && fab_gate;
+    assign axi_rready = rready && fab_gate;
     assign ring_out_valid = ring_valid[8] && ring_gate;
     assign ring_out_data = ring_data[575:512];
 
