@@ -48,8 +48,18 @@ route-slice:
 final-slice:
 	$(SLICE) finish
 
+# Timing views, one corner a session, since a session with several gives the fast view the slow
+# clock-to-output. They are written from a copy of the final SDC without the clock ports'
+# driving cell, which the timing model would otherwise count into every arc.
+ABSTRACT_STEM = $(SLICE_RESULTS)/6_abstract
+
 abstract-slice: final-slice
-	$(SLICE) generate_abstract
+	cp $(SLICE_RESULTS)/6_final.odb $(ABSTRACT_STEM).odb
+	cp $(SLICE_RESULTS)/6_final.spef $(ABSTRACT_STEM).spef
+	grep -v 'set_driving_cell.*get_ports {clk_\(core\|fab\|ring\)}' $(SLICE_RESULTS)/6_final.sdc > $(ABSTRACT_STEM).sdc
+	$(SLICE) ABSTRACT_SOURCE=6_abstract CORNERS=slow do-generate_abstract
+	$(SLICE) ABSTRACT_SOURCE=6_abstract CORNERS=fast do-generate_abstract
+	$(SLICE) ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=TC do-generate_abstract
 
 check-slice:
 	SLICE_PLACED=$(SLICE_RESULTS)/3_place.odb SLICE_SYNTH=$(SLICE_RESULTS)/1_synth.odb \
@@ -64,9 +74,9 @@ image-slice:
 
 # the top's flow, which takes the slice's abstract
 top: abstract-slice
-	$(TOP) finish
+	$(TOP_FLOW) finish
 
-signoff: final-slice top
+signoff: top
 	signoff run signoff/rab_slice.toml
 	signoff run signoff/rab_top.toml
 

@@ -30,6 +30,20 @@ proc cell_area {block} {
 read_db $::env(SLICE_PLACED)
 
 # starting utilization: synthesized cells over the core
+# the scan flip-flops' extra width counts from the start, as the outline counts it
+proc scan_growth {block} {
+  set db [ord::get_db]
+  set growth 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^SDFH(x[123]_ASAP7_75t_[RLS]+)$} [$master getName] -> suffix]} {
+      set plain [$db findMaster DFFHQN$suffix]
+      set growth [expr {$growth + double([$master getWidth] - [$plain getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {$growth / pow([$block getDbUnitsPerMicron], 2)}]
+}
+
 proc check_utilization {} {
   set target [setting SLICE_UTILIZATION]
   if {$target != 58} {
@@ -39,7 +53,8 @@ proc check_utilization {} {
   odb::read_db $synth $::env(SLICE_SYNTH)
   set core [[ord::get_db_block] getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-  set start [expr {100.0 * [cell_area [[$synth getChip] getBlock]] / $core_area}]
+  set start_area [expr {[cell_area [[$synth getChip] getBlock]] + [scan_growth [ord::get_db_block]]}]
+  set start [expr {100.0 * $start_area / $core_area}]
   set placed [expr {100.0 * [cell_area [ord::get_db_block]] / $core_area}]
   puts [format "utilization: %.2f%% at the start, %.2f%% placed" $start $placed]
   if {abs($start - 58.0) > 1.0} {
@@ -137,7 +152,134 @@ proc check_core {} {
   }
 }
 
-foreach check {utilization pins routing_layers power_straps core} {
+# scan chains: one from each scan_in port to its scan_out port, every scan flip-flop in one of
+# them, none longer than about 2,000 flip-flops and no synchronizer's first stage among them
+# the flow's port and repair buffers are passed through
+proc chain_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master] && ![string match scan_out_buffer_* [$inst getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend loads {*}[chain_load $out]
+      }
+    } elseif {($pin eq "SI" && [string match SDFH* $master]) ||
+        ($pin eq "D" && [string match scan_lockup_* [$inst getName]]) ||
+        ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc port_after {net} {
+  foreach port [$net getBTerms] {
+    return [$port getName]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set port [port_after [[$inst findITerm Y] getNet]]
+      if {$port ne "no scan_out port"} {
+        return $port
+      }
+    }
+  }
+  return "no scan_out port"
+}
+
+proc check_chains {} {
+  set block [ord::get_db_block]
+  set limit 2000
+  set chains [concat [setting SCAN_CORE_CHAINS] [setting SCAN_RING_CHAINS]]
+  set excluded [setting SCAN_EXCLUDE]
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+      incr ports
+    }
+  }
+  if {$ports != [llength $chains]} {
+    miss "$ports scan_in ports for [llength $chains] chains"
+  }
+  array set in_chain {}
+  foreach chain $chains {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      miss "chain $chain has no scan_in port"
+      continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set end ""
+    while {$end eq ""} {
+      set loads [chain_load $net]
+      if {[llength $loads] == 0} {
+        # the flow may have taken the chain's own output buffer out
+        set end [port_after $net]
+        break
+      }
+      if {[llength $loads] != 1} {
+        set end "a net with [llength $loads] chain loads ([$net getName])"
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      set name [$inst getName]
+      if {[string match scan_out_buffer_* $name]} {
+        set end [port_after [[$inst findITerm Y] getNet]]
+        break
+      }
+      if {[string match scan_lockup_* $name]} {
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
+      if {[info exists in_chain($name)]} {
+        set end "a loop at $name"
+        break
+      }
+      set in_chain($name) $chain
+      incr length
+      foreach pattern $excluded {
+        if {[string match $pattern $name]} {
+          miss "chain $chain passes the synchronizer stage $name"
+        }
+      }
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set end "an open output at $name"
+      }
+    }
+    puts "scan chain $chain: $length flip-flops, ends at $end"
+    if {$end ne "scan_out\[$chain\]"} {
+      miss "chain $chain ends at $end, not at scan_out\[$chain\]"
+    }
+    if {$length > $limit} {
+      miss "chain $chain has $length flip-flops, more than $limit"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![info exists in_chain([$inst getName])]} {
+      miss "scan flip-flop [$inst getName] is in no chain"
+    }
+    if {[string match DFFHQN* $master]} {
+      set kept 0
+      foreach pattern $excluded {
+        if {[string match $pattern [$inst getName]]} {
+          set kept 1
+        }
+      }
+      if {!$kept} {
+        miss "flip-flop [$inst getName] has no scan"
+      }
+    }
+  }
+}
+
+foreach check {utilization pins routing_layers power_straps core chains} {
   check_$check
 }
 
