@@ -94,7 +94,7 @@ CI_SLICE_WORK = build/ci/slice
 CI_SLICE_RESULTS = $(CI_SLICE_WORK)/results/asap7/rab_slice/$(SLICE_VARIANT)
 CI_TOP_WORK = build/ci/top
 CI_TOP_RESULTS = $(CI_TOP_WORK)/results/asap7/rab_top/$(TOP_VARIANT)
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow
 
@@ -104,7 +104,7 @@ ci:
 
 ci-function:
 	signoff run signoff/rab_top.toml --only $(CI_CHECKS) -j 4 --out build/signoff/ci_top
-	signoff run signoff/rab_slice.toml --only lock,design,bench -j 3 --out build/signoff/ci_slice
+	signoff run signoff/rab_slice.toml --only lock,design,bench,coverage -j 3 --out build/signoff/ci_slice
 
 ci-flow:
 	$(MAKE) --no-print-directory global-place-slice SLICE_WORK=$(CI_SLICE_WORK)

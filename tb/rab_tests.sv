@@ -1144,6 +1144,19 @@ package rab_test_pkg;
       tag_in_use.delete(far_in);
       tag_in_use.delete(far_out);
 
+      // a seek from the first entry that steps over the entry edge at frame offset 1 MiB, 256 KB entries
+      begin
+        int deep;
+        deep = pick_tag(2);
+        setup_plain(deep, 0, 1310720, 0, 262144);
+        send(data_in_frame(deep, 1048576 - 512, 1024));
+        wait_quiet();
+        close_tag(deep);
+        check_count(deep);
+        check_memory();
+        tag_in_use.delete(deep);
+      end
+
       // 16-byte entries under back-to-back beats of two tags of one slice
       begin
         int narrow [2];
@@ -1543,6 +1556,39 @@ package rab_test_pkg;
         tag_in_use.delete(reader);
       end
 
+      // an RTT that waits for data-out space behind a full staging is dropped when its tag is closed
+      begin
+        int fillers [2];
+        int waiter;
+        longint drops;
+        fillers[0] = pick_tag(0);
+        fillers[1] = pick_tag(7);
+        waiter = pick_tag(5);
+        setup_plain(fillers[0], 1, 8192, 2);
+        setup_plain(fillers[1], 1, 8192, 3);
+        setup_plain(waiter, 1, 4096, 0);
+        sink_hold = 1;
+        send(rtt_frame(fillers[0], 0, 8192));
+        send(rtt_frame(fillers[1], 0, 8192));
+        send(rtt_frame(waiter, 0, 1024));
+        wait_source_idle();
+        core_wait(300);
+        drops = drop_count;
+        close_tag(waiter, 0);
+        core_wait(300);
+        sink_hold = 0;
+        wait_closed(waiter);
+        wait_quiet();
+        if (drop_count != drops + 1)
+          fail($sformatf("the RTT of tag %0d that waited for data-out space was not dropped at its close", waiter));
+        check_counters();
+        list.push_back(fillers[0]);
+        list.push_back(fillers[1]);
+        finish_many(list);
+        list.delete();
+        tag_in_use.delete(waiter);
+      end
+
       // a tag that reached its second window opens again with a PRDT of one entry
       begin
         int reused;
@@ -1600,6 +1646,8 @@ package rab_test_pkg;
           send(data_in_frame(list[i], 128, 36));
         wait_source_idle();
         aw_hold = 0;
+        // XFER_COUNT counts the bytes once the slice takes them from staging, which the held AW delays
+        wait_quiet();
         finish_many(list);
       end
       finish_all();
@@ -1957,6 +2005,49 @@ package rab_test_pkg;
         after_reset_checks();
       end
       stop_background();
+
+      // a ring access that its node takes as rst_core_n is asserted completes with kind 3
+      begin
+        ring_access held;
+        realtime take_time;
+        realtime assert_time;
+        int waited;
+        top_write(TOP_DRAIN, 1, KIND_OKAY, a);
+        drain_request = 1;
+        for (int i = 0; i < 400; i++) begin
+          read_drain(value);
+          if (value[1])
+            break;
+          ring_wait(4);
+        end
+        if (!value[1])
+          fail("DRAIN.IDLE never came");
+        held = new;
+        held.kind = KIND_READ;
+        held.node = 1;
+        held.address = 10'(slice_address(random_range(0, tags_per_slice - 1), REG_STATUS));
+        ring_requests.push_back(held);
+        while (held.send_time == 0)
+          #0.1;
+        // node n takes the word n + 1 clk_ring edges after the master drives it; the reset comes
+        // about 2 ns before that edge, on a clk_core phase away from its edges
+        take_time = held.send_time + (held.node + 1) * ring_period_ns;
+        assert_time = core_edge_phase + $ceil((take_time - 2.5 - core_edge_phase) / period_ns) * period_ns +
+                      0.35 * period_ns;
+        #(assert_time - $realtime);
+        pulse_resets(1, 0, 0);
+        waited = 0;
+        while (!held.done) begin
+          ring_wait(1);
+          waited++;
+          if (waited > 2000)
+            fail("the ring access taken at the core reset was never answered");
+        end
+        if (held.lost || !held.taken || held.response_kind != KIND_ERROR || held.response_data != 0)
+          fail($sformatf("the ring access to node %0d taken at the core reset got kind %0d data %h (taken %0d)",
+                         held.node, held.response_kind, held.response_data, held.taken));
+        after_reset_checks();
+      end
       finish_all();
     endtask
 
