@@ -95,3 +95,7 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # no hold check from core to ring across the asynchronous boundary
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# slice_index is tied at the top to the slice's number, so its paths into the ring node's
+# clk_ring logic never carry a change
+set_false_path -from [get_ports slice_index*] -to [get_clocks clk_ring]

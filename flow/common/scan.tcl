@@ -1,10 +1,12 @@
 # scan::swap follows the floorplan and scan::stitch the first global placement. A
 # synchronizer's first stage keeps its plain flip-flop, so that no chain passes through it.
+# A chain takes the flip-flops of one leaf clock net (a clock gate's output, or a root net)
+# together and passes to the next through a lockup latch, since the tree builder balances
+# separate gated nets only coarsely and a shift path between them would need hold buffers.
 #
 # settings from config.mk
 #   SCAN_CORE_CHAINS, SCAN_RING_CHAINS  chain numbers of the clk_core and clk_ring families
 #   SCAN_RING_CLOCK                     clock port of the ring family
-#   SCAN_ROOT_GATES                     root clock gates of the RTL, each starting a branch
 #   SCAN_EXCLUDE                        flip-flops kept out of the chains
 #   SCAN_LOCKUP                         lockup latch, transparent while its clock is low
 #   SCAN_OUT_BUFFER                     driver of each scan_out port
@@ -12,8 +14,6 @@
 
 namespace eval scan {
   variable swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-  variable root_of
-  array set root_of {}
 }
 
 proc scan::matches {name patterns} {
@@ -84,50 +84,6 @@ proc scan::swap {} {
   }
   puts "scan: swapped $swapped flip-flops for scan flip-flops; kept [llength $kept] out of the chains: $kept"
   puts "scan: $others other sequential cells stay out of the chains"
-}
-
-# the net that starts a flip-flop's clock branch: the clock is traced up through buffers,
-# inverters and the clock gates that synthesis added, and stops at a port, at a root clock gate
-# of the RTL or at any other cell (a clock mux or a divider)
-proc scan::branch_root {net} {
-  variable root_of
-  set start [$net getName]
-  if {[info exists root_of($start)]} {
-    return $root_of($start)
-  }
-  set root ""
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      set root [$net getName]
-      break
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        break
-      }
-    }
-    if {$driver eq ""} {
-      set root [$net getName]
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && ![scan::matches [$inst getName] $::env(SCAN_ROOT_GATES)]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      set root [$net getName]
-      break
-    }
-  }
-  if {$root eq ""} {
-    error "scan: clock of $start not traced"
-  }
-  set root_of($start) $root
-  return $root
 }
 
 # whether a net's clock comes from the ring clock's port: traced up through the clock pins of
@@ -295,7 +251,7 @@ proc scan::stitch {} {
     error "scan: lockup or buffer master missing"
   }
 
-  # scan flip-flops by family and branch
+  # scan flip-flops by family and leaf clock net
   set families {core ring}
   foreach family $families {
     set branches($family) {}
@@ -308,7 +264,7 @@ proc scan::stitch {} {
     if {$clock_net eq "NULL"} {
       error "scan: [$inst getName] has no clock"
     }
-    set root [scan::branch_root $clock_net]
+    set root [$clock_net getName]
     if {![info exists family_of($root)]} {
       set family_of($root) [expr {[scan::on_ring $clock_net] ? "ring" : "core"}]
       lappend branches($family_of($root)) $root
@@ -327,17 +283,27 @@ proc scan::stitch {} {
   foreach family $families {
     set chains [expr {$family eq "ring" ? $::env(SCAN_RING_CHAINS) : $::env(SCAN_CORE_CHAINS)}]
     set chain_count [llength $chains]
-    # largest branch first, each in serpentine order over rows in proportion to its share
-    set sized {}
+    # branches in serpentine order of their centres, and the flip-flops of each in serpentine
+    # order over rows in proportion to its share
+    set centres {}
     set total 0
     foreach root $branches($family) {
-      lappend sized [list $root [llength $members($root)]]
-      incr total [llength $members($root)]
+      set x 0.0
+      set y 0.0
+      foreach cell $members($root) {
+        set x [expr {$x + [lindex $cell 1]}]
+        set y [expr {$y + [lindex $cell 2]}]
+      }
+      set size [llength $members($root)]
+      lappend centres [list $root [expr {$x / $size}] [expr {$y / $size}]]
+      incr total $size
     }
     set order {}
-    foreach entry [lsort -integer -decreasing -index 1 $sized] {
-      lassign $entry root size
-      set rows [expr {int(ceil(double($size) / max($total, 1) * $chain_count * $::env(SCAN_BANDS)))}]
+    set rows_total [expr {$chain_count * $::env(SCAN_BANDS)}]
+    foreach centre [scan::serpentine $centres $rows_total] {
+      set root [lindex $centre 0]
+      set size [llength $members($root)]
+      set rows [expr {int(ceil(double($size) / max($total, 1) * $rows_total))}]
       foreach cell [scan::serpentine $members($root) $rows] {
         lappend order [list [lindex $cell 0] $root]
       }

@@ -51,7 +51,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export SCAN_CORE_CHAINS = 0 1 2 3 4 5 6 7 8 9 10
 export SCAN_RING_CHAINS = 11
 export SCAN_RING_CLOCK = clk_ring
-export SCAN_ROOT_GATES = *u_core_gate.u_icg *u_fab_gate.u_icg
 export SCAN_EXCLUDE = *u_sync_ring.stage1* *u_sync_core.stage1*
 export SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
@@ -61,8 +60,12 @@ export SCAN_BANDS = 4
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_DETAIL_PLACE_TCL = flow/slice/post_place.tcl
 
-# clock tree: BUFx12 on wires estimated on M5 (flow/slice/parasitics.tcl)
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# clock tree: super-low Vt BUFx12 on wires estimated on M5 (flow/slice/parasitics.tcl), since
+# the slice's insertion delay counts against the clock's budget at the top
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CLOCK_BALANCE_SCRIPT = flow/common/clock_balance.tcl
+export CLOCK_BALANCE = clk_fab:port:clk_fab
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 # timing repair waits until the constraints are read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/slice/post_cts.tcl

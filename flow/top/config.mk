@@ -56,7 +56,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export SCAN_CORE_CHAINS = 96 97 98 99 100 101 102
 export SCAN_RING_CHAINS = 103
 export SCAN_RING_CLOCK = clk_ring
-export SCAN_ROOT_GATES = none
 export SCAN_EXCLUDE = *u_sync_ring.stage1* *u_sync_core.stage1*
 export SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
@@ -69,7 +68,10 @@ export TOP_SDC = $(SDC_FILE)
 
 # clock tree
 # timing repair waits until the constraints are read again against the built tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CLOCK_BALANCE_SCRIPT = flow/common/clock_balance.tcl
+export CLOCK_BALANCE = clk_fab:pin:u_clock_gen.u_fab_mux.u_mux/Y clk_link:pin:u_clock_gen.u_link_mux.u_mux/Y
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
