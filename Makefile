@@ -79,6 +79,27 @@ top: abstract-slice
 signoff: top
 	signoff run signoff/rab_slice.toml
 	signoff run signoff/rab_top.toml
+	$(MAKE) --no-print-directory own-checks
+
+# the project's own checks of what signoff does not measure (tests/README.rst); each runs
+# on its own, so that one miss does not hide the others
+OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+check-four-state:
+	bash tests/four_state_reset.sh
+
+check-slvt:
+	ODB="$(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb*8" openroad -no_init -exit tests/slvt_share.tcl
+
+check-utilization:
+	ODB=$(TOP_RESULTS)/6_final.odb UTIL_MAX=60 openroad -no_init -exit tests/utilization_channels.tcl
+
+scan-flush:
+	tests/scan_flush.sh $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
 
 model:
 	bash model/murphi/run.sh
@@ -105,12 +126,15 @@ ci:
 ci-function:
 	signoff run signoff/rab_top.toml --only $(CI_CHECKS) -j 4 --out build/signoff/ci_top
 	signoff run signoff/rab_slice.toml --only lock,design,bench,coverage -j 3 --out build/signoff/ci_slice
+	FOUR_STATE_OUT=build/ci/four_state bash tests/four_state_reset.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory global-place-slice SLICE_WORK=$(CI_SLICE_WORK)
 	SLICE_PLACED=$(CI_SLICE_RESULTS)/3_3_place_gp.odb SLICE_SYNTH=$(CI_SLICE_RESULTS)/1_synth.odb \
 	  SLICE_CONFIG=flow/slice/config.mk openroad -no_init -exit tests/check_floorplan.tcl
 	signoff run signoff/rab_slice.toml --early $(CI_SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_slice_early
+	ODB=$(CI_SLICE_RESULTS)/3_3_place_gp.odb openroad -no_init -exit tests/slvt_share.tcl
+	SCAN_FLUSH_WORK=build/ci/flush tests/scan_flush.sh $(CI_SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE) WORK_HOME=$(CI_SLICE_WORK) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
 	$(SLICE) WORK_HOME=$(CI_SLICE_WORK) ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast do-generate_abstract
 	$(SLICE) WORK_HOME=$(CI_SLICE_WORK) ABSTRACT_SOURCE=3_3_place_gp CORNERS= CORNER=TC do-generate_abstract

@@ -1,0 +1,153 @@
+#!/bin/bash
+# usage: TOP_NETLIST=rab_top.v SLICE_NETLIST=rab_slice.v [TOP_SPEF=... SLICE_SPEF=...] tests/idle_power.sh
+# The work folder is $IDLE_POWER_WORK (build/power).
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "FAIL idle_power_ratio $*"
+  exit 1
+}
+
+step() {
+  echo "idle_power: $1 ($((SECONDS - started)) s)"
+}
+
+started=$SECONDS
+here=tests/idle_power
+work=${IDLE_POWER_WORK:-build/power}
+limit=${IDLE_POWER_MAX:-15}
+full_cycles=${IDLE_POWER_FULL_CYCLES:-4112}
+timeout=${IDLE_POWER_TIMEOUT:-7200}
+libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+
+# inputs
+top_netlist=${TOP_NETLIST:-}
+slice_netlist=${SLICE_NETLIST:-}
+[ -s "$top_netlist" ] || fail "no top netlist (TOP_NETLIST=$top_netlist)"
+[ -s "$slice_netlist" ] || fail "no slice netlist (SLICE_NETLIST=$slice_netlist)"
+for spef in ${TOP_SPEF:-} ${SLICE_SPEF:-}; do
+  [ -s "$spef" ] || fail "no parasitics file $spef"
+done
+if [ -n "${TOP_SPEF:-}" ] && [ -n "${SLICE_SPEF:-}" ]; then
+  propagated=${IDLE_POWER_PROPAGATED:-1}
+elif [ -z "${TOP_SPEF:-}${SLICE_SPEF:-}" ]; then
+  propagated=${IDLE_POWER_PROPAGATED:-0}
+else
+  fail "TOP_SPEF and SLICE_SPEF go together"
+fi
+period_ns=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])") \
+  || fail "no clock period in design.json"
+bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
+  || fail "no bench files in design.json"
+echo "idle_power: top $top_netlist, slice $slice_netlist, parasitics ${TOP_SPEF:-none} ${SLICE_SPEF:-}"
+
+mkdir -p "$work" || fail "cannot make $work"
+rm -rf "$work/obj" "$work"/*.saif "$work"/*.log "$work"/*.tsv "$work"/models.v "$work"/icg.v "$work"/stubs.v
+
+# cell models from the typical Liberty of each threshold voltage
+reads=()
+power_libs=()
+for vt in L R SL; do
+  for group in AO OA SIMPLE INVBUF SEQ; do
+    found=("$libs"/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*)
+    [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "not one typical Liberty for $group ${vt}VT: ${found[*]}"
+    reads+=("read_liberty -ignore_miss_func ${found[0]};")
+    power_libs+=("${found[0]}")
+  done
+done
+[ -f "$libs/fakeram_256x128.lib" ] || fail "no Liberty for fakeram_256x128"
+power_libs+=("$libs/fakeram_256x128.lib")
+yosys -q -l "$work/models.log" -p "${reads[*]} write_verilog -noattr $work/models.v" > /dev/null 2>&1 \
+  || fail "yosys could not read the Liberty (see $work/models.log)"
+others=$(grep '^Ignoring cell' "$work/models.log" | grep -v '^Ignoring cell ICG[^ ]* with missing function on output IQ\.$')
+[ -z "$others" ] || fail "no model for: $others"
+{
+  cat $here/cells.v
+  sed -n 's/^Ignoring cell \(ICG[^ ]*\) with .*/`idle_power_icg(\1)/p' "$work/models.log"
+} > "$work/icg.v"
+python3 $here/power.py stubs --netlist "$top_netlist" --netlist "$slice_netlist" --models "$work/models.v" \
+  --models "$work/icg.v" --known fakeram_256x128 --out "$work/stubs.v" || exit 1
+step "models of $(grep -c '^module' "$work/models.v") cells and $(grep -c '^`idle_power_icg' "$work/icg.v") clock gates"
+
+# bench on the netlists
+# Only the netlists' own nets are dumped, and most of them start with an underscore. The bench
+# stays out of the dump because Verilator 5.046 stops on its clocking blocks when they are traced.
+# The runs are short, so the C++ is built without optimization, which cuts its compile time.
+cat > "$work/power.vlt" <<EOF
+\`verilator_config
+tracing_off -file "tb/*"
+tracing_off -file "$here/*"
+tracing_off -file "$work/icg.v"
+tracing_off -file "$work/models.v"
+tracing_off -file "$work/stubs.v"
+EOF
+verilator --binary --timing --trace-saif --trace-underscore -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-MULTITOP -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps -o Vpower \
+  -Mdir "$work/obj" "$work/power.vlt" "$work/icg.v" "$work/models.v" "$work/stubs.v" $here/fakeram_256x128.v \
+  "$top_netlist" "$slice_netlist" $bench $here/probe.sv \
+  > "$work/verilator.log" 2>&1 || fail "verilator could not build the bench (see $work/verilator.log)"
+step "bench built"
+
+# runs
+# each window needs a start run and an end run; the four run at once
+pids=()
+for window in idle workload; do
+  for mark in start end; do
+    timeout "$timeout" "$work/obj/Vpower" +test=$window +period_ns=$period_ns +power_window=$window \
+      +power_mark=$mark +power_dump="$work/${window}_$mark.saif" +power_cycles=$full_cycles \
+      > "$work/${window}_$mark.log" 2>&1 &
+    pids+=($!)
+  done
+done
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+for window in idle workload; do
+  for mark in start end; do
+    log=$work/${window}_$mark.log
+    grep -q "BENCH FAIL\|POWER ERROR" "$log" && fail "the $window $mark run failed (see $log)"
+    grep -q "^POWER start_ns" "$log" || fail "the $window $mark run never opened its window (see $log)"
+    [ -s "$work/${window}_$mark.saif" ] || fail "no dump from the $window $mark run"
+  done
+  grep -q "^POWER end_ns" "$work/${window}_end.log" || fail "the $window end run never closed its window"
+done
+[ $status -eq 0 ] || fail "a run failed or timed out (see $work/*_start.log and *_end.log)"
+step "simulated"
+
+# windows
+for window in idle workload; do
+  start_ns=$(sed -n 's/^POWER start_ns //p' "$work/${window}_start.log")
+  [ "$start_ns" = "$(sed -n 's/^POWER start_ns //p' "$work/${window}_end.log")" ] \
+    || fail "the $window start and end runs disagree on the window's start"
+  end_ns=$(sed -n 's/^POWER end_ns //p' "$work/${window}_end.log")
+  errors=$(sed -n 's/^POWER errors //p' "$work/${window}_end.log")
+  [ "$errors" = 0 ] || fail "the $window run had $errors bench errors by the window's end"
+  if [ $window = workload ]; then
+    # at full rate a beat crosses each stream every four core cycles
+    for stream in rx tx; do
+      beats=$(sed -n "s/^POWER ${stream}_beats //p" "$work/workload_end.log")
+      [ "$beats" = $((full_cycles / 4)) ] \
+        || fail "the workload window is not at full rate: $beats $stream beats in $full_cycles core cycles"
+    done
+  fi
+  python3 $here/power.py window --name $window --start "$work/${window}_start.saif" --end "$work/${window}_end.saif" \
+    --start-ns "$start_ns" --end-ns "$end_ns" --period-ps "$(python3 -c "print($period_ns * 1000)")" \
+    --netlist "$top_netlist" --netlist "$slice_netlist" --top rab_top --scope rab_tb/dut \
+    --flops '^(DFF|SDF|DHL|DLL|ASYNC)' --root-gates 'u_(core|fab)_gate' --out "$work/$window.saif" || exit 1
+done
+step "activity of both windows"
+
+# power
+for window in idle workload; do
+  POWER_LIBS="${power_libs[*]}" POWER_NETLISTS="$top_netlist $slice_netlist $work/stubs.v" \
+    POWER_SAIF=$work/$window.saif POWER_TABLE=$work/$window.tsv POWER_PROPAGATED=$propagated \
+    sta -no_init -no_splash -exit $here/power.tcl > "$work/power_$window.log" 2>&1 \
+    || fail "OpenSTA failed on the $window window (see $work/power_$window.log)"
+  grep -q "^Error" "$work/power_$window.log" && fail "OpenSTA reported an error (see $work/power_$window.log)"
+  sed -n 's/^Annotated \([0-9]*\) pin activities\./idle_power: '$window' annotated \1 pins/p' "$work/power_$window.log"
+done
+step "power of both windows"
+
+python3 $here/power.py ratio --idle "$work/idle.tsv" --full "$work/workload.tsv" --limit "$limit"
