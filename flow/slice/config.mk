@@ -74,5 +74,9 @@ export POST_CTS_TCL = flow/slice/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export FASTROUTE_TCL = flow/slice/fastroute.tcl
+# congestion left after ten rounds goes to the detailed router, which clears local overflow,
+# in place of stopping the flow
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
