@@ -1,7 +1,3 @@
-// Four-state models of the ASAP7 cells that the RTL instantiates by name, for Icarus,
-// which cannot read the kit's models (tests/four_state_reset.sh). Each follows the
-// function of the kit's model in $FLOW_HOME/platforms/asap7/verilog/stdcell, built
-// from gate primitives so that X and Z propagate as in the kit's models.
 `timescale 1ns/1ps
 
 module BUFx2_ASAP7_75t_R (output Y, input A);
@@ -19,9 +15,8 @@ module AO22x2_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
     or (Y, a, b);
 endmodule
 
-// integrated clock gate: a latch, open while CLK is low, holds ENA | SE, and GCLK is
-// CLK AND the latch; an unknown CLK leaves the latch as it is only where its input
-// agrees with it (the kit's altos_latch table)
+// an unknown CLK may open the latch, so it turns X unless ENA | SE agrees with it
+// (the kit's altos_latch table)
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
     wire enable;
     reg  latched;

@@ -1,23 +1,6 @@
 #!/usr/bin/env bash
-# Four-state reset check of rab_top: every control output is known (not X or Z) in every
-# clk_core cycle after its reset is released, and the port handshakes are 0 for the 32
-# cycles of the release hold. Icarus, from the RTL of design.json, starting all X.
-# See tests/four_state_tb.sv for the sequence and the list of control outputs.
-#
-# usage, from the repository root:   bash tests/four_state_reset.sh
-#   FOUR_STATE_RTL=DIR   read the design.json file list under DIR instead of the checkout
-#                        (a modified copy of the RTL)
-#   FOUR_STATE_OUT=DIR   build folder (build/own/four_state)
-#   FOUR_STATE_ARGS=...  extra plusargs for both runs: +cycles=N (400), +strict (judge
-#                        tl_tx_first, tl_tx_last and axi_wlast too), +core_reset_cycles=N,
-#                        +ring_reset_cycles=N, +verbose=N
-# Two idle runs: data inputs at 0, and data inputs X while their valid is 0.
-# The last line is the verdict: PASS|FAIL four_state_reset FIGURE ..., exit 0 on PASS.
 set -u
 name=four_state_reset
-rtl=${FOUR_STATE_RTL:-.}
-out=${FOUR_STATE_OUT:-build/own/four_state}
-args=${FOUR_STATE_ARGS:-}
 here=$(cd "$(dirname "$0")" && pwd)
 
 fail() {
@@ -25,24 +8,31 @@ fail() {
   exit 1
 }
 
+# tools and folders
 [ -f design.json ] || fail "- run from the repository root (no design.json here)"
 command -v iverilog >/dev/null && command -v vvp >/dev/null || fail "- iverilog and vvp are needed"
+out=${FOUR_STATE_OUT:-build/own/four_state}
 mkdir -p "$out" || fail "- cannot create $out"
 
+# rtl file list
 files=$(python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))') \
   || fail "- cannot read the file list of design.json"
+rtl=${FOUR_STATE_RTL:-.}
 sources=()
-for f in $files; do
-  [ -f "$rtl/$f" ] || fail "- $rtl/$f is missing"
-  sources+=("$rtl/$f")
+for file in $files; do
+  [ -f "$rtl/$file" ] || fail "- $rtl/$file is missing"
+  sources+=("$rtl/$file")
 done
 
+# compile
 if ! iverilog -g2012 -o "$out/sim.vvp" -s four_state_tb \
        "$here/four_state_cells.v" "$here/four_state_fakeram.v" "$here/four_state_tb.sv" \
        "${sources[@]}" >"$out/compile.log" 2>&1; then
   fail "- compile error, see $out/compile.log"
 fi
 
+# idle runs, data inputs 0 and X
+args=${FOUR_STATE_ARGS:-}
 total_samples=0
 total_unknown=0
 total_hold=0
@@ -57,17 +47,20 @@ for run in zero x_data; do
     *samples=*) ;;
     *) fail "- run $run did not finish, see $out/$run.log" ;;
   esac
+
   value() { sed -n "s/.* $1=\([0-9]*\).*/\1/p" <<<"$result"; }
   samples=$(value samples); unknown=$(value unknown); hold=$(value hold_samples); open=$(value hold_open)
   echo "run $run: $unknown unknown of $samples control-output samples, $open of $hold hold samples not 0 ($(value outputs) outputs, $(value cycles) cycles)"
   grep -E '^(OUTPUT|INFO)' "$out/$run.log" | sed "s/^/  /"
   grep -E '^(UNKNOWN|HOLD)' "$out/$run.log" | sed "s/^/  /" | head -6
+
   total_samples=$((total_samples + samples))
   total_unknown=$((total_unknown + unknown))
   total_hold=$((total_hold + hold))
   total_open=$((total_open + open))
 done
 
+# verdict
 figure="$total_unknown unknown control-output samples of $total_samples; handshakes not 0 in $total_open of $total_hold hold samples"
 if [ "$total_samples" -eq 0 ]; then
   fail "0 - no samples taken"

@@ -1,30 +1,3 @@
-// Four-state reset check of rab_top (run by tests/four_state_reset.sh).
-//
-// Nothing in the block has an initial value, so every register starts X. Both resets
-// are asserted at the start and held for their minimum lengths from doc/interface.rst
-// (Resets): 8 clk_core cycles for rst_core_n and 4 clk_ring cycles for rst_ring_n. The
-// block then idles with every input at its idle value, and each control output is
-// sampled twice in every clk_core cycle (a quarter period after each edge of clk_core)
-// from the release of its reset on. A sample that is X or Z counts as unknown.
-//
-// Control outputs: the two forwarded clocks, every valid and ready of the tl_ and axi_
-// ports, and ring_out_valid. The other outputs are qualified by a valid (tl_tx_data,
-// _first, _last, _bytes; the axi_ address, ID, length, data, strobe and last fields;
-// ring_out_data) and may be unknown while it is 0, as AXI4 and the interface's stream
-// rules allow, or they are scan data (scan_out, read only with scan_en). Those are
-// counted and reported, not judged; +strict judges tl_tx_first, tl_tx_last and
-// axi_wlast as control as well.
-//
-// The handshake outputs must also be 0 for the 32 clk_core cycles after rst_core_n
-// rises (interface, Resets), which needs them known as well: every sample taken before
-// the 32nd rising edge of clk_core after the release. That is the minimum; each port
-// may open later, at its own clock's next edge, which this check does not pin down.
-//
-// plusargs: +cycles=N idle clk_core cycles after the core release (400)
-//           +core_reset_cycles=N, +ring_reset_cycles=N (8 and 4, the minimums)
-//           +x_data     data inputs X while their valid is 0 (default 0)
-//           +strict     first and last outputs judged as control
-//           +verbose=N  unknown samples printed (10)
 `timescale 1ns/1ps
 
 module four_state_tb;
@@ -121,6 +94,7 @@ module four_state_tb;
         mode = strict ? "strict" : "control";
         if (x_data)
             mode = {mode, ",x_data"};
+
         // data inputs while their valid is 0
         {tl_rx_data, tl_rx_first, tl_rx_last, tl_rx_bytes} = x_data ? 'x : '0;
         {axi_bid, axi_bresp} = x_data ? 'x : '0;
@@ -128,7 +102,7 @@ module four_state_tb;
         ring_in_data = x_data ? 'x : '0;
     end
 
-    // clocks: clk_core from its first rising edge at CORE_LOW, clk_ring asynchronous
+    // clocks
     always begin
         #(CORE_LOW) clk_core = 1'b1;
         #(CORE_HIGH) clk_core = 1'b0;
@@ -144,8 +118,7 @@ module four_state_tb;
         end
     end
 
-    // resets: unknown at power-up, asserted together, each released after its minimum
-    // number of its own clock's rising edges, between edges
+    // resets
     realtime core_release_time = -1;
     realtime ring_release_time = -1;
     bit core_released = 0;
@@ -184,41 +157,41 @@ module four_state_tb;
     end
 
     // sampling
-    localparam int NCONTROL = 13;
-    wire [NCONTROL-1:0] control = {axi_wlast, tl_tx_last, tl_tx_first, ring_out_valid, axi_rready,
-                                   axi_bready, axi_arvalid, axi_wvalid, axi_awvalid, tl_tx_valid,
-                                   tl_rx_ready, clk_fab_out, clk_link_out};
-    string names [NCONTROL] = '{"clk_link_out", "clk_fab_out", "tl_rx_ready", "tl_tx_valid",
-                                "axi_awvalid", "axi_wvalid", "axi_arvalid", "axi_bready", "axi_rready",
-                                "ring_out_valid", "tl_tx_first", "tl_tx_last", "axi_wlast"};
-    localparam int NJUDGED = 10;          // the first ten are control in every mode
+    localparam int CONTROL_COUNT = 13;
+    wire [CONTROL_COUNT-1:0] control = {axi_wlast, tl_tx_last, tl_tx_first, ring_out_valid, axi_rready,
+                                        axi_bready, axi_arvalid, axi_wvalid, axi_awvalid, tl_tx_valid,
+                                        tl_rx_ready, clk_fab_out, clk_link_out};
+    string names [CONTROL_COUNT] = '{"clk_link_out", "clk_fab_out", "tl_rx_ready", "tl_tx_valid",
+                                     "axi_awvalid", "axi_wvalid", "axi_arvalid", "axi_bready", "axi_rready",
+                                     "ring_out_valid", "tl_tx_first", "tl_tx_last", "axi_wlast"};
+    localparam int JUDGED_COUNT = 10;     // judged in every mode
     localparam int RING_INDEX = 9;
     wire [6:0] handshakes = {axi_rready, axi_bready, axi_arvalid, axi_wvalid, axi_awvalid, tl_tx_valid,
                              tl_rx_ready};
 
-    int core_cycle = 0;                   // clk_core rising edges since rst_core_n rose
-    int samples = 0;                      // judged output samples
-    int unknown = 0;                      // judged samples that were X or Z
+    // counts
+    int core_cycle = 0;                   // edges since the core release
+    int samples = 0;
+    int unknown = 0;
     int hold_samples = 0;
-    int hold_open = 0;                    // handshake samples not 0 within the hold
-    int per_output [NCONTROL];
-    int info_unknown [NCONTROL];          // qualified outputs, not judged
-    int in_reset_unknown = 0;             // judged outputs during the assertion, after 3 cycles
-    int payload_unknown = 0;              // samples with any other output bit unknown
+    int hold_open = 0;
+    int per_output [CONTROL_COUNT];
+    int info_unknown [CONTROL_COUNT];     // qualified outputs
+    int in_reset_unknown = 0;             // after 3 cycles of assertion
+    int payload_unknown = 0;
     int payload_samples = 0;
-    int scan_unknown = 0;                 // samples with scan_out unknown
-    int first_open = -1;                  // core cycle in which the handshakes first leave 0
+    int scan_unknown = 0;
+    int first_open = -1;
     bit done = 0;
-
 
     task automatic sample(string phase);
         int limit;
-        limit = strict ? NCONTROL : NJUDGED;
-        for (int i = 0; i < NCONTROL; i++) begin
+        limit = strict ? CONTROL_COUNT : JUDGED_COUNT;
+        for (int i = 0; i < CONTROL_COUNT; i++) begin
             bit released;
             released = i == RING_INDEX ? ring_released : core_released;
             if (!released) begin
-                if (i < NJUDGED && core_edges_in_reset > 3 && $isunknown(control[i]))
+                if (i < JUDGED_COUNT && core_edges_in_reset > 3 && $isunknown(control[i]))
                     in_reset_unknown++;
                 continue;
             end
@@ -267,16 +240,16 @@ module four_state_tb;
         sample("low");
     end
 
-    // the count and the end in one process, so that they see the same edge
+    // count and finish in one process so that both see the same edge
     always @(posedge clk_core) begin
         if (core_released)
             core_cycle++;
         if (core_cycle == cycles && !done) begin
             done = 1;
-            for (int i = 0; i < NCONTROL; i++)
+            for (int i = 0; i < CONTROL_COUNT; i++)
                 if (per_output[i] != 0)
                     $display("OUTPUT %s unknown in %0d samples", names[i], per_output[i]);
-            for (int i = NJUDGED; i < NCONTROL; i++)
+            for (int i = JUDGED_COUNT; i < CONTROL_COUNT; i++)
                 if (!strict)
                     $display("INFO %s (qualified by its valid, not judged) unknown in %0d of the samples",
                              names[i], info_unknown[i]);
@@ -290,7 +263,7 @@ module four_state_tb;
                      core_edges_in_reset, core_release_time, ring_edges_in_reset, ring_release_time);
             $display("INFO handshakes first leave 0 after clk_core edge %0d from the release", first_open);
             $display("RESULT outputs=%0d samples=%0d unknown=%0d hold_samples=%0d hold_open=%0d cycles=%0d mode=%s",
-                     strict ? NCONTROL : NJUDGED, samples, unknown, hold_samples, hold_open, cycles,
+                     strict ? CONTROL_COUNT : JUDGED_COUNT, samples, unknown, hold_samples, hold_open, cycles,
                      mode);
             $finish;
         end

@@ -43,7 +43,7 @@ bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['
 echo "idle_power: top $top_netlist, slice $slice_netlist, parasitics ${TOP_SPEF:-none} ${SLICE_SPEF:-}"
 
 mkdir -p "$work" || fail "cannot make $work"
-rm -rf "$work/obj" "$work"/*.saif "$work"/*.log "$work"/*.tsv "$work"/models.v "$work"/icg.v "$work"/stubs.v
+rm -rf "$work/obj" "$work"/*.saif "$work"/*.pins "$work"/*.log "$work"/*.tsv "$work"/*.v
 
 # cell models from the typical Liberty of each threshold voltage
 reads=()
@@ -71,9 +71,11 @@ python3 $here/power.py stubs --netlist "$top_netlist" --netlist "$slice_netlist"
 step "models of $(grep -c '^module' "$work/models.v") cells and $(grep -c '^`idle_power_icg' "$work/icg.v") clock gates"
 
 # bench on the netlists
-# Only the netlists' own nets are dumped, and most of them start with an underscore. The bench
-# stays out of the dump because Verilator 5.046 stops on its clocking blocks when they are traced.
-# The runs are short, so the C++ is built without optimization, which cuts its compile time.
+# Only the netlists' own nets are dumped. The bench stays out of the dump because Verilator 5.046
+# stops on its processes when they are traced. The runs are short, so the C++ is built without
+# optimization, which cuts its compile time.
+python3 $here/power.py rename --netlist "$top_netlist" --out "$work/top.v" || exit 1
+python3 $here/power.py rename --netlist "$slice_netlist" --out "$work/slice.v" || exit 1
 cat > "$work/power.vlt" <<EOF
 \`verilator_config
 tracing_off -file "tb/*"
@@ -82,10 +84,10 @@ tracing_off -file "$work/icg.v"
 tracing_off -file "$work/models.v"
 tracing_off -file "$work/stubs.v"
 EOF
-verilator --binary --timing --trace-saif --trace-underscore -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --trace-saif -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTITOP -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps -o Vpower \
   -Mdir "$work/obj" "$work/power.vlt" "$work/icg.v" "$work/models.v" "$work/stubs.v" $here/fakeram_256x128.v \
-  "$top_netlist" "$slice_netlist" $bench $here/probe.sv \
+  "$work/top.v" "$work/slice.v" $bench $here/probe.sv \
   > "$work/verilator.log" 2>&1 || fail "verilator could not build the bench (see $work/verilator.log)"
 step "bench built"
 
@@ -135,7 +137,7 @@ for window in idle workload; do
   python3 $here/power.py window --name $window --start "$work/${window}_start.saif" --end "$work/${window}_end.saif" \
     --start-ns "$start_ns" --end-ns "$end_ns" --period-ps "$(python3 -c "print($period_ns * 1000)")" \
     --netlist "$top_netlist" --netlist "$slice_netlist" --top rab_top --scope rab_tb/dut \
-    --flops '^(DFF|SDF|DHL|DLL|ASYNC)' --root-gates 'u_(core|fab)_gate' --out "$work/$window.saif" || exit 1
+    --registers '^(DFF|SDF|DHL|DLL|ASYNC)' --root-gates 'u_(core|fab)_gate' --out "$work/$window.saif" || exit 1
 done
 step "activity of both windows"
 
@@ -146,7 +148,10 @@ for window in idle workload; do
     sta -no_init -no_splash -exit $here/power.tcl > "$work/power_$window.log" 2>&1 \
     || fail "OpenSTA failed on the $window window (see $work/power_$window.log)"
   grep -q "^Error" "$work/power_$window.log" && fail "OpenSTA reported an error (see $work/power_$window.log)"
-  sed -n 's/^Annotated \([0-9]*\) pin activities\./idle_power: '$window' annotated \1 pins/p' "$work/power_$window.log"
+  annotated=$(sed -n 's/^Annotated \([0-9]*\) pin activities\./\1/p' "$work/power_$window.log")
+  [ "$annotated" = "$(cat "$work/$window.pins")" ] \
+    || fail "OpenSTA took ${annotated:-no} pin activities of the $(cat "$work/$window.pins") in $work/$window.saif"
+  echo "idle_power: $window annotated $annotated pins"
 done
 step "power of both windows"
 

@@ -1,9 +1,4 @@
 #!/bin/bash
-# usage: tests/scan_flush.sh DB [-c CHAINS] [DB [-c CHAINS] ...]
-#        SCAN_FLUSH_DB="DB ..." tests/scan_flush.sh
-# The first database (or netlist) is the design under test. Each later one is a block that it
-# instantiates, and the block's chain file applies to every instance. CHAINS defaults to the
-# scan_chains.txt beside its database. The work folder is $SCAN_FLUSH_WORK (build/flush).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,10 +13,8 @@ step() {
 
 started=$SECONDS
 here=tests/scan_flush
-work=${SCAN_FLUSH_WORK:-build/flush}
-libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
-# databases and their chain files
+# databases and chain files
 [ $# -gt 0 ] || set -- ${SCAN_FLUSH_DB:-}
 designs=()
 chains=()
@@ -45,6 +38,7 @@ for index in "${!designs[@]}"; do
   [ -s "${chains[$index]}" ] || fail "no chain file ${chains[$index]}"
 done
 
+work=${SCAN_FLUSH_WORK:-build/flush}
 mkdir -p "$work" || fail "cannot make $work"
 rm -rf "$work/obj" "$work"/netlist_* "$work"/stubs_* "$work"/response.txt "$work"/expected.json
 
@@ -69,7 +63,8 @@ for index in "${!designs[@]}"; do
 done
 step "netlists written"
 
-# cell models from the typical Liberty of each threshold voltage
+# models from the typical Liberty
+libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 reads=()
 for vt in L R SL; do
   for group in AO OA SIMPLE INVBUF SEQ; do
@@ -81,6 +76,8 @@ for vt in L R SL; do
 done
 yosys -q -l "$work/models.log" -p "${reads[*]} write_verilog -noattr $work/models.v" \
   > /dev/null 2>&1 || fail "yosys could not read the Liberty (see $work/models.log)"
+
+# clock gates
 skipped=$(grep -c '^Ignoring cell' "$work/models.log")
 others=$(grep '^Ignoring cell' "$work/models.log" \
   | grep -v '^Ignoring cell ICG[^ ]* with missing function on output IQ\.$')
@@ -95,8 +92,7 @@ step "models of $(grep -c '^module' "$work/models.v") cells from the Liberty and
 python3 $here/flush.py prepare --work "$work" --models "$work/models.v" \
   --seed "${SCAN_FLUSH_SEED:-1}" "${prepare[@]}" || exit 1
 
-# simulation; a block under the top is verilated once, as a hierarchical block. The build is
-# left to make below, since verilator's own parallel build verilates such a block twice at once.
+# verilate, blocks as hierarchical
 hierarchy=()
 [ ${#designs[@]} -gt 1 ] && hierarchy=(--hierarchical)
 verilator --cc --exe --main --timing "${hierarchy[@]}" -j 4 --timescale 1ps/1ps \
@@ -106,11 +102,13 @@ verilator --cc --exe --main --timing "${hierarchy[@]}" -j 4 --timescale 1ps/1ps 
   || fail "verilator could not read the design (see $work/verilator.log)"
 step "bench verilated"
 
-# the bench runs only a few thousand cycles, so the C++ is compiled without optimization,
-# which makes the build several times faster
+# build with make at -O0. Verilator's own parallel build verilates a hierarchical block
+# twice at once, and -O0 builds several times faster for a bench of a few thousand cycles.
 make -C "$work/obj" -j 4 -f Vscan_flush_bench.mk OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
   > "$work/build.log" 2>&1 || fail "the bench did not compile (see $work/build.log)"
 step "bench built"
+
+# shift and compare
 (cd "$work" && timeout 900 obj/Vscan_flush_bench > simulation.log 2>&1) \
   || fail "the simulation failed or timed out (see $work/simulation.log)"
 step "shifted"

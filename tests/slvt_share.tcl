@@ -1,16 +1,3 @@
-# SLVT share: instances by threshold flavor, from the master's suffix (_ASAP7_75t_SL,
-# _ASAP7_75t_L, _ASAP7_75t_R), over the functional standard cells of one or more
-# databases. Physical-only cells (fill and decap, LEF class CORE SPACER; taps, CORE
-# WELLTAP; end caps; antenna cells) and macros (CLASS BLOCK) are left out and counted
-# apart. Tie cells are functional and counted.
-#
-# usage, from the repository root:
-#   ODB=path.odb openroad -no_init -exit tests/slvt_share.tcl
-#   ODB="top.odb slice.odb*8" ...   several databases, each optionally weighted by its
-#                                   number of copies (a slice netlist inside the top)
-#   SLVT_MAX=32                     the bar in percent of instances (32, the specification's)
-# The last line is the verdict: PASS|FAIL slvt_share FIGURE ..., exit 1 on FAIL.
-
 set name slvt_share
 
 proc verdict {pass figure {reason ""}} {
@@ -22,6 +9,7 @@ proc verdict {pass figure {reason ""}} {
   exit 1
 }
 
+# settings
 if {![info exists ::env(ODB)] || [string trim $::env(ODB)] eq ""} {
   verdict 0 - "(set ODB to a database path)"
 }
@@ -41,7 +29,7 @@ proc physical_only {master} {
   return [regexp {^(FILL|DECAP|TAPCELL)} [$master getName]]
 }
 
-# counts by flavor: SL, L, R, other (a standard cell without one of the three suffixes)
+# counts by flavor
 proc count_database {path} {
   set db [odb::dbDatabase_create]
   if {[catch {odb::read_db $db $path} message]} {
@@ -52,6 +40,7 @@ proc count_database {path} {
     verdict 0 - "(no block in $path)"
   }
   set block [$chip getBlock]
+
   array set n {SL 0 L 0 R 0 other 0 physical 0 macro 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -65,6 +54,7 @@ proc count_database {path} {
       incr n(other)
     }
   }
+
   set result [list [$block getName] [array get n]]
   odb::dbDatabase_destroy $db
   return $result
@@ -72,11 +62,13 @@ proc count_database {path} {
 
 proc main {} {
   global bar
+
+  # databases, each with its copies
   array set total {SL 0 L 0 R 0 other 0 physical 0 macro 0}
   foreach entry [string trim $::env(ODB)] {
     set copies 1
     set path $entry
-    if {[regexp {^(.*)\*(\d+)$} $entry -> path copies]} {}
+    regexp {^(.*)\*(\d+)$} $entry -> path copies
     if {![file readable $path]} {
       verdict 0 - "(no database at $path)"
     }
@@ -91,6 +83,7 @@ proc main {} {
     }
   }
 
+  # share
   set functional [expr {$total(SL) + $total(L) + $total(R) + $total(other)}]
   if {$functional == 0} {
     verdict 0 0 "(no functional standard cells)"

@@ -1,37 +1,3 @@
-# Utilization and channels of a placed or floorplanned database.
-#
-# Utilization: the area of the standard cells, less the physical-only ones (fill and
-# decap, LEF class CORE SPACER; taps, CORE WELLTAP; end caps; antenna cells), over the
-# core area less the macros and their halos (each macro's box grown by its halo, or by
-# MACRO_HALO_X / MACRO_HALO_Y where it has none, clipped to the core, overlaps counted
-# once). The row area is reported beside it, as a cross-check: the flow cuts the rows
-# around each macro by the same halo.
-#
-# Channels: for every pair of macros (LEF class BLOCK) that face each other, east-west or
-# north-south, with no other macro between them over part of their common span, the
-# width of the gap between them and the length over which they face; and for every macro
-# the distance to each core edge that it faces with no macro between. A gap is a channel
-# where the two face each other over at least its width; a gap wider than the length
-# over which they face is an opening (a view across open space or through a slot
-# between other macros, such as a row channel seen end-on) and is listed, not judged. A channel between
-# macros wider than CHANNEL_MAX fails, except those listed in CHANNEL_STRIPS, which are
-# the plan's strips of logic rather than plain channels and are reported only. Distances
-# to the core edge are reported, not judged. Overlapping macros fail.
-#
-# usage, from the repository root:
-#   ODB=path.odb UTIL_MAX=60 openroad -no_init -exit tests/utilization_channels.tcl
-# settings (environment):
-#   ODB             the database (required)
-#   UTIL_MAX        utilization bar in percent (required)
-#   CHANNEL_MAX     channel bar in um (12, the specification's limit for plain channels)
-#   MACRO_HALO_X, MACRO_HALO_Y   halo in um for macros without one (2 and 2, as
-#                   MACRO_ROWS_HALO_X and _Y in flow/top/config.mk)
-#   CHANNEL_STRIPS  pairs A|B of instance-name patterns whose channel is a strip, not
-#                   judged (default "u_slice*|u_stage_out* u_slice*|u_prdt_cache*": the
-#                   top's east strip between the east slice column and the east SRAM
-#                   column, widened on purpose by the 2:1 outline, doc/specification.rst)
-# The last line is the verdict: PASS|FAIL utilization_channels FIGURE ..., exit 1 on FAIL.
-
 set name utilization_channels
 
 proc verdict {pass figure {reason ""}} {
@@ -66,7 +32,7 @@ proc physical_only {master} {
   return [regexp {^(FILL|DECAP|TAPCELL)} [$master getName]]
 }
 
-# area of the union of rectangles {x0 y0 x1 y1}, by compressed coordinates
+# area of a union of boxes
 proc union_area {rects} {
   if {![llength $rects]} { return 0.0 }
   set xs {}
@@ -99,7 +65,7 @@ proc union_area {rects} {
   return $area
 }
 
-# the length of the interval {lo hi} left after taking out the intervals in cuts
+# length of lo..hi outside the cuts
 proc interval_left {lo hi cuts} {
   set parts [list [list $lo $hi]]
   foreach cut $cuts {
@@ -125,8 +91,8 @@ proc interval_left {lo hi cuts} {
 
 proc is_strip {a b} {
   foreach pair [setting CHANNEL_STRIPS {u_slice*|u_stage_out* u_slice*|u_prdt_cache*}] {
-    lassign [split $pair |] pa pb
-    if {([string match $pa $a] && [string match $pb $b]) || ([string match $pa $b] && [string match $pb $a])} {
+    lassign [split $pair |] first second
+    if {([string match $first $a] && [string match $second $b]) || ([string match $first $b] && [string match $second $a])} {
       return 1
     }
   }
@@ -134,6 +100,7 @@ proc is_strip {a b} {
 }
 
 proc main {} {
+  # settings
   if {[setting ODB ""] eq ""} {
     verdict 0 - "(set ODB to a database path)"
   }
@@ -149,6 +116,7 @@ proc main {} {
   set halo_x [number MACRO_HALO_X 2]
   set halo_y [number MACRO_HALO_Y 2]
 
+  # core
   read_db $path
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -175,9 +143,9 @@ proc main {} {
         verdict 0 - "(macro [$inst getName] is not placed)"
       }
       set box [$inst getBBox]
-      set r [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
-               [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
-      lappend macros [list [$inst getName] [$master getName] {*}$r]
+      set bounds [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
+                    [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
+      lappend macros [list [$inst getName] [$master getName] {*}$bounds]
       set halo [$inst getHalo]
       if {$halo ne "NULL"} {
         set hx0 [expr {[$halo xMin] / $unit}]
@@ -187,11 +155,11 @@ proc main {} {
       } else {
         lassign [list $halo_x $halo_y $halo_x $halo_y] hx0 hy0 hx1 hy1
       }
-      lassign $r x0 y0 x1 y1
-      set g [list [expr {max($cx0, $x0 - $hx0)}] [expr {max($cy0, $y0 - $hy0)}] \
-               [expr {min($cx1, $x1 + $hx1)}] [expr {min($cy1, $y1 + $hy1)}]]
-      if {[lindex $g 0] < [lindex $g 2] && [lindex $g 1] < [lindex $g 3]} {
-        lappend blocked $g
+      lassign $bounds x0 y0 x1 y1
+      set grown [list [expr {max($cx0, $x0 - $hx0)}] [expr {max($cy0, $y0 - $hy0)}] \
+                   [expr {min($cx1, $x1 + $hx1)}] [expr {min($cy1, $y1 + $hy1)}]]
+      if {[lindex $grown 0] < [lindex $grown 2] && [lindex $grown 1] < [lindex $grown 3]} {
+        lappend blocked $grown
       }
     } elseif {[physical_only $master]} {
       incr physical
@@ -201,6 +169,7 @@ proc main {} {
     }
   }
 
+  # utilization
   set macro_area [union_area $blocked]
   set free [expr {$core_area - $macro_area}]
   if {$free <= 0} {
@@ -234,19 +203,20 @@ proc main {} {
     for {set j 0} {$j < $count} {incr j} {
       if {$i == $j} continue
       lassign [lindex $macros $j] bn bm bx0 by0 bx1 by1
-      # overlap
+      # overlapping macros
       if {$i < $j && $ax0 < $bx1 - $epsilon && $bx0 < $ax1 - $epsilon && $ay0 < $by1 - $epsilon && $by0 < $ay1 - $epsilon} {
         lappend overlaps "$an and $bn"
       }
       foreach axis {x y} {
         if {$axis eq "x"} {
-          # b east of a, facing over their common y span
+          # b east of a
           set gap [expr {$bx0 - $ax1}]
           set lo [expr {max($ay0, $by0)}]
           set hi [expr {min($ay1, $by1)}]
           set near $ax1
           set far $bx0
         } else {
+          # b north of a
           set gap [expr {$by0 - $ay1}]
           set lo [expr {max($ax0, $bx0)}]
           set hi [expr {min($ax1, $bx1)}]
@@ -254,18 +224,22 @@ proc main {} {
           set far $by0
         }
         if {$gap < -$epsilon || $hi - $lo <= $epsilon} continue
+
+        # macros between them
         set cuts {}
         foreach other $macros {
-          lassign $other cn cm cx0_ cy0_ cx1_ cy1_
+          lassign $other cn cm ox0 oy0 ox1 oy1
           if {$cn eq $an || $cn eq $bn} continue
           if {$axis eq "x"} {
-            if {$cx0_ < $far && $cx1_ > $near} { lappend cuts [list $cy0_ $cy1_] }
+            if {$ox0 < $far && $ox1 > $near} { lappend cuts [list $oy0 $oy1] }
           } else {
-            if {$cy0_ < $far && $cy1_ > $near} { lappend cuts [list $cx0_ $cx1_] }
+            if {$oy0 < $far && $oy1 > $near} { lappend cuts [list $ox0 $ox1] }
           }
         }
         set length [interval_left $lo $hi $cuts]
         if {$length <= $epsilon} continue
+
+        # openings and strips not judged
         set gap [expr {max(0.0, $gap)}]
         set strip [is_strip $an $bn]
         set opening [expr {$length < $gap - $epsilon}]

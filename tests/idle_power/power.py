@@ -2,6 +2,8 @@
 
 stubs: lists the masters of the netlists that have no cell model, and writes an empty module for
 each one whose instances have no connection (taps, fillers, decaps).
+rename: copies a netlist for simulation with each name that starts with an underscore prefixed,
+since Verilator dumps no such signal (its option that would stops on the bench's processes).
 window: takes the dump of a start run off that of an end run and writes the SAIF of the window
 onto the pins of the netlists' cells, for OpenSTA's read_saif.
 ratio: sums the standard cells of power.tcl's tables and judges idle power against full load.
@@ -167,6 +169,31 @@ def pin_bits(pin, count):
     return [bit_name(pin, index) for index in range(count - 1, -1, -1)]
 
 
+def dump_name(net):
+    return RENAMED + net if net.startswith("_") else net
+
+
+RENAMED = "n"
+
+
+def rename(arguments):
+    text = Path(arguments.netlist).read_text()
+    names = set(re.findall(r"(?<![\w$\\])[A-Za-z_][\w$]*", text))
+    clashes = sorted(name for name in names if name.startswith("_") and RENAMED + name in names)
+    if clashes:
+        raise Failure(f"{arguments.netlist}: {RENAMED}{clashes[0]} is already a name")
+    for module in read_netlist(arguments.netlist).values():
+        ports = [port for port in module.ports if port.startswith("_")]
+        if ports:
+            raise Failure(f"{module.name}: port {ports[0]} starts with an underscore")
+
+    def renamed(match):
+        word = match.group(0)
+        return dump_name(word) if not word.startswith("\\") else word
+
+    Path(arguments.out).write_text(TOKEN.sub(renamed, text))
+
+
 # masters
 
 def stubs(arguments):
@@ -208,9 +235,11 @@ def read_saif(path):
             match = net_line.match(line)
             if match:
                 name, _, high, toggles = match.groups()
-                scopes.setdefault("/".join(stack), {})[name] = (int(high), int(toggles))
+                scopes.setdefault("/".join(part for part in stack if part), {})[name] = (int(high), int(toggles))
             elif stripped.startswith("(INSTANCE "):
                 stack.append(stripped.split(None, 1)[1])
+            elif stripped == "(NET":
+                stack.append(None)
             elif stripped == ")":
                 if stack:
                     stack.pop()
@@ -245,7 +274,8 @@ def window(arguments):
     if arguments.top not in modules:
         raise Failure(f"no module {arguments.top} in the netlists")
 
-    summary = {"pins": 0, "missing": 0, "flops": 0, "clocked": 0, "gates": 0, "open": 0}
+    summary = {"entries": 0, "pins": 0, "missing": 0}
+    levels = {}
     roots = []
     lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )",
              "(TIMESCALE 1 ps)", f"(DURATION {duration})"]
@@ -253,6 +283,7 @@ def window(arguments):
     def activity(start, end, net, where):
         if net in ("1'b0", "1'b1"):
             return (duration if net == "1'b1" else 0, 0)
+        net = dump_name(net)
         if net not in end:
             return None
         high, toggles = end[net]
@@ -268,17 +299,20 @@ def window(arguments):
         high, toggles = values
         return f"({name} (T0 {duration - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))"
 
-    def emit(module, scope, depth):
+    def emit(module, scope, depth, level):
+        counts = levels.setdefault(level, {"registers": 0, "clocked": 0, "gates": 0, "open": 0})
         start = find_scope(start_scopes, scope, arguments.start)
         end = find_scope(end_scopes, scope, arguments.end)
         indent = " " * depth
+        # the ports of the top only, since OpenSTA takes no activity on a hierarchical pin
         nets = []
-        for port in module.ports:
-            bits = expression_bits([port], module, f"{module.name} port {port}")
-            for bit in bits:
+        for port in module.ports if module.name == arguments.top else []:
+            for bit in expression_bits([port], module, f"{module.name} port {port}"):
                 values = activity(start, end, bit, scope)
-                if values is not None:
-                    nets.append(entry(bit, values))
+                if values is None:
+                    raise Failure(f"{scope}: no activity for port {bit}")
+                nets.append(entry(bit, values))
+        summary["entries"] += len(nets)
         if nets:
             lines.append(indent + "(NET")
             lines.extend(indent + " " + net for net in nets)
@@ -287,7 +321,7 @@ def window(arguments):
             where = f"{scope}/{name}"
             if master in modules:
                 lines.append(f"{indent}(INSTANCE {name}")
-                emit(modules[master], f"{scope}/{name}", depth + 1)
+                emit(modules[master], f"{scope}/{name}", depth + 1, name)
                 lines.append(indent + ")")
                 continue
             pins = []
@@ -308,13 +342,14 @@ def window(arguments):
                     if pin == "CLK":
                         clock_toggles = values[1]
                     if pin == "GCLK":
-                        summary["gates"] += 1
-                        summary["open"] += values[1] > 0
+                        counts["gates"] += 1
+                        counts["open"] += values[1] > 0
                         if re.search(arguments.root_gates, where):
                             roots.append((where, values[1]))
-            if re.match(arguments.flops, master):
-                summary["flops"] += 1
-                summary["clocked"] += bool(clock_toggles)
+            if re.match(arguments.registers, master):
+                counts["registers"] += 1
+                counts["clocked"] += bool(clock_toggles)
+            summary["entries"] += len(pins)
             if pins:
                 lines.append(f"{indent}(INSTANCE {name}")
                 lines.append(indent + " (NET")
@@ -323,17 +358,19 @@ def window(arguments):
                 lines.append(indent + ")")
 
     lines.append(f" (INSTANCE {arguments.top}")
-    emit(modules[arguments.top], arguments.scope, 2)
+    emit(modules[arguments.top], arguments.scope, 2, "top")
     lines.append(" )")
     lines.append(")")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
+    Path(arguments.out).with_suffix(".pins").write_text(f"{summary['entries']}\n")
 
     cycles = duration / arguments.period_ps
     print(f"idle_power: {arguments.name} window {arguments.start_ns:.3f} to {arguments.end_ns:.3f} ns "
           f"({cycles:.0f} clk_core cycles)")
     print(f"idle_power: {arguments.name} {summary['pins']} connected pins, {summary['missing']} without activity")
-    print(f"idle_power: {arguments.name} {summary['clocked']} of {summary['flops']} flip-flops clocked, "
-          f"{summary['open']} of {summary['gates']} clock gates open at some time")
+    for level, counts in levels.items():
+        print(f"idle_power: {arguments.name} {level}: {counts['clocked']} of {counts['registers']} registers clocked, "
+              f"{counts['open']} of {counts['gates']} clock gates open at some time")
     for where, toggles in roots:
         print(f"idle_power: {arguments.name} {where} {toggles / 2 / cycles:.3f} pulses a core cycle")
     if summary["missing"]:
@@ -415,6 +452,9 @@ def main():
     command.add_argument("--models", action="append", required=True)
     command.add_argument("--known", action="append", default=[])
     command.add_argument("--out", required=True)
+    command = commands.add_parser("rename")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--out", required=True)
     command = commands.add_parser("window")
     command.add_argument("--name", required=True)
     command.add_argument("--start", required=True)
@@ -425,7 +465,7 @@ def main():
     command.add_argument("--netlist", action="append", required=True)
     command.add_argument("--top", required=True)
     command.add_argument("--scope", required=True)
-    command.add_argument("--flops", required=True)
+    command.add_argument("--registers", required=True)
     command.add_argument("--root-gates", required=True)
     command.add_argument("--out", required=True)
     command = commands.add_parser("ratio")
@@ -434,7 +474,7 @@ def main():
     command.add_argument("--limit", type=float, required=True)
     arguments = parser.parse_args()
     try:
-        {"stubs": stubs, "window": window, "ratio": ratio}[arguments.command](arguments)
+        {"stubs": stubs, "rename": rename, "window": window, "ratio": ratio}[arguments.command](arguments)
     except (Failure, OSError, ValueError) as error:
         print(f"FAIL idle_power_ratio {error}")
         sys.exit(1)

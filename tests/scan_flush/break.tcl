@@ -1,12 +1,7 @@
-# usage: FLUSH_DB=in.odb FLUSH_CHAINS=scan_chains.txt FLUSH_BROKEN=out.odb \
-#          FLUSH_BREAK="swap 3 100 3 600, tie 11 50" openroad -no_init -exit break.tcl
-# A copy of a stitched database with broken chains, on which tests/scan_flush.sh must fail.
-# swap CHAIN POSITION CHAIN POSITION exchanges the SI nets of two flip-flops, and tie CHAIN
-# POSITION ties one SI low. Positions count the flip-flops of a chain from scan_in, from 0.
-
 read_db $::env(FLUSH_DB)
 set block [ord::get_db_block]
 
+# chain members
 set file [open $::env(FLUSH_CHAINS)]
 while {[gets $file line] >= 0} {
   set words [split [string trim $line]]
@@ -28,6 +23,7 @@ proc scan_input {chain position} {
   return [$inst findITerm SI]
 }
 
+# breaks
 foreach action [split $::env(FLUSH_BREAK) ,] {
   set words [string trim $action]
   switch [lindex $words 0] {

@@ -1,5 +1,5 @@
-// The Liberty describes the clock gates only by a state table, which read_liberty skips.
-// Each is modelled here as its enable latch, transparent while CLK is low, and an AND.
+// read_liberty skips the clock gates, which the Liberty gives only as a state table,
+// so each is modelled here as its enable latch and an AND
 `define rab_flush_icg(name) \
 module name (input CLK, input ENA, input SE, output GCLK); \
   reg enabled; \

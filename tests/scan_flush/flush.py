@@ -22,7 +22,7 @@ class Failure(Exception):
     pass
 
 
-# names as the chain file (odb) and the netlist (Verilog) escape them
+# unescaped names
 def plain(name):
     if name.startswith("\\"):
         return name[1:]
@@ -104,9 +104,8 @@ def check_members(chains, instances, label):
                 raise Failure(f"{label} chain {index}: lockup {name} is {cell or 'not in the netlist'}")
 
 
-# A block's chain file applies to each of its instances. Chain n of instance s is chain
-# s * (chains of the block) + n at the top, s being the number that ends the instance name
-# (u_slice3 carries chains 36 to 47).
+# chain n of instance s of a block is chain s * (block chains) + n at the top, where s
+# is the number that ends the instance name (u_slice3 carries chains 36 to 47)
 def expected_chains(designs):
     top_name, top_modules = designs[0]["top"], designs[0]["modules"]
     top_instances = top_modules[top_name]["instances"]
@@ -174,7 +173,7 @@ def prepare(args):
         for _ in range(cycles):
             file.write(format(generator.getrandbits(width), f"0{width}b") + "\n")
 
-    # shift mode: every clock port on the shift clock, resets released, other inputs at 0
+    # shift-mode connections
     connections = []
     for name, (direction, port_width) in sorted(ports.items()):
         if name in ("scan_in", "scan_out"):
@@ -201,7 +200,7 @@ module scan_flush_bench;
     {pins}
   );
 
-  // 100 MHz shift clock, scan_in set while it is low and scan_out read just before it rises
+  // 100 MHz shift clock
   initial begin
     $readmemb("stimulus.mem", stimulus);
     file = $fopen("response.txt", "w");
@@ -218,7 +217,7 @@ endmodule
 """
     (work / "bench.sv").write_text(bench)
 
-    # empty models of the physical cells, unless the Liberty models hold them already
+    # stubs of physical cells
     modelled = set(re.findall(r"^module\s+(\S+?)\s*\(", Path(args.models).read_text(), re.M))
     stubs = set()
     for names in args.stubs:
@@ -269,13 +268,13 @@ def check(args):
         index = int(key)
         length = chain["length"]
         flops += length
-        # the kit's scan flip-flops have only QN, so every stage inverts
+        # every stage inverts, since the kit's scan flip-flops have only QN
         inverted = length % 2
         column = width - 1 - index
         sent = bits_of(stimulus, column)
         seen = bits_of(response, column)
 
-        # cycle t of scan_out carries bit t - length of scan_in
+        # scan_out at t is scan_in at t - length
         compared = cycles - length
         mask = (1 << compared) - 1
         difference = ((seen >> length) ^ sent ^ (mask if inverted else 0)) & mask
