@@ -483,9 +483,10 @@ module rab_axi_memory (
     end
 
     // next cycle
-    aw_ready_now = !aw_hold && chance(aw_ready_percent);
-    w_ready_now = !w_hold && chance(w_ready_percent);
-    ar_ready_now = !ar_hold && chance(ar_ready_percent);
+    // a slave may wait for valid before it raises ready, as AXI4 allows
+    aw_ready_now = !aw_hold && (!ready_after_valid || aw_waiting) && chance(aw_ready_percent);
+    w_ready_now = !w_hold && (!ready_after_valid || w_waiting) && chance(w_ready_percent);
+    ar_ready_now = !ar_hold && (!ready_after_valid || ar_waiting) && chance(ar_ready_percent);
     cb.awready_q <= aw_ready_now;
     cb.wready_q <= w_ready_now;
     cb.arready_q <= ar_ready_now;

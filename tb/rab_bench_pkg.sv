@@ -18,6 +18,7 @@ package rab_bench_pkg;
   int read_latency_low = 2;
   int read_latency_high = 24;
   bit read_interleave = 1;
+  bit ready_after_valid = 0;
 
   class address_range;
     bit [39:0] low;

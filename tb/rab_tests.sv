@@ -745,8 +745,8 @@ package rab_test_pkg;
         "hazard": return 80000;
         "prdt": return 90000;
         "rtt_order": return 70000;
-        "errors": return 80000;
-        "close": return 70000;
+        "errors": return 100000;
+        "close": return 90000;
         "drop_drain": return 70000;
         "reset_core": return 90000;
         "reset_ring": return 90000;
@@ -765,11 +765,12 @@ package rab_test_pkg;
       return tag;
     endfunction
 
+    // spare adds PRDT entries past the expected length
     task setup_plain(int tag, bit direction, longint length, int style, longint entry_size = 65536,
-                               bit garbage = 0);
+                               bit garbage = 0, longint spare = 0);
       bit [39:0] bases [$];
       longint sizes [$];
-      plan_prdt(length, style, bases, sizes, entry_size);
+      plan_prdt(length + spare, style, bases, sizes, entry_size);
       setup_tag(tag, direction, length, bases, sizes, garbage);
     endtask
 
@@ -779,7 +780,8 @@ package rab_test_pkg;
         ring_wait(1);
     endtask
 
-    task setup_many(int list [$], bit directions [$], longint lengths [$], int styles [$], bit garbage = 0);
+    task setup_many(int list [$], bit directions [$], longint lengths [$], int styles [$], bit garbage = 0,
+                    longint spare = 0);
       foreach (list[i]) begin
         automatic int tag = list[i];
         automatic bit direction = directions[i];
@@ -788,7 +790,7 @@ package rab_test_pkg;
         forks_running++;
         fork
           begin
-            setup_plain(tag, direction, length, style, 65536, garbage);
+            setup_plain(tag, direction, length, style, 65536, garbage, spare);
             forks_running--;
           end
         join_none
@@ -963,13 +965,15 @@ package rab_test_pkg;
       read_latency_low = 2;
       read_latency_high = 60;
       start_background();
-      // the second and third rounds reuse the tags of the first with new PRDTs, lengths and directions
+      // the second and third rounds reuse the tags of the first with new PRDTs, lengths and directions, and in
+      // the second the host memory raises each AXI ready only after it has seen the valid
       for (int round = 0; round < 3; round++) begin
         int list [$];
         bit directions [$];
         longint lengths [$];
         int styles [$];
         frame frames [$];
+        ready_after_valid = round == 1;
         for (int i = 0; i < 8; i++) begin
           if (round == 0)
             reuse.push_back(pick_tag());
@@ -1110,6 +1114,41 @@ package rab_test_pkg;
       wait_quiet();
       close_tag(tag);
       tag_in_use.delete(tag);
+
+      // every write entry of each slice holds a write that a later line overlaps while another entry is free,
+      // first with seven lines whose B return one after another and then with eight lines whose first B returns early
+      for (int round = 0; round < 2; round++) begin
+        int list [$];
+        bit directions [$];
+        longint lengths [$];
+        int styles [$];
+        int lines;
+        lines = round == 0 ? 7 : 8;
+        for (int s = 0; s < SLICES; s++) begin
+          list.push_back(pick_tag(s));
+          directions.push_back(0);
+          lengths.push_back(65536);
+          styles.push_back(0);
+        end
+        setup_many(list, directions, lengths, styles);
+        foreach (list[i])
+          for (int k = 0; k < lines; k++) begin
+            bit [39:0] address;
+            address = tags[list[i]].entry_base[0] + 40'(64 * k);
+            add_range(slow_writes, address, address + 40'd63,
+                      round == 0 ? 300 + 200 * k : (k == 0 ? 100 : 600));
+          end
+        foreach (list[i])
+          send(data_in_frame(list[i], 0, 64 * lines));
+        for (int k = round == 0 ? 0 : lines - 1; k < lines; k++)
+          foreach (list[i])
+            send(data_in_frame(list[i], 64 * k, 32));
+        foreach (list[i])
+          send(data_in_frame(list[i], 1024, 64));
+        wait_quiet();
+        slow_writes.delete();
+        finish_many(list);
+      end
 
       finish_all();
     endtask
@@ -1427,6 +1466,52 @@ package rab_test_pkg;
       list.push_back(overrun_out);
       finish_many(list);
 
+      // a refill error in each slice while every other tag is open and walks the entries of its PRDT
+      begin
+        int walkers [$];
+        int failing [$];
+        bit directions [$];
+        longint lengths [$];
+        int styles [$];
+        frame frames [$];
+        for (int tag = 0; tag < tag_count(); tag++) begin
+          tag_in_use[tag] = 1;
+          if (tag % tags_per_slice == slice_of(tag)) begin
+            failing.push_back(tag);
+            continue;
+          end
+          walkers.push_back(tag);
+          directions.push_back(random_range(0, 1));
+          lengths.push_back(random_range(64, 1024));
+          styles.push_back(3);
+        end
+        setup_many(walkers, directions, lengths, styles, 0, 1024);
+        foreach (failing[i]) begin
+          bit [39:0] bases [$];
+          longint sizes [$];
+          bit [39:0] table_base;
+          plan_prdt(4096, 0, bases, sizes);
+          table_base = region_cursor;
+          add_range(read_errors, table_base, table_base + 40'hFFF, 0);
+          add_range(slow_reads, table_base, table_base + 40'hFFF, 200);
+          setup_tag(failing[i], 0, 4096, bases, sizes);
+          if (tags[failing[i]].table_base < table_base || tags[failing[i]].table_base > table_base + 40'hFFF)
+            fail("bench: the PRDT table moved");
+          wait_status(failing[i], 4, 1);
+          read_errors.delete();
+          slow_reads.delete();
+        end
+        foreach (walkers[i])
+          read_status(walkers[i], value);
+        foreach (walkers[i])
+          queue_transfer(walkers[i], 4, 400, 1, frames);
+        shuffle_frames(frames);
+        send_all(frames);
+        wait_quiet();
+        finish_many(walkers);
+        finish_many(failing);
+      end
+
       // a failed tag opens clean again
       setup_plain(writer, 0, 1024, 0);
       send(data_in_frame(writer, 0, 1024));
@@ -1556,37 +1641,51 @@ package rab_test_pkg;
         tag_in_use.delete(reader);
       end
 
-      // an RTT that waits for data-out space behind a full staging is dropped when its tag is closed
-      begin
+      // RTTs that wait for data-out space behind a full staging are dropped when their tags are closed, with a
+      // waiter in each slice over two passes
+      for (int pass = 0; pass < 2; pass++) begin
         int fillers [2];
-        int waiter;
+        int waiters [$];
+        bit directions [$];
+        longint lengths [$];
+        int styles [$];
         longint drops;
         fillers[0] = pick_tag(0);
         fillers[1] = pick_tag(7);
-        waiter = pick_tag(5);
         setup_plain(fillers[0], 1, 8192, 2);
         setup_plain(fillers[1], 1, 8192, 3);
-        setup_plain(waiter, 1, 4096, 0);
+        for (int s = 4 * pass; s < 4 * pass + 4; s++) begin
+          waiters.push_back(pick_tag(s));
+          directions.push_back(1);
+          lengths.push_back(4096);
+          styles.push_back(0);
+        end
+        setup_many(waiters, directions, lengths, styles);
         sink_hold = 1;
         send(rtt_frame(fillers[0], 0, 8192));
         send(rtt_frame(fillers[1], 0, 8192));
-        send(rtt_frame(waiter, 0, 1024));
+        foreach (waiters[i])
+          send(rtt_frame(waiters[i], 0, 1024));
         wait_source_idle();
         core_wait(300);
         drops = drop_count;
-        close_tag(waiter, 0);
+        foreach (waiters[i])
+          close_tag(waiters[i], 0);
         core_wait(300);
         sink_hold = 0;
-        wait_closed(waiter);
+        foreach (waiters[i])
+          wait_closed(waiters[i]);
         wait_quiet();
-        if (drop_count != drops + 1)
-          fail($sformatf("the RTT of tag %0d that waited for data-out space was not dropped at its close", waiter));
+        foreach (waiters[i])
+          tag_in_use.delete(waiters[i]);
+        if (drop_count != drops + waiters.size())
+          fail($sformatf("%0d of the %0d RTTs that waited for data-out space were dropped at their tags' close",
+                         drop_count - drops, waiters.size()));
         check_counters();
         list.push_back(fillers[0]);
         list.push_back(fillers[1]);
         finish_many(list);
         list.delete();
-        tag_in_use.delete(waiter);
       end
 
       // a tag that reached its second window opens again with a PRDT of one entry
