@@ -74,6 +74,7 @@ image-slice:
 
 # the top's flow, which takes the slice's abstract
 top: abstract-slice
+	$(MAKE) --no-print-directory cts-top
 	$(TOP_FLOW) finish
 
 signoff: top

@@ -9,7 +9,7 @@ SLICE_PLACED_WORK = $(TOP_WORK)/slice_placed
 SLICE_PLACED_VIEWS = $(SLICE_PLACED_WORK)/results/asap7/rab_slice/$(SLICE_VARIANT)
 TOP_FLOW = $(TOP) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 
-.PHONY: slice-placed-views synth-top floorplan-top place-top early-top image-top bumps-top
+.PHONY: slice-placed-views synth-top floorplan-top place-top cts-top early-top image-top bumps-top
 
 # one session for each corner, since a session with several gives every view the slow clock-to-output
 slice-placed-views: place-slice
@@ -27,6 +27,12 @@ floorplan-top:
 
 place-top:
 	$(TOP_FLOW) place
+
+# clock trees in two sessions (flow/top/cts.tcl), then the stock copy step
+cts-top: place-top
+	$(TOP_FLOW) RUN_SCRIPT=flow/top/cts.tcl RUN_LOG_NAME_STEM=4_0_cts_core CTS_DOMAIN=core run
+	$(TOP_FLOW) RUN_SCRIPT=flow/top/cts.tcl RUN_LOG_NAME_STEM=4_1_cts CTS_DOMAIN=fab run
+	$(TOP_FLOW) do-4_cts
 
 early-top: place-top
 	signoff run signoff/rab_top.toml --early $(TOP_RESULTS)/3_place.odb -D slice=$(TOP_SLICE_VIEWS)

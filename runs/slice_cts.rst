@@ -1,0 +1,79 @@
+Slice scan and clock tree
+=========================
+
+The slice takes scan after its floorplan (``flow/common/scan.tcl``): 19,568 flip-flops become SDFH scan flip-flops, and the four first stages of the ring node's synchronizers keep plain flip-flops. The outline counts the scan flip-flops' extra width (1,426.5 um2 on 9,908.1 um2 of synthesized cells), so the starting utilization stays at 58.0% with scan. Chains are stitched after the first global placement: 11 chains of 1,764 or 1,765 flip-flops on the ``clk_core`` family and one of 155 on ``clk_ring``.
+
+Trial tree
+----------
+
+The first tree was built on a placement whose chains passed between clock branches only where the root changed (two lockup latches), with low-Vt BUFx12 clock buffers. The flow's hold repair after the tree did not converge and was stopped:
+
+::
+
+   repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+       11240 |       0 |   11881 |            0 |    +7.1% | -140.558 | -18436.996 | u_ring_node.core_error$_DFF_P_/SI
+
+A copy of that tree, timed alone (``report_clock_latency``, slow corner, placement parasitics), gave the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - mean insertion (ps)
+     - min to max (ps)
+   * - clk_core
+     - 19,144
+     - 526.9
+     - 486.0 to 579.6
+   * - clk_fab
+     - 272
+     - 292.4
+     - 278.7 to 333.0
+   * - clk_ring
+     - 158
+     - 163.1
+     - 161.3 to 165.1
+
+At the fast corner 7,869 shift paths (SI pins) and 609 functional paths (D pins) failed hold, down to -109 ps. The shift paths joined flip-flops under different clock gates, whose subtrees the tree builder balances only to within about 90 ps, and the functional ones crossed from ``clk_fab`` to ``clk_core``, whose trees are built apart (``u_rtt.error_q`` to ``u_rtt.credit_error``: clk_fab arrives at 243 ps, clk_core at 508 ps, slack -135 ps).
+
+Fixes
+-----
+
+- Chains take the flip-flops of one leaf clock net together, the nets in serpentine order of their centres, and pass from one net to the next through a lockup latch (226 in the slice).
+- After the tree, ``flow/common/clock_balance.tcl`` puts delay buffers after the ``clk_fab`` port until its registers' mean arrival meets ``clk_core``'s.
+- The tree uses super-low-Vt BUFx12 buffers.
+- The flow no longer repairs ``scan_en`` for setup in the functional mode, where it is static (19,361 SE pins had been reported as setup misses at placement).
+
+Result
+------
+
+The tree after these fixes (``4_1_cts.log``):
+
+::
+
+   clock balance: clk_core 451.3 ps, clk_fab 219.9 ps after 0 delay buffers
+   clock balance: clk_core 451.3 ps, clk_fab 458.2 ps after 11 delay buffers
+   [INFO RSZ-0032] Inserted 3214 hold buffers.
+       final |       1 |      75 |        5 |      0 |     1 |    +0.0% | -160.978 |   -78501.2 |     -259.5 |      2 | u_core_gate.u_icg/ENA
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial tree
+     - after the fixes
+   * - mean clk_core insertion
+     - 526.9 ps
+     - 451.3 ps
+   * - clk_fab against clk_core (mean)
+     - -234.5 ps
+     - +6.9 ps
+   * - hold buffers
+     - 11,881, not converged (+7.1% area)
+     - 3,214, every path met with 10 ps of margin (+1.9% area)
+   * - worst setup slack
+     - not reached
+     - -161 ps on two endpoints
+
+The two setup misses are the enables of the root clock gates (``u_core_gate`` and ``u_fab_gate``). Their clock pins sit at the top of the tree, about 370 ps ahead of the registers' mean arrival from which the ``wake`` port's budget counts. They are open (see ``signoff/pending``): the enable needs a register on an early branch, or a budget for ``wake`` that counts from the gate.
