@@ -97,5 +97,6 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # slice_index is tied at the top to the slice's number, so its paths into the ring node's
-# clk_ring logic never carry a change
-set_false_path -from [get_ports slice_index*] -to [get_clocks clk_ring]
+# clk_ring logic never carry a change; they are bounded by one ring period in place of the
+# core period that bounds the crossings above
+set_max_delay 5000 -ignore_clock_latency -from [get_ports slice_index*] -to [get_clocks clk_ring]
