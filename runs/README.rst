@@ -95,10 +95,46 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - 40,390 synthesized
      - die 350.5 x 700.9 um
 
+   * - slice_scan
+     - slice, *T* = 12, scan
+     - e723469 (global route of 0f0d0ae)
+     - clock tree; global route with 891 overflowing gcells; detailed route running when recorded
+     - +3.4 placed (ideal clocks), -161.0 after the tree
+     - -259.5 after the tree (2 endpoints)
+     - met with 3,214 buffers (margin 10 ps)
+     - 891 (M2 450, M4 382)
+     - not routed
+     - 63,161 placed, 67,701 after the tree
+     - 58.0% at the start, 62.4% after the tree
+   * - top_scan
+     - top, slices as placed abstracts
+     - RTL of cc0c7bf, flow of e723469
+     - detailed placement with setup repair
+     - -166.6 (-505.5 before repair)
+     - -1,439
+     - not judged (placed-slice views)
+     - not routed
+     - not routed
+     - 75,233 with the macros
+     - die from the 114.2 x 171.2 um slice
+   * - top_cts
+     - top, slices as views after their tree
+     - 899d5d6
+     - clock tree in two sessions; stopped in timing repair
+     - -1,362
+     - -992,142
+     - 
+     - not routed
+     - not routed
+     - 
+     - 
+
 Records
 -------
 
 - ``tags_per_slice.rst``: the first synthesis and the choice of ``TAGS_PER_SLICE``.
 - ``slice_place.rst``: the slice's first placements.
 
-- ``top_place.rst``: the top's placements; ``top_place.png`` is top_place12.
+- ``top_place.rst``: the top's first placements (top_place16, top_place12).
+- ``slice_cts.rst``: scan, the clock tree and its hold repair in the slice; ``slice_cts.png`` is the slice after its tree, coloured by unit.
+- ``top_cts.rst``: the top's scan, placement and clock tree; ``top_place.png`` is top_scan.
