@@ -80,6 +80,9 @@ export HOLD_SLACK_MARGIN = 10
 # congestion left after ten rounds goes to the detailed router, which clears local overflow,
 # in place of stopping the flow
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the repairs after global routing reroute incrementally, which stops on the same overflow
+# (GRT-0232), so they wait for the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/top/fastroute.tcl
