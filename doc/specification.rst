@@ -624,21 +624,21 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``idle``
      - link up, no tag open and the ring quiet, the activity for idle power
    * - ``random``
-     - random frame sizes, offsets, tags and back-pressure on every port, taking both stagings through empty, four words and full
+     - random frame sizes, offsets, tags and back-pressure on every port, taking both stagings through empty, four words and full, and in a second round AXI ready raised only after valid
    * - ``hazard``
-     - frames of one tag that overlap in host bytes, and disjoint bytes of one line, with slow B responses
+     - frames of one tag that overlap in host bytes, and disjoint bytes of one line, with slow B responses, and in every slice a later line overlapping each write entry in turn
    * - ``prdt``
-     - unaligned entries, entry edges off 16 bytes in both directions, frames away from the tag's window, a forced miss in one slice while the others stream, and 4 KB entries with the figures of that case
+     - unaligned entries, entry edges off 16 bytes in both directions, frames away from the tag's window, a seek across a 256 KB entry edge at offset 1 MiB, a forced miss in one slice while the others stream, and 4 KB entries with the figures of that case
    * - ``rtt_order``
      - several RTTs with the first missing in the PRDT cache, data-out staging full, AR back-pressure, and R beats of different slices interleaved
    * - ``errors``
-     - error responses on refills, writes and reads, a PRDT of no entries, and offsets past the last entry
+     - error responses on refills, writes and reads, a PRDT of no entries, offsets past the last entry, and every tag open with PRDTs longer than its length while one refill in each slice fails
    * - ``close``
-     - short transfers ended by a close, closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, and reopening at once
+     - short transfers ended by a close, closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, and in every slice an RTT that waits for data-out space dropped at its tag's close
    * - ``drop_drain``
      - frames for closed, closing, failed, wrong-direction and out-of-range tags and other frame types, and drain in mid-traffic
    * - ``reset_core``
-     - ``rst_core_n`` alone after ``DRAIN.IDLE``, at its minimum length, starting in each cycle of a ``clk_link`` period, with a transfer offered in the first cycle after the ports open
+     - ``rst_core_n`` alone after ``DRAIN.IDLE``, at its minimum length, starting in each cycle of a ``clk_link`` period, with a transfer offered in the first cycle after the ports open, and a ring read that meets the reset at its node
    * - ``reset_ring``
      - ``rst_ring_n`` alone in mid-access at its minimum length, with a ring access right after
    * - ``reset_both``
