@@ -42,11 +42,16 @@ place-slice:
 cts-slice:
 	$(SLICE) cts
 
-route-slice:
-	$(SLICE) route
+# global routing by flow/common/global_route.tcl, then the stock steps to GDS
+ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-final-slice:
-	$(SLICE) finish
+route-slice: cts-slice
+	$(SLICE) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(SLICE) $(ROUTE_STEPS)
+
+final-slice: route-slice
+	$(SLICE) $(FINISH_STEPS)
 
 # Timing views, one corner a session, since a session with several gives the fast view the slow
 # clock-to-output. They are written from a copy of the final SDC without the clock ports'
@@ -75,7 +80,8 @@ image-slice:
 # the top's flow, which takes the slice's abstract
 top: abstract-slice
 	$(MAKE) --no-print-directory cts-top
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(TOP_FLOW) $(ROUTE_STEPS) $(FINISH_STEPS)
 
 signoff: top
 	signoff run signoff/rab_slice.toml
