@@ -98,7 +98,7 @@ Each run that decided something, with its stage, figures and source. Slack is se
    * - slice_scan
      - slice, *T* = 12, scan
      - e723469 (global route of 0f0d0ae)
-     - clock tree; global route with 891 overflowing gcells; detailed route running when recorded
+     - clock tree; global route with 891 overflowing gcells (flow/common/global_route.tcl); detailed route, 56,464 violations after its first pass, still iterating when recorded
      - +3.4 placed (ideal clocks), -161.0 after the tree
      - -259.5 after the tree (2 endpoints)
      - met with 3,214 buffers (margin 10 ps)

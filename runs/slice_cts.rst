@@ -77,3 +77,14 @@ The tree after these fixes (``4_1_cts.log``):
      - -161 ps on two endpoints
 
 The two setup misses are the enables of the root clock gates (``u_core_gate`` and ``u_fab_gate``). Their clock pins sit at the top of the tree, about 370 ps ahead of the registers' mean arrival from which the ``wake`` port's budget counts. They are open (see ``signoff/pending``): the enable needs a register on an early branch, or a budget for ``wake`` that counts from the gate.
+
+Routing
+-------
+
+Global routing (``flow/common/global_route.tcl``, ten rounds, congestion allowed) leaves 891 overflowing gcells, 450 on M2 and 382 on M4, in the strip beside the beat and descriptor pins on the spine edge (x from 100 to 116 um, y from 40 to 80 um). The detailed router's first pass ends with 56,464 violations:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 56464.
+
+That is too many for the later passes to clear in reasonable time. The 256 ``beat_data`` pins and the intake registers beside them need more of the edge, or pins above the core on M5, before the slice is routed again.
