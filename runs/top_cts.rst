@@ -43,3 +43,8 @@ The trees built so are far from the budget (``4_1_cts.log``, slow corner, placem
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -1362.206 |  -343670.4 |  -992141.5 |   2335 | u_axi_master.write_outstanding\[52\]$_SDFFE_PN0P_/D
 
 The tree builder puts the clock gates, the SRAMs and the slices' clock pins (123 sinks) on one macro tree under ``clk_core_root`` and balances the registers behind the gates against it, so the top's registers see 1,300 ps of insertion against 595 ps for the whole path, and the divided clocks arrive 126 and 301 ps after ``clk_core``. The run was stopped during its timing repair (2,335 failing endpoints), and the top was not routed. The next pass builds the top's trunk by script (roots at the spine's south end, taps beside each slice and each SRAM strip) and hangs the SRAM clocks on the register tree, as the specification's tree budget assumes.
+
+Notes for the next pass
+-----------------------
+
+A trial of the flat timing script (``tests/flat_timing.tcl``, on placed databases with a scratch tree, so no figure of it describes the design) showed two things that the top's tree and sign-off must handle. The tree builder, given ``-clk_nets``, cloned the clock muxes ``u_fab_mux.u_mux`` (three clones) and ``u_link_mux.u_mux`` (one), and the SDC defines ``clk_fab`` and ``clk_link`` on the original pins only, so 2,026 register clock pins lost their clock. In ``shift``, with ``test_mode`` at 1, OpenSTA kept only the falling edge at the output of every ``ICGx1`` (seen at ``u_slice0/u_core_gate.u_icg``). Sign-off's own shift timing was not checked for the same effect.

@@ -1,3 +1,4 @@
+# run alone, this loads the design through flat_timing.tcl, which sources this file again and exits
 if {![info exists ::flat_session]} {
   set ::env(FLAT_CHECKS) clocks
   source [file join [file dirname [info script]] flat_timing.tcl]
@@ -12,8 +13,8 @@ foreach name {core_insertion_max divided_insertion_max skew_max crossing_skew_ma
   if {![string is double -strict [set $name]]} { stop "[string toupper $name] is not a number" }
 }
 
-set insertion_reasons {}
-set skew_reasons {}
+set insertion_reasons $annotation_reasons
+set skew_reasons $annotation_reasons
 set clocks {clk_core clk_fab clk_link clk_ring}
 foreach name $clocks {
   set clock [sta::find_clock $name]
@@ -35,13 +36,9 @@ foreach clock [all_clocks] {
   }
 }
 
+# all_registers includes the SRAMs, whose clk pins are sinks like any register's
 set candidates {}
 foreach pin [all_registers -clock_pins] { dict set candidates [get_full_name $pin] $pin }
-foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*" *] {
-  set pin [get_pins -quiet [get_full_name $macro]/clk]
-  if {$pin eq ""} { stop "[get_full_name $macro] has no clk pin" }
-  dict set candidates [get_full_name $pin] $pin
-}
 
 # the edge of each cell's clock pin that launches its output
 proc active_edge {pin} {
@@ -61,6 +58,7 @@ proc active_edge {pin} {
 }
 
 # early and late clock arrival of the active edge, for each clock that reaches the pin
+# data launched into the clock network (the dividers' outputs, a reset) arrives too and is skipped
 proc arrivals {pin edge} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
@@ -70,7 +68,9 @@ proc arrivals {pin edge} {
       set path [$paths next]
       set tag [$path tag]
       if {![regexp {^\d+ \S+ [\^v](?:min|max) (\S+) ([\^v]) \(clock (\w+)\)} $tag -> clock mark kind]} {
-        lappend ::unread "[get_full_name $pin]: $tag"
+        if {![regexp {^\d+ \S+ [\^v](?:min|max) (?:unclocked|\S+ [\^v]) } $tag] || [string match "*(clock*" $tag]} {
+          lappend ::unread "[get_full_name $pin]: $tag"
+        }
         continue
       }
       if {$kind ne "prop"} {
@@ -89,6 +89,9 @@ proc arrivals {pin edge} {
   }
   return $found
 }
+
+# arrivals are read from the timing graph, so it must be up to date
+sta::worst_slack_cmd max
 
 set unread {}
 set unclocked {}
@@ -172,50 +175,79 @@ foreach clock $clocks {
 close $listing
 
 # crossings between clk_core and the divided clocks
-# clock gates are left out, since their clock pins sit at the roots by design
-puts $report "\ncrossing paths between clk_core and the divided clocks (capture arrival less launch arrival, ps)\n"
-puts $report [format "%-20s %9s %9s %7s %9s %9s %11s" direction endpoints registers pairs min max "over target"]
-foreach clock {clk_core clk_fab clk_link} { set crossing($clock) {} }
-foreach {launch capture} {clk_core clk_fab clk_fab clk_core clk_core clk_link clk_link clk_core} {
-  set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
-    -group_path_count 1000000000 -endpoint_path_count 1]
-  set registers {}
-  set differences {}
-  set worst_pair ""
-  set other 0
-  foreach end $ends {
-    set clock_pin [get_property $end endpoint_clock_pin]
-    set capture_name [expr {$clock_pin eq "" || $clock_pin eq "NULL" ? "" : [get_full_name $clock_pin]}]
-    if {$capture_name eq "" || ![dict exists $sinks $capture $capture_name]} {
-      incr other
-      continue
+# pairs are traced in the netlist through enabled arcs, back from the data inputs of each
+# divided-clock flip-flop and forward from its outputs. OpenSTA times the scan inputs in func
+# too, so SI and SE and the scan lockup latches (the only latches) are left out, and so are the
+# clock gates, which are no sinks.
+proc owner {name} { return [string range $name 0 [expr {[string last / $name] - 1}]] }
+
+set latches {}
+foreach instance [all_registers -level_sensitive -cells] { dict set latches [get_full_name $instance] 1 }
+set inputs_of {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {[get_property $pin lib_pin_name] in {SI SE}} continue
+  dict lappend inputs_of [get_full_name [$pin instance]] $pin
+}
+set outputs_of {}
+foreach pin [all_registers -edge_triggered -output_pins] { dict lappend outputs_of [get_full_name [$pin instance]] $pin }
+set core_sink_of {}
+if {[dict exists $sinks clk_core]} {
+  dict for {name times} [dict get $sinks clk_core] { dict set core_sink_of [owner $name] $name }
+}
+
+set pairs {}
+foreach divided {clk_fab clk_link} {
+  if {![dict exists $sinks $divided] || ![dict exists $sinks clk_core]} continue
+  dict for {name times} [dict get $sinks $divided] {
+    set instance [owner $name]
+    set time [lindex $times 0]
+    if {[dict exists $inputs_of $instance]} {
+      foreach start [get_fanin -to [dict get $inputs_of $instance] -startpoints_only -flat -trace_arcs enabled] {
+        set launch [get_full_name $start]
+        if {![dict exists $sinks clk_core $launch] || [dict exists $latches [owner $launch]]} continue
+        set difference [expr {($time - [lindex [dict get $sinks clk_core $launch] 0]) * 1e12}]
+        dict set pairs "clk_core to $divided" "$launch $name" $difference
+      }
     }
-    dict set registers $capture_name 1
-    set capture_time [lindex [dict get $sinks $capture $capture_name] 0]
-    foreach start [get_fanin -to [get_property $end endpoint] -startpoints_only -flat -trace_arcs enabled] {
-      set launch_name [get_full_name $start]
-      if {![dict exists $sinks $launch $launch_name]} continue
-      set difference [expr {($capture_time - [lindex [dict get $sinks $launch $launch_name] 0]) * 1e12}]
-      lappend differences $difference
-      if {$worst_pair eq "" || abs($difference) > abs([lindex $worst_pair 0])} {
-        set worst_pair [list $difference $launch_name $capture_name]
+    if {[dict exists $outputs_of $instance]} {
+      foreach end [get_fanout -from [dict get $outputs_of $instance] -endpoints_only -flat -trace_arcs enabled] {
+        set other [owner [get_full_name $end]]
+        if {![dict exists $core_sink_of $other] || [dict exists $latches $other]} continue
+        if {[get_property $end lib_pin_name] in {SI SE}} continue
+        set capture [dict get $core_sink_of $other]
+        set difference [expr {([lindex [dict get $sinks clk_core $capture] 0] - $time) * 1e12}]
+        dict set pairs "$divided to clk_core" "$name $capture" $difference
       }
     }
   }
-  dict for {name unused} $registers { lappend crossing($capture) $name }
-  set direction "$launch to $capture"
-  if {![llength $differences]} {
-    puts $report [format "%-20s %9d %9d %7d" $direction [llength $ends] [dict size $registers] 0]
+}
+puts "crossing register pairs traced ([elapsed])"
+
+puts $report "\ncrossing register pairs between clk_core and the divided clocks (capture arrival less launch arrival, ps)\n"
+puts $report [format "%-20s %9s %9s %9s %9s %9s %11s" direction launching capturing pairs min max "over target"]
+foreach clock {clk_core clk_fab clk_link} { set crossing($clock) {} }
+foreach direction {"clk_core to clk_fab" "clk_fab to clk_core" "clk_core to clk_link" "clk_link to clk_core"} {
+  if {![dict exists $pairs $direction]} {
+    puts $report [format "%-20s %9d %9d %9d" $direction 0 0 0]
     set pair_skew($direction) ""
     continue
   }
-  lassign [span $differences] low high
+  set launching {}
+  set capturing {}
+  set worst_pair ""
   set over 0
-  foreach difference $differences { if {abs($difference) > $crossing_skew_target} { incr over } }
-  puts $report [format "%-20s %9d %9d %7d %9.1f %9.1f %11d" $direction [llength $ends] [dict size $registers] \
-    [llength $differences] $low $high $over]
+  dict for {key difference} [dict get $pairs $direction] {
+    lassign $key launch capture
+    dict set launching $launch 1
+    dict set capturing $capture 1
+    if {abs($difference) > $crossing_skew_target} { incr over }
+    if {$worst_pair eq "" || abs($difference) > abs([lindex $worst_pair 0])} { set worst_pair [list $difference $launch $capture] }
+  }
+  lappend crossing([lindex $direction end]) {*}[dict keys $capturing]
+  lassign [span [dict values [dict get $pairs $direction]]] low high
+  puts $report [format "%-20s %9d %9d %9d %9.1f %9.1f %11d" $direction [dict size $launching] [dict size $capturing] \
+    [dict size [dict get $pairs $direction]] $low $high $over]
   puts $report "  largest [format %.1f [lindex $worst_pair 0]] ps from [lindex $worst_pair 1] to [lindex $worst_pair 2]"
-  if {$other} { puts $report "  $other endpoints at clock gates or ports left out" }
   set pair_skew($direction) [expr {max(abs($low), abs($high))}]
 }
 
@@ -227,7 +259,7 @@ foreach clock {clk_core clk_fab clk_link} {
     continue
   }
   set values {}
-  foreach name $crossing($clock) { lappend values [lindex [dict get $sinks $clock $name] 0] }
+  foreach name [lsort -unique $crossing($clock)] { lappend values [lindex [dict get $sinks $clock $name] 0] }
   lassign [span $values] low high
   set crossing_skew($clock) [expr {($high - $low) * 1e12}]
   puts $report [format "%-10s %7d %9s %9s %9s" $clock [llength $values] [ps $low] [ps $high] [ps [expr {$high - $low}]]]
@@ -263,17 +295,17 @@ foreach clock {clk_core clk_fab clk_link} {
   if {$crossing_skew($clock) > $skew_max} { lappend skew_reasons "$clock crossing registers above $skew_max ps" }
 }
 foreach divided {clk_fab clk_link} {
-  set worst ""
+  set largest ""
   foreach direction [list "clk_core to $divided" "$divided to clk_core"] {
     if {$pair_skew($direction) eq ""} {
       lappend skew_reasons "no register pair $direction"
       continue
     }
-    if {$worst eq "" || $pair_skew($direction) > $worst} { set worst $pair_skew($direction) }
+    if {$largest eq "" || $pair_skew($direction) > $largest} { set largest $pair_skew($direction) }
   }
-  if {$worst eq ""} continue
-  lappend parts [format "clk_core and %s at crossing pairs %.1f ps" $divided $worst]
-  if {$worst > $crossing_skew_max} { lappend skew_reasons "clk_core and $divided above $crossing_skew_max ps at crossing pairs" }
+  if {$largest eq ""} continue
+  lappend parts [format "clk_core and %s at crossing pairs %.1f ps" $divided $largest]
+  if {$largest > $crossing_skew_max} { lappend skew_reasons "clk_core and $divided above $crossing_skew_max ps at crossing pairs" }
 }
 verdict "skew_across_hierarchy $corner" "[join $parts {, }] (limits $skew_max ps, $crossing_skew_max ps at crossings, target $crossing_skew_target ps)" $skew_reasons
 puts "clock figures in $report_file ([elapsed])"

@@ -5,14 +5,16 @@ proc setting {name default} {
 
 set mode [setting MODE func]
 set corner [setting CORNER SS]
-set checks [setting FLAT_CHECKS "timing clocks"]
+set checks [setting FLAT_CHECKS [expr {$mode eq "func" ? "timing clocks" : "timing"}]]
 set out_dir [setting FLAT_OUT build/flat_timing]
 set kit [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set slack_min [setting SLACK_MIN 0]
 set started [clock seconds]
 set failed 0
+set given {}
 
 proc verdict {name figure reasons} {
+  lappend ::given $name
   if {[llength $reasons]} {
     puts "FAIL $name $figure ([join $reasons {, }])"
     set ::failed 1
@@ -21,13 +23,18 @@ proc verdict {name figure reasons} {
   }
 }
 
-# a design that can't be loaded fails every check that was asked for
-proc stop {reason} {
-  if {"timing" in $::checks} { verdict "flat_timing $::mode $::corner" - [list $reason] }
-  if {"clocks" in $::checks} {
-    verdict "insertion_delay $::corner" - [list $reason]
-    verdict "skew_across_hierarchy $::corner" - [list $reason]
+# every check that was asked for and has no verdict yet fails
+proc fail_rest {reason} {
+  set names {}
+  if {"timing" in $::checks} { lappend names "flat_timing $::mode $::corner" }
+  if {"clocks" in $::checks} { lappend names "insertion_delay $::corner" "skew_across_hierarchy $::corner" }
+  foreach name $names {
+    if {$name ni $::given} { verdict $name - [list $reason] }
   }
+}
+
+proc stop {reason} {
+  fail_rest $reason
   exit 1
 }
 
@@ -47,12 +54,13 @@ if {![file readable $sdc_file]} { stop "no constraints at $sdc_file" }
 file mkdir $out_dir
 
 # liberty
-# the flow maps to all three flavors, and the SRAM has a typical view only
+# the files of the platform's WC_ and BC_NLDM_LIB_FILES in all three flavors, as the flow maps
+# to them; the kit holds a later SIMPLE RVT FF file that the flow does not read
 suppress_msg 1212
 set libraries {}
 foreach flavor {L R SL} {
-  foreach family {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_2*.lib*]
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${corner}_nldm_$date.lib*]
     if {[llength $found] != 1} { stop "[llength $found] Liberty files for $family ${flavor}VT $corner in $kit" }
     lappend libraries [lindex $found 0]
   }
@@ -114,7 +122,9 @@ puts "parasitics read ([elapsed])"
 set ::env(SIGNOFF_MODE) 1
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} { stop "cannot read $sdc_file: $message" }
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} { set_propagated_clock $clock }
+}
 puts "constraints read ([elapsed])"
 
 # annotation
@@ -141,7 +151,7 @@ set unannotated {}
 set unloaded 0
 set section ""
 foreach line [split [string trimright $annotation] \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} continue
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> section]} continue
   if {$section eq "partially unannotated" && [regexp {^  \S+$} $line]} continue
   if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} { stop "unread line of report_parasitic_annotation: $line" }
   if {$section eq "partially unannotated"} {
@@ -159,7 +169,7 @@ if {[llength $unannotated]} {
 puts "parasitics on every loaded driver but [llength $unannotated]; $unloaded drivers without loads and without parasitics"
 
 # timing
-if {"timing" in $checks} {
+if {"timing" in $checks && [catch {
   set report_file $out_dir/flat_timing_${mode}_$corner.rpt
   close [open $report_file w]
   set report [open $report_file a]
@@ -174,10 +184,33 @@ if {"timing" in $checks} {
     set total($side) [sta::total_negative_slack_cmd $side]
   }
   puts "timed ([elapsed])"
+  set reasons $annotation_reasons
+
+  # unclocked registers and unconstrained endpoints, bar the forwarded clocks' own ports
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] { dict set clock_sources [get_full_name $source] 1 }
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock -unconstrained_endpoints
+  set setup_text [sta::redirect_string_end]
+  set kind ""
+  foreach line [split [string trimright $setup_text] \n] {
+    if {$line eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) \d+ (unclocked|unconstrained)} $line -> kind]} continue
+    if {$kind eq "" || ![regexp {^  (\S+)$} $line -> name]} { stop "unread line of check_setup: $line" }
+    if {$kind eq "unconstrained" && [dict exists $clock_sources $name]} continue
+    lappend loose($kind) $name
+  }
+  foreach kind {unclocked unconstrained} {
+    if {![info exists loose($kind)]} continue
+    set what [expr {$kind eq "unclocked" ? "register clock pins without a clock" : "unconstrained endpoints"}]
+    lappend reasons "[llength $loose($kind)] $what, first [lindex $loose($kind) 0]"
+    puts $report "$what ([llength $loose($kind)], the first thousand listed):\n  [join [lrange $loose($kind) 0 999] "\n  "]\n"
+  }
 
   # every endpoint's worst path, by where it starts and ends
   set groups {top {top to slice} {slice to top} {inside a slice} {slice to slice}}
-  set reasons $annotation_reasons
   sta::set_report_path_format full_clock_expanded
   sta::set_report_path_fields 1 1 0 1 1 1 0 0
   sta::set_report_path_digits 1
@@ -225,6 +258,7 @@ if {"timing" in $checks} {
       }
     }
 
+    puts "$check endpoints grouped ([elapsed])"
     puts $report "$check: worst slack [ps $worst($side)] ps, total negative slack [ps $total($side)] ps over [llength $ends] endpoints\n"
     puts $report [format "%-16s %10s %12s %10s %12s" "worst path" endpoints "worst (ps)" violating "TNS (ps)"]
     set sum 0.0
@@ -240,6 +274,8 @@ if {"timing" in $checks} {
       puts $report [format "%-10s %10d %12s" u_slice$index $slice_count($index) [expr {$slice_count($index) ? [format %.1f $slice_least($index)] : "-"}]]
     }
     puts $report ""
+    set sizes [lsort -unique [lmap index {0 1 2 3 4 5 6 7} { set slice_count($index) }]]
+    if {[llength $sizes] > 1} { puts "note: the slices differ in timed $check endpoints ([join $sizes {, }])" }
 
     # the groups must account for the whole design
     foreach group {top {top to slice} {slice to top} {inside a slice}} {
@@ -271,6 +307,8 @@ if {"timing" in $checks} {
     [ps $worst(max)] [ps $total(max)] [ps $worst(min)] [ps $total(min)]]
   puts "paths in $report_file ([elapsed])"
   verdict "flat_timing $mode $corner" $figure $reasons
+} message]} {
+  fail_rest "error: [lindex [split $message \n] 0]"
 }
 
 # clock trees, in the same session
@@ -278,9 +316,11 @@ if {"clocks" in $checks} {
   if {$mode ne "func"} {
     verdict "insertion_delay $corner" - [list "the clock limits apply in func, not $mode"]
     verdict "skew_across_hierarchy $corner" - [list "the clock limits apply in func, not $mode"]
-  } else {
+  } elseif {[catch {
     set ::flat_session 1
     source [file join [file dirname [info script]] clock_tree.tcl]
+  } message]} {
+    fail_rest "error: [lindex [split $message \n] 0]"
   }
 }
 
