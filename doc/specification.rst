@@ -39,7 +39,7 @@ Data flow
 
 A frame on ``tl_rx_`` is one header beat with the 32-byte UPIU header, followed by its data beats. Tag *t* belongs to slice *t* / *T*.
 
-DATA IN. The parser takes the header beat in ``clk_link`` and judges the frame against the registered accept bits of all slices. It writes the data beats of an accepted frame into data-in staging, a FIFO of 1,024 words of 256 bits (32 KB), and sends a descriptor with the tag and offset to the owning slice. The broadcast reads staging in FIFO order and drives each beat to every slice, with a valid for the owning slice only. The slice pairs the beat with its descriptor, cuts it into pieces at PRDT entry and 64-byte host-line edges, rotates each piece into line lanes and merges it into the tag's line buffer. A line leaves when it is full, when the tag's next bytes go to another line, when the tag reaches its expected length or when the tag is closed. It is held back only while one of the slice's writes in flight shares a byte with it, and is then issued in ``clk_fab`` as one AW request and the W beats that hold its bytes. The AXI master merges the eight slices and the PRDT refills onto one AXI4 port, and returns each B response to its slice by ID.
+DATA IN. The parser takes the header beat in ``clk_link`` and judges the frame against a copy of all slices' accept bits that is registered beside it. It writes the data beats of an accepted frame into data-in staging, a FIFO of 1,024 words of 256 bits (32 KB), and sends a descriptor with the tag and offset to the owning slice. The broadcast reads staging in FIFO order and drives each beat to every slice, with a valid for the owning slice only. The slice pairs the beat with its descriptor, cuts it into pieces at PRDT entry and 64-byte host-line edges, rotates each piece into line lanes and merges it into the tag's line buffer. A line leaves when it is full, when the tag's next bytes go to another line, when the tag reaches its expected length or when the tag is closed. It is held back only while one of the slice's writes in flight shares a byte with it, and is then issued in ``clk_fab`` as one AW request and the W beats that hold its bytes. The AXI master merges the eight slices and the PRDT refills onto one AXI4 port, and returns each B response to its slice by ID.
 
 RTT and DATA OUT. The parser queues each RTT in arrival order and passes its header fields to the transmit framer. The oldest waiting RTT is given space for its beats and one of eight slots in data-out staging, a circular buffer of 1,024 words of 128 bits (16 KB), and only then is its descriptor sent to its slice. The slice walks the tag's PRDT to the RTT offset and issues AR requests of at most 64 bytes, split at entry and host-line edges, all with the slice's read ID, so they return in order. The data-out assembler realigns each slice's R data from host-address lanes to frame-offset lanes and writes 128-bit words, writing a partly filled word again as it fills. The framer sends the DATA OUT header beat and then each data beat once both its words are written.
 
@@ -175,7 +175,7 @@ All three memories run on ``clk_core``, and each bank is single-port. The schedu
      - assembler writes one or two words
      - lookup slot of slice 4\ *b* + 3
 
-Word *i* of data-in staging lies in bank pair *i* mod 4, so the parser's write and a broadcast read never meet on one bank. The broadcast needs one read every four cycles and has three, which lets it catch up after a stall. Word *w* of data-out staging lies in bank *w* mod 4, and the two words of a beat are read together from two banks. The framer needs one beat every four cycles and has two read cycles. A refill write to a PRDT bank takes a slot that no lookup claims. The FIFO flags are registered and handle a push and a pop in the same cycle one word from full or from empty, the case worked through in the forum thread "Syncronous FIFO - flag generation". The pointers are those of the two-pointer circular buffer in "Inferred FIFO" (Hamsterworks Wiki, the version using distributed RAM).
+Word *i* of data-in staging lies in bank pair *i* mod 4, so the parser's write and a broadcast read never meet on one bank. The broadcast needs one read every four cycles and has three, which lets it catch up after a stall. Word *w* of data-out staging lies in bank *w* mod 4, and the two words of a beat are read together from two banks. The framer needs one beat every four cycles and has two read cycles. A refill write to a PRDT bank takes a slot that no lookup claims. Each data-in bank's read data is registered beside the bank in the cycle after the read, and the broadcast register takes the read pair's word from there a cycle later, so the wire across the west strip starts at a register and not at the SRAM's output. The FIFO flags are registered and handle a push and a pop in the same cycle one word from full or from empty, the case worked through in the forum thread "Syncronous FIFO - flag generation". The pointers are those of the two-pointer circular buffer in "Inferred FIFO" (Hamsterworks Wiki, the version using distributed RAM).
 
 Clocks and modes
 ----------------
@@ -365,7 +365,7 @@ Limits in flight. Each limit below covers a neighbor latency at full rate. The l
      - A slice that carries the share *f* of the DATA IN bytes issues a line every 8 / *f* core cycles. The NoC's write latency (AW to B) may be 64 / *f* - 16 core cycles: 48 (45 ns) for one slice alone and 496 (467 ns) for eight slices in equal shares.
    * - 4 intake beats a slice
      - beats broadcast and not yet split
-     - 16 core cycles at one beat every four cycles, which covers the credit loop through the channel registers (about 6 cycles) and a pause of the splitter of up to 10 cycles, such as a late lookup
+     - 16 core cycles at one beat every four cycles, which covers the credit loop through the channel registers (about 7 cycles) and a pause of the splitter of up to 10 cycles, such as a late lookup
    * - 16 descriptors a slice
      - frames whose beats have not reached the slice, and RTTs not yet taken by the read generator
      - Sixteen frames of 2 KB fill the data-in staging's 1,024 words, so for larger frames the staging fills before a slice's descriptors run out. For smaller frames of one slice, the 16 descriptors cover a W stall of 32(*N* + 1) ``clk_fab`` cycles before ``tl_rx_ready`` falls.
@@ -604,7 +604,7 @@ Wherever two requests can meet on one address or resource, the design keeps the 
      - A node that is busy, or whose core side is in reset, passes the request on as refused. A host that needs two accesses in order sends the second after the first's response.
    * - close of a tag against its frames
      - The close follows every frame accepted for the tag before it.
-     - The slice waits 32 core cycles and for the tag's queued descriptors, then for its lines, reads, refills and write responses, and only then clears ``OPEN``, so the tag can be used again.
+     - The parser judges frames on its copy of the accept bits, which is loaded one core cycle after the registers beside the slices, and a descriptor still reaches its slice within the 24 core cycles that *Slice boundary* allows after the bit it was judged on left the slice. An assertion in the RTL checks this bound on every descriptor. The slice waits 32 core cycles and for the tag's queued descriptors, then for its lines, reads, refills and write responses, and only then clears ``OPEN``, so the tag can be used again.
    * - drain against accepted work
      - Frames are refused from the next frame boundary, and accepted frames finish.
      - Drain blocks only new frames at the parser. ``DRAIN.IDLE`` needs the staging, the slices, their partial lines, the framer and every AXI transaction empty.
@@ -634,7 +634,7 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``errors``
      - error responses on refills, writes and reads, a PRDT of no entries, offsets past the last entry, and every tag open with PRDTs longer than its length while one refill in each slice fails
    * - ``close``
-     - short transfers ended by a close, closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, and in every slice an RTT that waits for data-out space dropped at its tag's close
+     - short transfers ended by a close, a stream of one-line frames racing the close in six slices (``DROP_COUNT`` tells which frames taken during the close were accepted, and each must be written before the close ends), closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, and in every slice an RTT that waits for data-out space dropped at its tag's close
    * - ``drop_drain``
      - frames for closed, closing, failed, wrong-direction and out-of-range tags and other frame types, and drain in mid-traffic
    * - ``reset_core``

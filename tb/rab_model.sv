@@ -121,11 +121,14 @@ package rab_model_pkg;
   endfunction
 
   // frames
+  typedef class line_write;
+
   class frame;
     bit [7:0] header [32];
     bit [7:0] payload [$];
     bit accepted;
     bit dropped;
+    line_write race_write;
     realtime taken_time;
 
     function bit [5:0] kind();
@@ -243,6 +246,13 @@ package rab_model_pkg;
   realtime last_busy_time = 0;
   realtime fail_slack_ns = 120.0;
   bit lenient_data_out_close = 0;
+
+  // DATA IN frames of the racing tag taken while it closes may be accepted or dropped, so each
+  // one's line write is optional until DROP_COUNT settles them
+  int race_tag = -1;
+  frame race_pending [$];
+  int race_accepted = 0;
+  int race_dropped = 0;
 
   function automatic void reset_tag(int number);
     tag_state t;
@@ -514,6 +524,10 @@ package rab_model_pkg;
     int tag;
     tag = f.tag();
     f.taken_time = $realtime;
+    if (tag == race_tag && f.kind() == TYPE_DATA_IN && tags[tag].open && tags[tag].closing) begin
+      race_deferred(f);
+      return;
+    end
     drop = 1;
     if (drain_request)
       drop = 1;
@@ -554,6 +568,70 @@ package rab_model_pkg;
   function automatic void frame_finished(frame f);
     if (f.accepted && f.beats() > 1)
       accepted_frame_open--;
+  endfunction
+
+  // race frames are whole 64-byte host lines, each written by one burst of its own
+  function automatic void race_deferred(frame f);
+    tag_state t;
+    line_write w;
+    bit [39:0] address;
+    t = tags[f.tag()];
+    if (f.payload.size() != 64 || f.offset() % 64 != 0 || !map_offset(t, f.offset(), address) || address[5:0] != 0)
+      fail($sformatf("bench: race frame of tag %0d offset %0d is not one host line", t.number, f.offset()));
+    w = new;
+    w.tag = t.number;
+    w.line = address[39:6];
+    w.mask = '1;
+    foreach (f.payload[i])
+      w.data[i * 8 +: 8] = f.payload[i];
+    w.optional = 1;
+    if (!write_pending.exists(w.line))
+      write_pending[w.line] = new;
+    write_pending[w.line].items.push_back(w);
+    t.writes_expected++;
+    writes_expected_total++;
+    optional_writes_total++;
+    f.race_write = w;
+    race_pending.push_back(f);
+  endfunction
+
+  // the parser drops from the first frame that it judges on the fallen accept bit, so the
+  // accepted race frames are the oldest ones, and each was written before the close finished
+  function automatic void race_settle(int dropped, realtime closed_time);
+    int accepted;
+    accepted = race_pending.size() - dropped;
+    if (dropped < 0 || accepted < 0)
+      fail($sformatf("DROP_COUNT shows %0d drops among %0d frames taken while tag %0d closed", dropped,
+                     race_pending.size(), race_tag));
+    foreach (race_pending[i]) begin
+      frame f;
+      line_write w;
+      tag_state t;
+      f = race_pending[i];
+      w = f.race_write;
+      t = tags[f.tag()];
+      if (i < accepted) begin
+        if (w.aw_time == 0 || !w.answered || w.b_time > closed_time)
+          fail($sformatf("frame of tag %0d offset %0d accepted while the tag closed, and not written before the close",
+                         t.number, f.offset()));
+        f.accepted = 1;
+        t.received += 64;
+        for (int b = 0; b < 64; b++) begin
+          expected_memory[{w.line, 6'(b)}] = f.payload[b];
+          expected_owner[{w.line, 6'(b)}] = t.use_id;
+        end
+        race_accepted++;
+      end else begin
+        if (w.aw_time != 0)
+          fail($sformatf("frame of tag %0d offset %0d dropped while the tag closed, and still written",
+                         t.number, f.offset()));
+        f.dropped = 1;
+        if (drop_count < 64'hFFFF_FFFF)
+          drop_count++;
+        race_dropped++;
+      end
+    end
+    race_pending.delete();
   endfunction
 
   // expected DATA OUT byte, with allow_zero set where a zero also passes

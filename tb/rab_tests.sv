@@ -1353,6 +1353,23 @@ package rab_test_pkg;
       longint drops;
       int list [$];
 
+      // a write error in the second tag of every slice
+      for (int s = 0; s < SLICES; s++) begin
+        int second;
+        second = s * tags_per_slice + 1;
+        if (tag_in_use.exists(second) || tags[second].open)
+          fail($sformatf("bench: tag %0d is busy before its write error", second));
+        tag_in_use[second] = 1;
+        setup_plain(second, 0, 4096, 0);
+        add_range(write_errors, tags[second].entry_base[0], tags[second].entry_base[0] + 40'd63);
+        send(data_in_frame(second, 0, 64));
+        wait_status(second, 4, 1);
+        wait_quiet();
+        write_errors.delete();
+        close_tag(second);
+        tag_in_use.delete(second);
+      end
+
       // write error
       writer = pick_tag(1);
       healthy = pick_tag(2);
@@ -1557,6 +1574,42 @@ package rab_test_pkg;
         check_memory();
         tag_in_use.delete(quick);
       end
+
+      // a stream of one-line frames while the CLOSE reaches the slice, so that frames are judged
+      // in every cycle around the fall of the accept bit; the close must wait for each one taken
+      for (int round = 0; round < 6; round++) begin
+        int racer;
+        int headers;
+        realtime closed_time;
+        racer = pick_tag(round % 8);
+        setup_plain(racer, 0, 65536, 0);
+        wait_quiet();
+        check_counters();
+        race_tag = racer;
+        for (int k = 0; k < 48; k++)
+          send(data_in_frame(racer, 64 * k, 64));
+        headers = source_headers_taken;
+        while (source_headers_taken < headers + 2)
+          core_wait(1);
+        core_wait(round % 4);
+        close_tag(racer);
+        closed_time = $realtime;
+        wait_source_idle();
+        wait_quiet();
+        top_read(TOP_DROP_COUNT, value, a);
+        if (race_pending.size() == 0)
+          fail("bench: no frame of the close race was taken while the tag closed");
+        race_settle(int'(value) - int'(drop_count), closed_time);
+        race_tag = -1;
+        check_count(racer);
+        check_counters();
+        check_memory();
+        tag_in_use.delete(racer);
+      end
+      $display("close race: %0d frames taken while their tags closed were accepted and %0d dropped",
+               race_accepted, race_dropped);
+      if (race_accepted == 0 || race_dropped == 0)
+        fail("bench: the close race never split its frames between accepted and dropped");
 
       // close while the tag's data waits in staging behind a stalled AXI
       stalled = pick_tag(3);

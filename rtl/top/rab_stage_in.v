@@ -237,15 +237,21 @@ module rab_stage_in (
         .read_data  (read_hi[3])
     );
 
-    // broadcast register
-    // read data is valid only in the cycle after the read, so it is taken into the
-    // broadcast register then, and between beats the register carries whatever the banks
-    // show
+    // read registers beside the banks
+    // the pair is selected into the broadcast register a cycle after its banks' data is held,
+    // so the wire across the west strip starts at a register and not at the SRAM's output
     reg         read_valid;
     reg  [1:0]  read_pair;
     reg  [2:0]  read_slice;
     reg         read_last;
     reg  [5:0]  read_bytes;
+    reg         held_valid;
+    reg  [1:0]  held_pair;
+    reg  [2:0]  held_slice;
+    reg         held_last;
+    reg  [5:0]  held_bytes;
+    reg  [127:0] held_lo [0:3];
+    reg  [127:0] held_hi [0:3];
     reg  [7:0]  out_valid;
     reg  [255:0] out_data;
     reg  [5:0]  out_bytes;
@@ -254,10 +260,12 @@ module rab_stage_in (
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
             read_valid <= 1'b0;
+            held_valid <= 1'b0;
             out_valid <= 8'd0;
         end else begin
             read_valid <= read_now;
-            out_valid <= read_valid ? 8'd1 << read_slice : 8'd0;
+            held_valid <= read_valid;
+            out_valid <= held_valid ? 8'd1 << held_slice : 8'd0;
         end
     end
 
@@ -268,12 +276,30 @@ module rab_stage_in (
             read_last <= head_last;
             read_bytes <= head_last ? side_bytes[side_head] : 6'd32;
         end
-        out_data <= {read_hi[read_pair], read_lo[read_pair]};
         if (read_valid) begin
-            out_bytes <= read_bytes;
-            out_last <= read_last;
+            held_pair <= read_pair;
+            held_slice <= read_slice;
+            held_last <= read_last;
+            held_bytes <= read_bytes;
         end
+        if (held_valid) begin
+            out_bytes <= held_bytes;
+            out_last <= held_last;
+        end
+        out_data <= {held_hi[held_pair], held_lo[held_pair]};
     end
+
+    // read data is valid only in the cycle after the read
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : held
+            always @(posedge clk_core) begin
+                if (read_valid && read_pair == p) begin
+                    held_lo[p] <= read_lo[p];
+                    held_hi[p] <= read_hi[p];
+                end
+            end
+        end
+    endgenerate
 
     assign side_room_now = side_now_reg;
     assign side_room_ahead = side_ahead_reg;
@@ -284,6 +310,6 @@ module rab_stage_in (
     assign beat_bytes = out_bytes;
     assign beat_last = out_last;
 
-    assign idle = side_count == 6'd0 && !read_valid && out_valid == 8'd0;
+    assign idle = side_count == 6'd0 && !read_valid && !held_valid && out_valid == 8'd0;
 
 endmodule

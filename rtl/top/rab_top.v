@@ -159,12 +159,14 @@ module rab_top #(
     wire [575:0]   ring_data;
 
     // accept bitmaps and wake
-    // the bitmaps and the drain request feed clk_link logic, so they are copied only at
-    // edges that are not clk_link edges
+    // the parser reads copies beside it, loaded with the drain request only at edges that are
+    // not clk_link edges, so the wire from the maps beside the slices has a core cycle of its own
     wire           flag_update = !fab_phase && !link_start;
     wire           drain_request;
     reg  [8*T-1:0] accept_in_map;
     reg  [8*T-1:0] accept_rtt_map;
+    reg  [8*T-1:0] parser_in_map;
+    reg  [8*T-1:0] parser_rtt_map;
     reg            drain_copy;
     reg  [7:0]     wake;
     reg  [7:0]     busy;
@@ -180,12 +182,22 @@ module rab_top #(
         if (!core_rst_n) begin
             accept_in_map <= {8*T{1'b0}};
             accept_rtt_map <= {8*T{1'b0}};
-            drain_copy <= 1'b0;
-        end else if (flag_update) begin
+        end else begin
             for (s = 0; s < 8; s = s + 1) begin
                 accept_in_map[T*s +: T] <= slice_accept_in[24*s +: T];
                 accept_rtt_map[T*s +: T] <= slice_accept_rtt[24*s +: T];
             end
+        end
+    end
+
+    always @(posedge clk_core_root) begin
+        if (!core_rst_n) begin
+            parser_in_map <= {8*T{1'b0}};
+            parser_rtt_map <= {8*T{1'b0}};
+            drain_copy <= 1'b0;
+        end else if (flag_update) begin
+            parser_in_map <= accept_in_map;
+            parser_rtt_map <= accept_rtt_map;
             drain_copy <= drain_request;
         end
     end
@@ -247,8 +259,8 @@ module rab_top #(
         .tl_rx_first     (tl_rx_first),
         .tl_rx_last      (tl_rx_last),
         .tl_rx_bytes     (tl_rx_bytes),
-        .accept_in_map   (accept_in_map),
-        .accept_rtt_map  (accept_rtt_map),
+        .accept_in_map   (parser_in_map),
+        .accept_rtt_map  (parser_rtt_map),
         .drain_request   (drain_copy),
         .desc_room_now   (desc_room_now),
         .desc_room_ahead (desc_room_ahead),
@@ -1361,5 +1373,49 @@ module rab_top #(
     assign axi_rready = rready && fab_gate;
     assign ring_out_valid = ring_valid[8] && ring_gate;
     assign ring_out_data = ring_data[575:512];
+
+`ifndef SYNTHESIS
+    // descriptor against the accept bit it was judged on
+    // A closing slice waits 32 core cycles for descriptors judged on its old accept bits, so
+    // each descriptor must reach its slice within 24 core cycles of its tag's bit last being 1.
+    reg [5:0] in_age [0:8*T-1];
+    reg [5:0] rtt_age [0:8*T-1];
+    reg       arrival_rtt [0:7];
+    reg [4:0] arrival_tag [0:7];
+    reg [5:0] arrival_age;
+    integer   index;
+
+    always @(*) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            arrival_rtt[index] = index % 4 < 2 ? channel_south[263] : channel_north[263];
+            arrival_tag[index] = index % 4 < 2 ? channel_south[268:264] : channel_north[268:264];
+        end
+    end
+
+    always @(posedge clk_core_root) begin
+        for (index = 0; index < 8 * T; index = index + 1) begin
+            if (!core_rst_n || slice_accept_in[24 * (index / T) + index % T]) begin
+                in_age[index] <= 6'd0;
+            end else if (in_age[index] != 6'd63) begin
+                in_age[index] <= in_age[index] + 6'd1;
+            end
+            if (!core_rst_n || slice_accept_rtt[24 * (index / T) + index % T]) begin
+                rtt_age[index] <= 6'd0;
+            end else if (rtt_age[index] != 6'd63) begin
+                rtt_age[index] <= rtt_age[index] + 6'd1;
+            end
+        end
+        for (index = 0; index < 8; index = index + 1) begin
+            if (core_rst_n && slice_desc_valid[index] && arrival_tag[index] < T) begin
+                arrival_age = arrival_rtt[index] ? rtt_age[T * index + arrival_tag[index]]
+                                                 : in_age[T * index + arrival_tag[index]];
+                if (arrival_age > 6'd24) begin
+                    $error("descriptor for tag %0d of slice %0d arrived %0d core cycles after its accept bit fell",
+                           arrival_tag[index], index, arrival_age);
+                end
+            end
+        end
+    end
+`endif
 
 endmodule
