@@ -46,7 +46,7 @@ set_load 10 [all_outputs]
 
 # clk_core ports: descriptors, beats, PRDT lookups and refills, status, scan chains 0 to 10
 set core_clock [at_mean_arrival clk_core]
-set core_inputs [get_ports {core_rst_n wake fab_phase slice_index* test_mode scan_en
+set core_inputs [get_ports {core_rst_n fab_phase slice_index* test_mode scan_en
   {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}
   {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]}
   desc_valid desc_rtt desc_tag* desc_offset* desc_count* desc_slot*
@@ -59,6 +59,12 @@ set_input_delay {*}$core_clock -max 565 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 565 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# wake ends at the root clock gates, which the clock reaches at the slice's pin, before its
+# tree. Its budget therefore counts from the pin, and the top launches it from a register
+# beside the slice's clock pins.
+set_input_delay -clock clk_core -max 565 [get_ports wake]
+set_input_delay -clock clk_core -min 0 [get_ports wake]
 
 # clk_fab ports: AXI writes and reads
 set fab_clock [at_mean_arrival clk_fab]

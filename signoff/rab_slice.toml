@@ -44,8 +44,18 @@ output_ns = [0.0, 1.506]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# wake ends at the root clock gates, which see the clock at the slice's pin, so its budget
+# counts from the pin
 [[timing.port]]
-name = ["core_rst_n", "wake", "fab_phase", "slice_index", "test_mode", "scan_*",
+name = ["wake"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "pin"
+
+[[timing.port]]
+name = ["core_rst_n", "fab_phase", "slice_index", "test_mode", "scan_*",
         "desc_*", "beat_*", "accept_*", "frame_sent", "lookup_*", "reply_*", "refill_*",
         "tags_open", "busy", "ring_wake"]
 modes = ["func"]

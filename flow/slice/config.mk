@@ -42,6 +42,9 @@ export PDN_TCL = flow/slice/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = flow/slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# At the placer's closest pitch the 256 beat pins stood 0.1 um apart and the routes behind them
+# overflowed M2 and M4. Three M4 tracks between pins still fit the spine edge beside its straps.
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 
 # scan: flip-flops swapped after the floorplan, chains stitched by location after the first
 # global placement (flow/common/scan.tcl); chains 0 to 10 on the clk_core family, 11 on clk_ring
@@ -72,6 +75,9 @@ export POST_CTS_TCL = flow/slice/post_cts.tcl
 
 # hold inside the slice reads a few ps worse in flat timing across the hierarchy
 export HOLD_SLACK_MARGIN = 10
+
+# the stage reports are read from the saved databases instead
+export SKIP_REPORT_METRICS = 1
 
 # routing
 export FASTROUTE_TCL = flow/slice/fastroute.tcl
