@@ -69,10 +69,19 @@ export TOP_SDC = $(SDC_FILE)
 # clock tree
 # timing repair waits until the constraints are read again against the built tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Buffers every 100 um in place of the builder's default halve the depth of the register
+# trees, and macro sinks (the slices' clock pins, and the clock gates, which the builder counts
+# as macros) in clusters of at most four within 30 um give each slice pin a branch of its own.
+export CTS_TREE_ARGS = -distance_between_buffers 100 -macro_clustering_size 4 -macro_clustering_max_diameter 30
+export CTS_TRUNK_CELL = BUFx12_ASAP7_75t_SL
+export SRAM_MASTER = fakeram_256x128
+export TOP_TRUNK_SCRIPT = flow/top/trunk.tcl
+export TRUNK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CLOCK_BALANCE_SCRIPT = flow/common/clock_balance.tcl
 export CLOCK_BALANCE = clk_fab:pin:u_clock_gen.u_fab_mux.u_mux/Y clk_link:pin:u_clock_gen.u_link_mux.u_mux/Y
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = flow/top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
