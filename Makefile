@@ -90,7 +90,7 @@ signoff: top
 
 # the project's own checks of what signoff does not measure (tests/README.rst); each runs
 # on its own, so that one miss does not hide the others
-OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush
+OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush flat-timing clock-trees
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -107,6 +107,22 @@ check-utilization:
 
 scan-flush:
 	tests/scan_flush.sh $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+
+# flat timing of the top with the slice's netlist and parasitics in all eight instances, one
+# mode and corner a session (tests/README.rst); the clock trees are measured in the func sessions
+FLAT = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+       SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+FLAT_RUNS = func-SS func-FF shift-SS shift-FF
+
+flat-timing:
+	$(MAKE) --no-print-directory -k $(addprefix flat-,$(FLAT_RUNS))
+
+flat-%:
+	$(FLAT) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_CHECKS=timing FLAT_OUT=build/flat_timing/$* sta -no_init -threads 3 -exit tests/flat_timing.tcl
+
+clock-trees:
+	$(FLAT) MODE=func CORNER=SS FLAT_OUT=build/flat_timing/clocks_SS sta -no_init -threads 3 -exit tests/clock_tree.tcl
 
 model:
 	bash model/murphi/run.sh

@@ -135,6 +135,11 @@ source $list_file
 set nets $domain_nets($domain)
 puts "cts: $domain domain, [llength $nets] nets"
 
+# the first session's clock-net repair also buffers the second domain's long nets
+foreach name $nets {
+  absorb_buffers [$block findNet $name]
+}
+
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_TREE_ARGS) -clk_nets $nets
 estimate_parasitics -placement

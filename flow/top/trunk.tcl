@@ -269,5 +269,59 @@ foreach {name pin} {core clk_core fab clk_fab link clk_link} {
     }
   }
 }
+# Roots against each other: the divided clocks leave their counter later than clk_core leaves
+# its chain, so whichever root's registers see the clock first gets delay buffers after its
+# mux, ahead of all its trunks, until its registers' mean arrival meets the latest root's.
+proc trunk::root_delay {pin count} {
+  lassign [split $pin /] instance mterm
+  set block [ord::get_db_block]
+  set driver [[$block findInst $instance] findITerm $mterm]
+  set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_CELL)]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set root [$driver getNet]
+    set name root_[string map {. _ / _} $instance]_delay_[incr ::trunk::delays]
+    set buffer [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+
+set roots {clk_core u_clock_gen.u_core_mux.u_mux/Y clk_fab u_clock_gen.u_fab_mux.u_mux/Y
+           clk_link u_clock_gen.u_link_mux.u_mux/Y}
+set arrivals {}
+foreach {clock pin} $roots {
+  dict set arrivals $clock [trunk::mean_arrival [all_registers -clock $clock -clock_pins]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+foreach {clock pin} $roots {
+  set arrival [dict get $arrivals $clock]
+  set step 0.0
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    puts [format "trunk: root of %s %.1f ps against %.1f ps after %d delay buffers" \
+      $clock $arrival $latest $count]
+    set short [expr {$latest - $arrival}]
+    if {$short < 10.0} {
+      break
+    }
+    set add [expr {$step > 0.0 ? max(1, int(round($short / $step))) : 1}]
+    trunk::root_delay $pin $add
+    incr count $add
+    set previous $arrival
+    set arrival [trunk::mean_arrival [all_registers -clock $clock -clock_pins]]
+    set step [expr {max(1.0, ($arrival - $previous) / $add)}]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
