@@ -41,6 +41,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is 0 in this mode and changes only in shift, where sign-off times it at 10 ns,
   # so the flow does not repair the scan enable tree for setup
   set_false_path -setup -from [get_ports scan_en]
+
+  # The chains pass between the slices and the top only in shift, where sign-off times them
+  # at the shift clock. With scan_en free, the flow would repair their setup at the ring and
+  # core periods (-913 ps from one slice's scan_out to the next slice's scan_in), so setup
+  # into the slices' scan inputs is cut here and their hold repaired.
+  set_false_path -setup -to [get_pins u_slice*/scan_in*]
 }
 
 # on-chip variation

@@ -459,6 +459,8 @@ Clock trees. Skew is at most 100 ps within each clock across both levels, and be
    * - total
      - 595 ps
 
+At the top each of the three roots in the clock generator feeds three trunk buffers, one for the slices' clock pins, one for the registers and one for the clock gates, and the tree builder builds a tree below each. The SRAMs' clock pins are then hung on the nearest leaf of the register tree. The slices' pins get delay buffers until the nearer slices see the clock when the farthest does, and each slice's ``wake`` register takes its clock from that slice's pin net. Delay buffers then go ahead of the earlier trunks, and after the earlier roots' muxes, until the top's registers, those behind its clock gates and those inside the slices meet on average in all three clocks.
+
 Floorplan
 ---------
 
