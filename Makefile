@@ -90,7 +90,8 @@ signoff: top
 
 # the project's own checks of what signoff does not measure (tests/README.rst); each runs
 # on its own, so that one miss does not hide the others
-OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush flat-timing clock-trees
+OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush flat-timing clock-trees \
+             check-idle-power
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -107,6 +108,12 @@ check-utilization:
 
 scan-flush:
 	tests/scan_flush.sh $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb
+
+# standard-cell power of the idle and workload runs on the final netlists
+check-idle-power:
+	TOP_NETLIST=$(TOP_RESULTS)/6_final.odb SLICE_NETLIST=$(SLICE_RESULTS)/6_final.odb \
+	  TOP_SPEF=$(TOP_RESULTS)/6_final.spef SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  IDLE_POWER_JOBS=2 bash tests/idle_power.sh
 
 # flat timing of the top with the slice's netlist and parasitics in all eight instances, one
 # mode and corner a session (tests/README.rst); the clock trees are measured in the func sessions

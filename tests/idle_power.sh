@@ -1,11 +1,9 @@
 #!/bin/bash
-# usage: TOP_NETLIST=rab_top.v SLICE_NETLIST=rab_slice.v [TOP_SPEF=... SLICE_SPEF=...] tests/idle_power.sh
-# The work folder is $IDLE_POWER_WORK (build/power).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 fail() {
-  echo "FAIL idle_power_ratio $*"
+  echo "FAIL idle_power_ratio - $*"
   exit 1
 }
 
@@ -19,6 +17,7 @@ work=${IDLE_POWER_WORK:-build/power}
 limit=${IDLE_POWER_MAX:-15}
 full_cycles=${IDLE_POWER_FULL_CYCLES:-4112}
 timeout=${IDLE_POWER_TIMEOUT:-7200}
+jobs=${IDLE_POWER_JOBS:-4}
 libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 # inputs
@@ -43,7 +42,30 @@ bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['
 echo "idle_power: top $top_netlist, slice $slice_netlist, parasitics ${TOP_SPEF:-none} ${SLICE_SPEF:-}"
 
 mkdir -p "$work" || fail "cannot make $work"
-rm -rf "$work/obj" "$work"/*.saif "$work"/*.pins "$work"/*.log "$work"/*.tsv "$work"/*.v
+rm -rf "$work/obj" "$work"/*.saif "$work"/*.pins "$work"/*.log "$work"/*.tsv "$work"/models.v \
+  "$work"/icg.v "$work"/stubs.v "$work"/nets.sv "$work"/nets.txt
+
+# netlists of databases
+for level in top slice; do
+  variable=${level}_netlist
+  design=${!variable}
+  case $design in
+    *.v)
+      ;;
+    *.odb)
+      netlist=$work/netlist_$level.v
+      rm -f "$netlist"
+      POWER_DB=$design POWER_NETLIST=$netlist openroad -no_init -exit $here/netlist.tcl \
+        > "$work/netlist_$level.log" 2>&1 \
+        || fail "openroad could not write the netlist of $design (see $work/netlist_$level.log)"
+      [ -s "$netlist" ] || fail "empty netlist from $design"
+      printf -v "$variable" %s "$netlist"
+      ;;
+    *)
+      fail "$design is neither a netlist (.v) nor a database (.odb)"
+      ;;
+  esac
+done
 
 # cell models from the typical Liberty of each threshold voltage
 reads=()
@@ -71,87 +93,88 @@ python3 $here/power.py stubs --netlist "$top_netlist" --netlist "$slice_netlist"
 step "models of $(grep -c '^module' "$work/models.v") cells and $(grep -c '^`idle_power_icg' "$work/icg.v") clock gates"
 
 # bench on the netlists
-# Only the netlists' own nets are dumped. The bench stays out of the dump because Verilator 5.046
-# stops on its processes when they are traced. The runs are short, so the C++ is built without
-# optimization, which cuts its compile time.
-python3 $here/power.py rename --netlist "$top_netlist" --out "$work/top.v" || exit 1
-python3 $here/power.py rename --netlist "$slice_netlist" --out "$work/slice.v" || exit 1
-cat > "$work/power.vlt" <<EOF
-\`verilator_config
-tracing_off -file "tb/*"
-tracing_off -file "$here/*"
-tracing_off -file "$work/icg.v"
-tracing_off -file "$work/models.v"
-tracing_off -file "$work/stubs.v"
-EOF
-verilator --binary --timing --trace-saif -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTITOP -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps -o Vpower \
-  -Mdir "$work/obj" "$work/power.vlt" "$work/icg.v" "$work/models.v" "$work/stubs.v" $here/fakeram_256x128.v \
-  "$work/top.v" "$work/slice.v" $bench $here/probe.sv \
-  > "$work/verilator.log" 2>&1 || fail "verilator could not build the bench (see $work/verilator.log)"
+# Every net that reaches a cell gets a counter in the probe. Verilator's own dump and toggle
+# coverage are not used. Version 5.046 stops on the bench's processes when it dumps the top's nets,
+# and its toggle coverage shares counters between nets that differ.
+python3 $here/power.py counters --netlist "$top_netlist" --netlist "$slice_netlist" --top rab_top \
+  --scope rab_tb.dut --sv "$work/nets.sv" --list "$work/nets.txt" || exit 1
+verilator --cc --exe --main --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+  --timescale 1ns/1ps --prefix Vpower -Mdir "$work/obj" \
+  "$work/icg.v" "$work/models.v" "$work/stubs.v" $here/fakeram_256x128.v "$top_netlist" "$slice_netlist" \
+  $bench $here/probe.sv "$work/nets.sv" > "$work/verilator.log" 2>&1 \
+  || fail "verilator could not read the bench (see $work/verilator.log)"
+step "bench verilated"
+
+# Build with make after Verilator has ended, which frees its 8 GB before the compilers start.
+# The runs are short, so the C++ is built without optimization, which cuts its compile time.
+make -C "$work/obj" -j $jobs -f Vpower.mk OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+  > "$work/build.log" 2>&1 || fail "the bench did not compile (see $work/build.log)"
 step "bench built"
 
-# runs
-# each window needs a start run and an end run; the four run at once
+# runs, both at once
 pids=()
 for window in idle workload; do
-  for mark in start end; do
-    timeout "$timeout" "$work/obj/Vpower" +test=$window +period_ns=$period_ns +power_window=$window \
-      +power_mark=$mark +power_dump="$work/${window}_$mark.saif" +power_cycles=$full_cycles \
-      > "$work/${window}_$mark.log" 2>&1 &
-    pids+=($!)
-  done
+  timeout "$timeout" "$work/obj/Vpower" +test=$window +period_ns=$period_ns +power_window=$window \
+    +power_cycles=$full_cycles > "$work/$window.log" 2>&1 &
+  pids+=($!)
 done
 status=0
 for pid in "${pids[@]}"; do
   wait "$pid" || status=1
 done
 for window in idle workload; do
-  for mark in start end; do
-    log=$work/${window}_$mark.log
-    grep -q "BENCH FAIL\|POWER ERROR" "$log" && fail "the $window $mark run failed (see $log)"
-    grep -q "^POWER start_ns" "$log" || fail "the $window $mark run never opened its window (see $log)"
-    [ -s "$work/${window}_$mark.saif" ] || fail "no dump from the $window $mark run"
-  done
-  grep -q "^POWER end_ns" "$work/${window}_end.log" || fail "the $window end run never closed its window"
+  log=$work/$window.log
+  grep -q "BENCH FAIL\|POWER ERROR" "$log" && fail "the $window run failed (see $log)"
+  grep -q "^POWER end_ns" "$log" || fail "the $window run never closed its window (see $log)"
 done
-[ $status -eq 0 ] || fail "a run failed or timed out (see $work/*_start.log and *_end.log)"
+[ $status -eq 0 ] || fail "a run failed or timed out (see $work/idle.log and workload.log)"
 step "simulated"
 
 # windows
 for window in idle workload; do
-  start_ns=$(sed -n 's/^POWER start_ns //p' "$work/${window}_start.log")
-  [ "$start_ns" = "$(sed -n 's/^POWER start_ns //p' "$work/${window}_end.log")" ] \
-    || fail "the $window start and end runs disagree on the window's start"
-  end_ns=$(sed -n 's/^POWER end_ns //p' "$work/${window}_end.log")
-  errors=$(sed -n 's/^POWER errors //p' "$work/${window}_end.log")
+  log=$work/$window.log
+  start_ns=$(sed -n 's/^POWER start_ns //p' "$log")
+  end_ns=$(sed -n 's/^POWER end_ns //p' "$log")
+  errors=$(sed -n 's/^POWER errors //p' "$log")
   [ "$errors" = 0 ] || fail "the $window run had $errors bench errors by the window's end"
+  # whole periods of the divided clocks
+  cycles=$(sed -n 's/^POWER cycles //p' "$log")
+  [ -n "$cycles" ] && [ $((cycles % 4)) -eq 0 ] \
+    || fail "the $window window holds ${cycles:-no} core cycles, not a multiple of 4"
   if [ $window = workload ]; then
     # at full rate a beat crosses each stream every four core cycles
     for stream in rx tx; do
-      beats=$(sed -n "s/^POWER ${stream}_beats //p" "$work/workload_end.log")
+      beats=$(sed -n "s/^POWER ${stream}_beats //p" "$log")
       [ "$beats" = $((full_cycles / 4)) ] \
         || fail "the workload window is not at full rate: $beats $stream beats in $full_cycles core cycles"
     done
   fi
-  python3 $here/power.py window --name $window --start "$work/${window}_start.saif" --end "$work/${window}_end.saif" \
+  python3 $here/power.py window --name $window --counts "$log" --list "$work/nets.txt" \
     --start-ns "$start_ns" --end-ns "$end_ns" --period-ps "$(python3 -c "print($period_ns * 1000)")" \
-    --netlist "$top_netlist" --netlist "$slice_netlist" --top rab_top --scope rab_tb/dut \
+    --netlist "$top_netlist" --netlist "$slice_netlist" --top rab_top \
     --registers '^(DFF|SDF|DHL|DLL|ASYNC)' --root-gates 'u_(core|fab)_gate' --out "$work/$window.saif" || exit 1
 done
 step "activity of both windows"
 
-# power
+# power, both windows at once
+pids=()
 for window in idle workload; do
   POWER_LIBS="${power_libs[*]}" POWER_NETLISTS="$top_netlist $slice_netlist $work/stubs.v" \
     POWER_SAIF=$work/$window.saif POWER_TABLE=$work/$window.tsv POWER_PROPAGATED=$propagated \
-    sta -no_init -no_splash -exit $here/power.tcl > "$work/power_$window.log" 2>&1 \
-    || fail "OpenSTA failed on the $window window (see $work/power_$window.log)"
+    sta -no_init -no_splash -exit $here/power.tcl > "$work/power_$window.log" 2>&1 &
+  pids+=($!)
+done
+for index in 0 1; do
+  window=$([ $index = 0 ] && echo idle || echo workload)
+  wait "${pids[$index]}" || fail "OpenSTA failed on the $window window (see $work/power_$window.log)"
   grep -q "^Error" "$work/power_$window.log" && fail "OpenSTA reported an error (see $work/power_$window.log)"
+  [ -s "$work/$window.tsv" ] || fail "OpenSTA wrote no power table for the $window window"
   annotated=$(sed -n 's/^Annotated \([0-9]*\) pin activities\./\1/p' "$work/power_$window.log")
   [ "$annotated" = "$(cat "$work/$window.pins")" ] \
     || fail "OpenSTA took ${annotated:-no} pin activities of the $(cat "$work/$window.pins") in $work/$window.saif"
-  echo "idle_power: $window annotated $annotated pins"
+  # pins without a net take the activity that OpenSTA propagates through the cell
+  others=$(sed -n 's/^unannotated *\([0-9]*\)$/\1/p' "$work/power_$window.log")
+  echo "idle_power: $window annotated $annotated pins, ${others:-unknown} others propagated"
 done
 step "power of both windows"
 

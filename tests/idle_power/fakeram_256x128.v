@@ -1,6 +1,6 @@
 // The kit's model ORs a write into the old word and drives X while ce_in is 0. This one writes
-// the word, reads the old one on a write, and holds rd_out while ce_in is 0, as the macro's
-// output latch would, so that an idle SRAM adds no activity to the cells it drives.
+// the word, reads the old one on a write, and holds rd_out while ce_in is 0, so that an idle SRAM
+// adds no activity to the cells that it drives.
 module fakeram_256x128 (
     output reg [127:0] rd_out,
     input      [7:0]   addr_in,

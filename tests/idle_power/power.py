@@ -1,14 +1,3 @@
-"""Netlist, activity and verdict steps of tests/idle_power.sh.
-
-stubs: lists the masters of the netlists that have no cell model, and writes an empty module for
-each one whose instances have no connection (taps, fillers, decaps).
-rename: copies a netlist for simulation with each name that starts with an underscore prefixed,
-since Verilator dumps no such signal (its option that would stops on the bench's processes).
-window: takes the dump of a start run off that of an end run and writes the SAIF of the window
-onto the pins of the netlists' cells, for OpenSTA's read_saif.
-ratio: sums the standard cells of power.tcl's tables and judges idle power against full load.
-"""
-
 import argparse
 import re
 import sys
@@ -23,6 +12,7 @@ class Failure(Exception):
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bB][01]|\d+|\S")
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1", "tri"}
+SIMPLE = re.compile(r"[A-Za-z_][\w$]*")
 
 
 def tokens(text):
@@ -31,10 +21,6 @@ def tokens(text):
 
 def plain(name):
     return name[1:] if name.startswith("\\") else name
-
-
-def bit_name(name, index):
-    return f"{name}\\[{index}\\]"
 
 
 class Module:
@@ -52,7 +38,7 @@ def read_netlist(path):
     text = re.sub(r"//[^\n]*", " ", text)
     modules = {}
     module = None
-    for number, statement in enumerate(text.split(";")):
+    for statement in text.split(";"):
         words = tokens(statement)
         if not words:
             continue
@@ -98,8 +84,7 @@ def declare(module, words, path):
 
 
 def instance(words, path):
-    """(master, name, [(pin, [net or constant, ...])]) with the bits of a concatenation from the
-    most significant down."""
+    """(master, name, [(pin, words)])"""
     if len(words) < 4 or words[2] != "(" or words[-1] != ")":
         raise Failure(f"{path}: unread statement: {' '.join(words[:8])}")
     master, name = plain(words[0]), plain(words[1])
@@ -131,7 +116,7 @@ def instance(words, path):
 
 
 def expression_bits(words, module, where):
-    """Net keys, in the form of Verilator's dump (bits of vectors as name\\[i\\]), or constants."""
+    """Nets as (name, bit or None), most significant first, or the constants 0 and 1."""
     if words and words[0] == "{":
         if words[-1] != "}":
             raise Failure(f"{where}: unread concatenation")
@@ -140,16 +125,16 @@ def expression_bits(words, module, where):
             bits.extend(expression_bits(part, module, where))
         return bits
     if len(words) == 1 and re.fullmatch(r"\d+'[bB][01]", words[0]):
-        return [words[0][-2:]]
+        return [int(words[0][-1])]
     if len(words) == 1:
         name = plain(words[0])
         if name in module.vectors:
             high, low = module.vectors[name]
             step = -1 if high >= low else 1
-            return [bit_name(name, index) for index in range(high, low + step, step)]
-        return [name]
+            return [(name, index) for index in range(high, low + step, step)]
+        return [(name, None)]
     if len(words) == 4 and words[1] == "[" and words[3] == "]" and words[2].isdigit():
-        return [bit_name(plain(words[0]), int(words[2]))]
+        return [(plain(words[0]), int(words[2]))]
     raise Failure(f"{where}: unread net {' '.join(words)}")
 
 
@@ -163,35 +148,53 @@ def split_commas(words):
     return [part for part in parts if part]
 
 
-def pin_bits(pin, count):
-    if count == 1:
-        return [pin]
-    return [bit_name(pin, index) for index in range(count - 1, -1, -1)]
+def reference(net):
+    """A net as a Verilog name."""
+    name, index = net
+    text = name if SIMPLE.fullmatch(name) else f"\\{name} "
+    return text if index is None else f"{text}[{index}]"
 
 
-def dump_name(net):
-    return RENAMED + net if net.startswith("_") else net
+def saif_name(name, index=None):
+    return name if index is None else f"{name}\\[{index}\\]"
 
 
-RENAMED = "n"
+def read_netlists(paths, top):
+    modules = {}
+    for path in paths:
+        modules.update(read_netlist(path))
+    if top not in modules:
+        raise Failure(f"no module {top} in the netlists")
+    return modules
 
 
-def rename(arguments):
-    text = Path(arguments.netlist).read_text()
-    names = set(re.findall(r"(?<![\w$\\])[A-Za-z_][\w$]*", text))
-    clashes = sorted(name for name in names if name.startswith("_") and RENAMED + name in names)
-    if clashes:
-        raise Failure(f"{arguments.netlist}: {RENAMED}{clashes[0]} is already a name")
-    for module in read_netlist(arguments.netlist).values():
-        ports = [port for port in module.ports if port.startswith("_")]
-        if ports:
-            raise Failure(f"{module.name}: port {ports[0]} starts with an underscore")
+def walk(modules, top):
+    """Each leaf instance below the top as (path, module, master, name, [(pin name, net)]), with
+    path the instance names of the blocks above it ('' for the top itself)."""
 
-    def renamed(match):
-        word = match.group(0)
-        return dump_name(word) if not word.startswith("\\") else word
+    def visit(module, path):
+        for master, name, connections in module.instances:
+            where = f"{path}/{name}" if path else name
+            if master in modules:
+                yield from visit(modules[master], where)
+                continue
+            pins = []
+            for pin, words in connections:
+                if not words:
+                    continue
+                bits = expression_bits(words, module, where)
+                names = [pin] if len(bits) == 1 else [saif_name(pin, index) for index in range(len(bits) - 1, -1, -1)]
+                pins.extend(zip(names, bits))
+            yield path, module, master, name, pins
 
-    Path(arguments.out).write_text(TOKEN.sub(renamed, text))
+    yield from visit(modules[top], "")
+
+
+def top_ports(modules, top):
+    module = modules[top]
+    for port in module.ports:
+        for net in expression_bits([port], module, f"{top} port {port}"):
+            yield net
 
 
 # masters
@@ -221,160 +224,145 @@ def stubs(arguments):
         print(f"idle_power: {empty[master]} instances of {master}, which has no signal pin")
 
 
-# dumps
+# counters
 
-def read_saif(path):
-    """{scope path: {net: (T1, TC)}} and the duration of a dump written by Verilator."""
-    scopes = {}
-    duration = None
-    stack = []
-    net_line = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)\s*$")
-    with open(path) as text:
-        for line in text:
-            stripped = line.strip()
-            match = net_line.match(line)
-            if match:
-                name, _, high, toggles = match.groups()
-                scopes.setdefault("/".join(part for part in stack if part), {})[name] = (int(high), int(toggles))
-            elif stripped.startswith("(INSTANCE "):
-                stack.append(stripped.split(None, 1)[1])
-            elif stripped == "(NET":
-                stack.append(None)
-            elif stripped == ")":
-                if stack:
-                    stack.pop()
-            elif stripped.startswith("(DURATION "):
-                duration = int(stripped.split()[1].rstrip(")"))
-    if duration is None:
-        raise Failure(f"{path}: no DURATION")
-    return scopes, duration
+def net_list(modules, top):
+    """Every net that reaches a pin of a cell or is a port of the top, once, as (path, net)."""
+    seen = {}
+    for net in top_ports(modules, top):
+        seen.setdefault(("", net), len(seen))
+    for path, _, _, _, pins in walk(modules, top):
+        for _, net in pins:
+            if isinstance(net, tuple):
+                seen.setdefault((path, net), len(seen))
+    return list(seen)
 
 
-def find_scope(scopes, suffix, path):
-    found = [scope for scope in scopes if scope == suffix or scope.endswith("/" + suffix)]
-    if len(found) != 1:
-        raise Failure(f"{path}: {len(found)} scopes end in {suffix}")
-    return scopes[found[0]]
+def counters(arguments):
+    modules = read_netlists(arguments.netlist, arguments.top)
+    nets = net_list(modules, arguments.top)
+    with open(arguments.list, "w") as out:
+        for number, (path, net) in enumerate(nets):
+            out.write(f"{number}\t{path}\t{reference(net)}\n")
+    with open(arguments.sv, "w") as out:
+        out.write("// generated by tests/idle_power/power.py: a counter on every net that reaches a cell\n")
+        out.write("module idle_power_nets;\n")
+        for first in range(0, len(nets), arguments.chunk):
+            group = nets[first:first + arguments.chunk]
+            names = [f"{arguments.scope}{'.' + path.replace('/', '.') if path else ''}.{reference(net)}"
+                     for path, net in reversed(group)]
+            out.write(f"  idle_power_count #(.WIDTH({len(group)}), .FIRST({first})) u_{first} ({{\n    ")
+            out.write(",\n    ".join(names))
+            out.write("});\n")
+        out.write("endmodule\n")
+    print(f"idle_power: {len(nets)} nets counted")
+
+
+# activity
+
+def read_counts(path, count):
+    """[(time high in ps, toggles)] of each net from the counters' lines of a run's log."""
+    found = [None] * count
+    for line in Path(path).read_text().splitlines():
+        if not line.startswith("POWER net "):
+            continue
+        words = line.split()
+        if len(words) != 5 or not all(word.isdigit() for word in words[2:]):
+            raise Failure(f"{path}: unread line {line!r}")
+        number, toggles, high = (int(word) for word in words[2:])
+        if number >= count or found[number] is not None:
+            raise Failure(f"{path}: net {number} out of range or counted twice")
+        found[number] = (high, toggles)
+    missing = found.count(None)
+    if missing:
+        raise Failure(f"{path}: {missing} of {count} nets have no count")
+    return found
 
 
 def window(arguments):
-    start_scopes, _ = read_saif(arguments.start)
-    end_scopes, end_duration = read_saif(arguments.end)
+    modules = read_netlists(arguments.netlist, arguments.top)
+    nets = net_list(modules, arguments.top)
+    listed = [line.split("\t") for line in Path(arguments.list).read_text().splitlines()]
+    if [(path, text) for _, path, text in listed] != [(path, reference(net)) for path, net in nets]:
+        raise Failure(f"{arguments.list} does not list the nets of these netlists")
+    index = {key: number for number, key in enumerate(nets)}
+    counts = read_counts(arguments.counts, len(nets))
+
     start_ps = round(arguments.start_ns * 1000)
     end_ps = round(arguments.end_ns * 1000)
-    if end_duration != end_ps:
-        raise Failure(f"{arguments.end}: DURATION {end_duration} ps, the probe ended at {end_ps} ps")
     duration = end_ps - start_ps
     if duration <= 0:
         raise Failure(f"window of {duration} ps")
+    cycles = duration / arguments.period_ps
+    for number, (high, toggles) in enumerate(counts):
+        if high > duration:
+            raise Failure(f"net {nets[number]} is high {high} ps in a window of {duration} ps")
 
-    modules = {}
-    for path in arguments.netlist:
-        modules.update(read_netlist(path))
-    if arguments.top not in modules:
-        raise Failure(f"no module {arguments.top} in the netlists")
-
-    summary = {"entries": 0, "pins": 0, "missing": 0}
-    levels = {}
-    roots = []
-    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )",
-             "(TIMESCALE 1 ps)", f"(DURATION {duration})"]
-
-    def activity(start, end, net, where):
-        if net in ("1'b0", "1'b1"):
-            return (duration if net == "1'b1" else 0, 0)
-        net = dump_name(net)
-        if net not in end:
-            return None
-        high, toggles = end[net]
-        initial_high, initial_toggles = start.get(net, (None, None))
-        if initial_toggles is None or initial_toggles not in (0, 1) or initial_high != initial_toggles:
-            raise Failure(f"{where}: {net} has no clean value in the start dump")
-        toggles -= initial_toggles
-        if toggles < 0 or high > duration:
-            raise Failure(f"{where}: {net} has {toggles} toggles and {high} ps high in {duration} ps")
-        return high, toggles
+    def activity(path, net):
+        if not isinstance(net, tuple):
+            return (duration if net else 0, 0)
+        return counts[index[(path, net)]]
 
     def entry(name, values):
         high, toggles = values
         return f"({name} (T0 {duration - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))"
 
-    def emit(module, scope, depth, level):
-        counts = levels.setdefault(level, {"registers": 0, "clocked": 0, "gates": 0, "open": 0})
-        start = find_scope(start_scopes, scope, arguments.start)
-        end = find_scope(end_scopes, scope, arguments.end)
-        indent = " " * depth
-        # the ports of the top only, since OpenSTA takes no activity on a hierarchical pin
-        nets = []
-        for port in module.ports if module.name == arguments.top else []:
-            for bit in expression_bits([port], module, f"{module.name} port {port}"):
-                values = activity(start, end, bit, scope)
-                if values is None:
-                    raise Failure(f"{scope}: no activity for port {bit}")
-                nets.append(entry(bit, values))
-        summary["entries"] += len(nets)
-        if nets:
-            lines.append(indent + "(NET")
-            lines.extend(indent + " " + net for net in nets)
-            lines.append(indent + ")")
-        for master, name, connections in module.instances:
-            where = f"{scope}/{name}"
-            if master in modules:
-                lines.append(f"{indent}(INSTANCE {name}")
-                emit(modules[master], f"{scope}/{name}", depth + 1, name)
-                lines.append(indent + ")")
-                continue
-            pins = []
-            clock_toggles = None
-            for pin, words in connections:
-                if not words:
-                    continue
-                bits = expression_bits(words, module, where)
-                for pin_bit, net in zip(pin_bits(pin, len(bits)), bits):
-                    values = activity(start, end, net, where)
-                    summary["pins"] += 1
-                    if values is None:
-                        summary["missing"] += 1
-                        if summary["missing"] <= 10:
-                            print(f"idle_power: no activity for {where}/{pin_bit} (net {net})")
-                        continue
-                    pins.append(entry(pin_bit, values))
-                    if pin == "CLK":
-                        clock_toggles = values[1]
-                    if pin == "GCLK":
-                        counts["gates"] += 1
-                        counts["open"] += values[1] > 0
-                        if re.search(arguments.root_gates, where):
-                            roots.append((where, values[1]))
-            if re.match(arguments.registers, master):
-                counts["registers"] += 1
-                counts["clocked"] += bool(clock_toggles)
-            summary["entries"] += len(pins)
-            if pins:
-                lines.append(f"{indent}(INSTANCE {name}")
-                lines.append(indent + " (NET")
-                lines.extend(indent + "  " + pin for pin in pins)
-                lines.append(indent + " )")
-                lines.append(indent + ")")
-
-    lines.append(f" (INSTANCE {arguments.top}")
-    emit(modules[arguments.top], arguments.scope, 2, "top")
-    lines.append(" )")
-    lines.append(")")
+    # instances in the netlists' order, as nested SAIF scopes
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )",
+             "(TIMESCALE 1 ps)", f"(DURATION {duration})", f" (INSTANCE {arguments.top}", "  (NET"]
+    entries = 0
+    for net in top_ports(modules, arguments.top):
+        lines.append("   " + entry(saif_name(*net), activity("", net)))
+        entries += 1
+    lines.append("  )")
+    levels = {}
+    open_path = []
+    for path, module, master, name, pins in walk(modules, arguments.top):
+        if not pins:
+            continue
+        parts = path.split("/") if path else []
+        while open_path and open_path != parts[:len(open_path)]:
+            open_path.pop()
+            lines.append(" " * (len(open_path) + 2) + ")")
+        while len(open_path) < len(parts):
+            lines.append(" " * (len(open_path) + 2) + f"(INSTANCE {parts[len(open_path)]}")
+            open_path.append(parts[len(open_path)])
+        indent = " " * (len(open_path) + 2)
+        lines.append(f"{indent}(INSTANCE {name}")
+        lines.append(f"{indent} (NET")
+        counts_here = levels.setdefault(path or "top", {"registers": 0, "clocked": 0, "gates": 0, "open": 0,
+                                                        "roots": []})
+        clock_toggles = 0
+        for pin, net in pins:
+            values = activity(path, net)
+            lines.append(f"{indent}  " + entry(pin, values))
+            entries += 1
+            if pin == "CLK":
+                clock_toggles = values[1]
+            if pin == "GCLK":
+                counts_here["gates"] += 1
+                counts_here["open"] += values[1] > 0
+                if re.search(arguments.root_gates, name):
+                    counts_here["roots"].append((name, values[1]))
+        lines.append(f"{indent} )")
+        lines.append(f"{indent})")
+        if re.match(arguments.registers, master):
+            counts_here["registers"] += 1
+            counts_here["clocked"] += clock_toggles > 0
+    while open_path:
+        open_path.pop()
+        lines.append(" " * (len(open_path) + 2) + ")")
+    lines.extend([" )", ")"])
     Path(arguments.out).write_text("\n".join(lines) + "\n")
-    Path(arguments.out).with_suffix(".pins").write_text(f"{summary['entries']}\n")
+    Path(arguments.out).with_suffix(".pins").write_text(f"{entries}\n")
 
-    cycles = duration / arguments.period_ps
     print(f"idle_power: {arguments.name} window {arguments.start_ns:.3f} to {arguments.end_ns:.3f} ns "
-          f"({cycles:.0f} clk_core cycles)")
-    print(f"idle_power: {arguments.name} {summary['pins']} connected pins, {summary['missing']} without activity")
-    for level, counts in levels.items():
-        print(f"idle_power: {arguments.name} {level}: {counts['clocked']} of {counts['registers']} registers clocked, "
-              f"{counts['open']} of {counts['gates']} clock gates open at some time")
-    for where, toggles in roots:
-        print(f"idle_power: {arguments.name} {where} {toggles / 2 / cycles:.3f} pulses a core cycle")
-    if summary["missing"]:
-        raise Failure(f"{summary['missing']} connected pins have no activity in the dump")
+          f"({cycles:.0f} clk_core cycles), {len(nets)} nets, {entries} pins")
+    for level, found in levels.items():
+        roots = ", ".join(f"{name} {toggles / 2 / cycles:.3f}" for name, toggles in found["roots"])
+        print(f"idle_power: {arguments.name} {level}: {found['clocked']} of {found['registers']} registers "
+              f"clocked, {found['open']} of {found['gates']} clock gates open"
+              + (f"; root gate pulses a core cycle: {roots}" if roots else ""))
 
 
 # verdict
@@ -402,8 +390,7 @@ def ratio(arguments):
     if set(idle) != set(full):
         raise Failure("the two tables have different rows")
     levels = sorted({level for level, _ in idle}, key=lambda level: (level != "top", level))
-    kinds = ("register", "gate", "logic")
-    for level in ("top", "u_slice0"):
+    for level in ("top", "slices"):
         if level not in levels:
             raise Failure(f"no standard cells in {level}")
 
@@ -414,22 +401,22 @@ def ratio(arguments):
                    for index in chosen
                    if row_kind != "macro" and level in (None, row_level) and kind in (None, row_kind))
 
-    print("idle_power: standard-cell power in mW, idle and full load")
-    print(f"idle_power: {'level':<10} {'cells':>7} {'idle':>9} {'full':>9} {'ratio':>7}")
+    print("idle_power: standard-cell power in mW")
+    print(f"idle_power: {'':<11} {'cells':>7} {'idle':>9} {'full':>9} {'ratio':>7}")
     for level in levels:
         cells = sum(values[0] for (row_level, kind), values in idle.items() if row_level == level and kind != "macro")
         idle_mw = total(idle, level) * 1e3
         full_mw = total(full, level) * 1e3
         share = f"{100 * idle_mw / full_mw:6.1f}%" if full_mw > 0 else "      -"
-        print(f"idle_power: {level:<10} {cells:>7} {idle_mw:9.3f} {full_mw:9.3f} {share}")
-    for kind in kinds:
-        print(f"idle_power: {kind + 's':<10} {'':>7} {total(idle, kind=kind) * 1e3:9.3f} "
+        print(f"idle_power: {level:<11} {cells:>7} {idle_mw:9.3f} {full_mw:9.3f} {share}")
+    for kind, label in (("register", "registers"), ("gate", "clock gates"), ("logic", "other logic")):
+        print(f"idle_power: {label:<11} {'':>7} {total(idle, kind=kind) * 1e3:9.3f} "
               f"{total(full, kind=kind) * 1e3:9.3f}")
     for column in ("internal", "switching", "leakage"):
-        print(f"idle_power: {column:<10} {'':>7} {total(idle, column=column) * 1e3:9.3f} "
+        print(f"idle_power: {column:<11} {'':>7} {total(idle, column=column) * 1e3:9.3f} "
               f"{total(full, column=column) * 1e3:9.3f}")
-    macro_idle = sum(values[1] + values[2] + values[3] for (level, kind), values in idle.items() if kind == "macro")
-    macro_full = sum(values[1] + values[2] + values[3] for (level, kind), values in full.items() if kind == "macro")
+    macro_idle = sum(sum(values[1:]) for (level, kind), values in idle.items() if kind == "macro")
+    macro_full = sum(sum(values[1:]) for (level, kind), values in full.items() if kind == "macro")
     print(f"idle_power: SRAMs, not counted: {macro_idle * 1e3:.3f} mW idle, {macro_full * 1e3:.3f} mW full load")
 
     idle_mw = total(idle) * 1e3
@@ -439,7 +426,7 @@ def ratio(arguments):
     percent = 100 * idle_mw / full_mw
     figure = f"{percent:.1f}% (idle {idle_mw:.3f} mW, full {full_mw:.3f} mW)"
     if percent > arguments.limit:
-        print(f"FAIL idle_power_ratio {figure} over {arguments.limit:g}%")
+        print(f"FAIL idle_power_ratio {figure}, over {arguments.limit:g}%")
         sys.exit(1)
     print(f"PASS idle_power_ratio {figure}")
 
@@ -452,19 +439,22 @@ def main():
     command.add_argument("--models", action="append", required=True)
     command.add_argument("--known", action="append", default=[])
     command.add_argument("--out", required=True)
-    command = commands.add_parser("rename")
-    command.add_argument("--netlist", required=True)
-    command.add_argument("--out", required=True)
+    command = commands.add_parser("counters")
+    command.add_argument("--netlist", action="append", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--scope", required=True)
+    command.add_argument("--chunk", type=int, default=512)
+    command.add_argument("--sv", required=True)
+    command.add_argument("--list", required=True)
     command = commands.add_parser("window")
     command.add_argument("--name", required=True)
-    command.add_argument("--start", required=True)
-    command.add_argument("--end", required=True)
+    command.add_argument("--counts", required=True)
+    command.add_argument("--list", required=True)
     command.add_argument("--start-ns", type=float, required=True)
     command.add_argument("--end-ns", type=float, required=True)
     command.add_argument("--period-ps", type=float, required=True)
     command.add_argument("--netlist", action="append", required=True)
     command.add_argument("--top", required=True)
-    command.add_argument("--scope", required=True)
     command.add_argument("--registers", required=True)
     command.add_argument("--root-gates", required=True)
     command.add_argument("--out", required=True)
@@ -474,9 +464,12 @@ def main():
     command.add_argument("--limit", type=float, required=True)
     arguments = parser.parse_args()
     try:
-        {"stubs": stubs, "rename": rename, "window": window, "ratio": ratio}[arguments.command](arguments)
+        {"stubs": stubs, "counters": counters, "window": window, "ratio": ratio}[arguments.command](arguments)
     except (Failure, OSError, ValueError) as error:
-        print(f"FAIL idle_power_ratio {error}")
+        print(f"FAIL idle_power_ratio - {error}")
+        sys.exit(1)
+    except Exception as error:
+        print(f"FAIL idle_power_ratio - power.py {arguments.command}: {type(error).__name__} {error}")
         sys.exit(1)
 
 

@@ -1,6 +1,3 @@
-# usage: POWER_LIBS="a.lib ..." POWER_NETLISTS="top.v slice.v stubs.v" POWER_SAIF=window.saif
-#        POWER_TABLE=out.tsv [TOP_SPEF=... SLICE_SPEF=... POWER_PROPAGATED=1] sta -no_init -exit power.tcl
-
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
@@ -20,6 +17,7 @@ if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
   }
 }
+# clocks propagated with parasitics, ideal without
 if {$::env(POWER_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
@@ -43,8 +41,7 @@ foreach inst [sta::network_leaf_instances] {
   } else {
     set kind logic
   }
-  set level top
-  regexp {^(u_slice\d+)/} [get_full_name $inst] -> level
+  set level [expr {[string match u_slice*/* [get_full_name $inst]] ? "slices" : "top"}]
   dict incr counts "$level $kind"
   lassign [sta::instance_power $inst $scene] internal switching leakage
   foreach column {internal switching leakage} {
