@@ -128,6 +128,39 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - not routed
      - 
      - 
+   * - slice_route
+     - slice, *T* = 12, scan
+     - e1bc0c0 (spine pins three tracks apart, ``wake`` budget from the pin), global route of dedbce7
+     - clock tree; global route; detailed route stopped by the kernel (out of memory) in its second pass, after 38,300 violations in the first
+     - +2.2 placed (ideal clocks), +0.5 after the tree, -118.0 at global route
+     - -5,099 at global route
+     - +10.0 after the tree with 1,774 buffers (margin 10 ps)
+     - 238 (M2 102, M4 131, M5 5)
+     - 38,300 after the first pass
+     - 60,589 placed, 68,522 after the tree
+     - 58.0% at the start, 63.3% after the tree
+   * - top_trunk
+     - top, slices as views of slice_route's placement, then of its tree
+     - RTL of 8dffa95, flow of 067d5f5
+     - placement; trunks and trees (``flow/top/trunk.tcl``) without the repair after the tree; global route and detailed route in progress when recorded
+     - -193.3 placed (ideal clocks)
+     - -2,515 placed
+     - 
+     - 
+     - 
+     - 54,893 placed, 56,631 after the tree
+     - die 373.4 x 746.7 um
+   * - top_place_b
+     - top, slices as views of slice_route's placement
+     - 9ba8d6d (accept-map copy beside the parser, staging read registers)
+     - detailed placement with setup repair
+     - -67.2 (-375.4 before repair); worst endpoint ``u_parser.accepting``
+     - -287.7
+     - not judged (placed-slice views)
+     - not routed
+     - not routed
+     - 56,793 placed
+     - die 373.4 x 746.7 um
 
 Records
 -------

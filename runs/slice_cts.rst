@@ -76,15 +76,33 @@ The tree after these fixes (``4_1_cts.log``):
      - not reached
      - -161 ps on two endpoints
 
-The two setup misses are the enables of the root clock gates (``u_core_gate`` and ``u_fab_gate``). Their clock pins sit at the top of the tree, about 370 ps ahead of the registers' mean arrival from which the ``wake`` port's budget counts. They are open (see ``signoff/pending``): the enable needs a register on an early branch, or a budget for ``wake`` that counts from the gate.
+The two setup misses are the enables of the root clock gates (``u_core_gate`` and ``u_fab_gate``). Their clock pins sit at the top of the tree, about 370 ps ahead of the registers' mean arrival from which the ``wake`` port's budget counts. The enable needs a register on an early branch, or a budget for ``wake`` that counts from the gate. The budget now counts from the pin (Tree of slice_route).
+
+Tree of slice_route
+-------------------
+
+With the ``wake`` budget counted from the slice's clock pin, which the root gates see, the enables met after the tree's repair. The tree of slice_route (``4_1_cts.log``) repeats the trial's figures: ``clk_core`` at 451.9 ps mean insertion and ``clk_fab`` balanced to 464.6 ps with 12 delay buffers. Setup met at +0.5 ps after repair (-85.0 ps before, at a root gate's enable) and hold at +10.0 ps with 1,774 buffers, down from 3,214.
 
 Routing
 -------
 
-Global routing (``flow/common/global_route.tcl``, ten rounds, congestion allowed) leaves 891 overflowing gcells, 450 on M2 and 382 on M4, in the strip beside the beat and descriptor pins on the spine edge (x from 100 to 116 um, y from 40 to 80 um). The detailed router's first pass ends with 56,464 violations:
+In the first trial (slice_scan) the stock placement of the spine pins stood the 256 ``beat_data`` pins 0.1 um apart, and global routing (``flow/common/global_route.tcl``, ten rounds, congestion allowed, 15% of every layer held back) overflowed beside them (148 in the final congestion report, on M2, M4 and M5). The detailed router's first pass ended with 56,464 violations and its second with 20,563 after 94 minutes, and the run was stopped.
+
+The next pass (slice_route, e1bc0c0 and dedbce7) keeps three M4 tracks between spine pins (``PLACE_PINS_ARGS``), which brought the overflow down to 26. The first 30% of the detailed router's pass still showed 12,713 violations, as many as before, so the pins were not their cause. The first trial's violations were spread over the block and lay on M2 and M3, which carried 47% and 58% of their routing resources against 36% and 20% on M4 and M5:
 
 ::
 
-   [INFO DRT-0199]   Number of violations = 56464.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   6263    481   3324     60   1377    102    218
+   eolKeepOut           0  13329      0   4788      0   3560      0    342
 
-That is too many for the later passes to clear in reasonable time. The 256 ``beat_data`` pins and the intake registers beside them need more of the edge, or pins above the core on M5, before the slice is routed again.
+Global routing now holds back 45% of M2, 35% of M3, 15% of M4 and 10% of M5 (``flow/slice/fastroute.tcl``). Demand moved up (M2 from 232,000 to 174,000 units, M5 from 113,000 to 190,000), with 238 overflowing units left, mostly on M2 and M4, and setup at -118.0 ps on global-route parasitics. The detailed router's first pass ended with 38,300 violations, a third fewer than before:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 38300.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   2854    161   1290     30   1034     83    287
+   eolKeepOut           0   9081      0   2148      0   2455      0    246
+
+The router was limited to two passes in this pass (``DETAILED_ROUTE_END_ITERATION=1``) so that the slice could reach GDS and its views within the session, and antenna repair after routing was skipped.

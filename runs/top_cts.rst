@@ -48,3 +48,40 @@ Notes for the next pass
 -----------------------
 
 A trial of the flat timing script (``tests/flat_timing.tcl``, on placed databases with a scratch tree, so no figure of it describes the design) showed two things that the top's tree and sign-off must handle. The tree builder, given ``-clk_nets``, cloned the clock muxes ``u_fab_mux.u_mux`` (three clones) and ``u_link_mux.u_mux`` (one), and the SDC defines ``clk_fab`` and ``clk_link`` on the original pins only, so 2,026 register clock pins lost their clock. In ``shift``, with ``test_mode`` at 1, OpenSTA kept only the falling edge at the output of every ``ICGx1`` (seen at ``u_slice0/u_core_gate.u_icg``). Sign-off's own shift timing was not checked for the same effect.
+
+Trunks
+------
+
+The next pass (top_trunk, RTL of 8dffa95 placed with views from the slice's new placement, flow of 067d5f5) splits each root before the tree and finishes the trunks by script (``flow/top/cts.tcl``, ``flow/top/trunk.tcl``). The placed top missed by 193.3 ps before the tree (``3_5_place_dp.log``, worst endpoint ``parser_drop`` from the accept map).
+
+Two faults of the tree builder shaped the script. Where clock gates and registers shared the ``clk_fab`` trunk it crashed in ``forkRegisterClockNetwork``, and it did so again on the buffers that the first session's clock-net repair had put on the ``clk_fab`` trunks, so those are taken out before the second session. It also builds the slices' trunk as two sinks and leaves the rest to the long-wire repair, so the slices saw ``clk_core`` from 373 ps (the south row) to 600 ps (the north row). Buffers every 100 um (``-distance_between_buffers 100``) cut the register tree's depth from 11 or 12 levels to 5 or 6.
+
+The script's own lines (``4_1_cts.log``, slow corner, placement parasitics):
+
+::
+
+   trunk: u_slice2/clk_core 470.5 ps, 31.6 ps before the latest
+   trunk: u_slice3/clk_core 502.1 ps, 0.0 ps before the latest
+   trunk: u_slice0/clk_fab 819.0 ps, 26.9 ps before the latest
+   trunk: u_slice3/clk_fab 845.9 ps, 0.0 ps before the latest
+   trunk: core registers 886.0 ps against 875.2 ps after 8 delay buffers
+   trunk: core gates 882.0 ps against 875.2 ps after 19 delay buffers
+   trunk: fab registers 1225.9 ps against 1233.9 ps after 25 delay buffers
+   trunk: root of clk_link 1223.2 ps against 1223.3 ps after 17 delay buffers
+   clock balance: clk_core 1287.4 ps, clk_link 1291.3 ps after 4 delay buffers
+
+The slices' pins now agree within 32 ps on ``clk_core`` and 27 ps on ``clk_fab``, and the three clocks' registers meet on average, but at about 1,290 ps of insertion against the 595 ps budget. Most of it is the way up: 186 ps from the pin to the core mux in the south-east corner, about 280 ps up the spine to the middle, and the slice's own 383 ps. The ``clk_fab`` trunk reaches the slices 340 ps after ``clk_core`` does, and the other two roots were delayed to it. Meeting the budget needs the roots at the middle of the spine and a built trunk rather than the builder's long-wire repair.
+
+The timing repair after the tree first stalled at -912.7 ps on ``u_slice7/scan_in[11]``, a shift-only path that the flow timed with ``scan_en`` free, which the flow's SDC now cuts for setup. It then stalled at -871.8 ps on ``parser_drop`` with 2,040 failing endpoints, because single registers still sit far from their trunk's mean. The repair was left out of this pass (``TOP_CTS_REPAIR=0``) so that the top could be routed.
+
+Placement of 9ba8d6d
+--------------------
+
+With the parser judging on a copy of the accept maps and the staging read data registered beside its banks, the top's own placement misses by 67.2 ps (top_place_b, ``3_5_place_dp.log``, ideal clocks):
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -375.388 |   -80126.1 |   -25094.9 |    300 | u_parser.accepting$_SDFFE_PN0P_/D
+    final |      61 |    1413 |      103 |     28 |    97 |    +0.0% |  -67.185 |     -287.7 |     -611.3 |     17 | u_parser.accepting$_SDFFE_PN0P_/D
+
+The staging read path is gone from the worst list. The parser path still crosses two long wires: the placer put the copy registers halfway (``parser_rtt_map[23]`` to the parser's first gates, 180 ps of buffers) and spread the parser's judgement over a second stretch of 280 ps. The next worst are the staging banks' chip enables (-46.7 ps, 300 ps of wire to ``u_stage_in.u_bank0_hi`` in the north of the west strip) and ``u_rtt_queue.slice_open`` (-45.3 ps). The copies and the parser need a placement region of their own in the west strip.

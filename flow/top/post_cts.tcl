@@ -7,7 +7,10 @@ estimate_parasitics -placement
 source $::env(CLOCK_BALANCE_SCRIPT)
 clock_balance::run
 
-repair_timing_helper
+# TOP_CTS_REPAIR=0 leaves setup and hold to the routed database
+if {![info exists ::env(TOP_CTS_REPAIR)] || $::env(TOP_CTS_REPAIR)} {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
