@@ -131,12 +131,12 @@ Each run that decided something, with its stage, figures and source. Slack is se
    * - slice_route
      - slice, *T* = 12, scan
      - e1bc0c0 (spine pins three tracks apart, ``wake`` budget from the pin), global route of dedbce7
-     - clock tree; global route; detailed route stopped by the kernel (out of memory) in its second pass, after 38,300 violations in the first
+     - GDS and views after one detailed routing pass (a two-pass run was stopped by the kernel, out of memory, in its second pass); IR drop 1.86% in the flow's report
      - +2.2 placed (ideal clocks), +0.5 after the tree, -118.0 at global route
      - -5,099 at global route
      - +10.0 after the tree with 1,774 buffers (margin 10 ps)
      - 238 (M2 102, M4 131, M5 5)
-     - 38,300 after the first pass
+     - 38,300 after the one pass
      - 60,589 placed, 68,522 after the tree
      - 58.0% at the start, 63.3% after the tree
    * - top_trunk
@@ -170,4 +170,5 @@ Records
 
 - ``top_place.rst``: the top's first placements (top_place16, top_place12).
 - ``slice_cts.rst``: scan, the clock tree and its hold repair in the slice; ``slice_cts.png`` is the slice after its tree, coloured by unit.
-- ``top_cts.rst``: the top's scan, placement and clock tree; ``top_place.png`` is top_scan.
+- ``top_cts.rst``: the top's scan, placement, clock tree and trunks, and the placement of 9ba8d6d; ``top_place.png`` is top_place_b (placement density, written by ``flow/top/image.tcl`` and reduced to 64 colours with ImageMagick).
+- ``slice_route.png``: the slice of slice_route after its first detailed routing pass (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size with ImageMagick).

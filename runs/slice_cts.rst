@@ -105,4 +105,4 @@ Global routing now holds back 45% of M2, 35% of M3, 15% of M4 and 10% of M5 (``f
    Short                0   2854    161   1290     30   1034     83    287
    eolKeepOut           0   9081      0   2148      0   2455      0    246
 
-The router was limited to two passes in this pass (``DETAILED_ROUTE_END_ITERATION=1``) so that the slice could reach GDS and its views within the session, and antenna repair after routing was skipped.
+A run limited to two passes (``DETAILED_ROUTE_END_ITERATION=1``) was stopped by the kernel in its second pass, out of memory (the router held 26 GB beside other runs). The slice was then routed with one pass (``DETAILED_ROUTE_END_ITERATION=0``, 53 minutes on nine threads, 38,300 violations as before), without antenna repair after routing, and taken on to fill, GDS and its timing views (``make abstract-slice``), so that its database and views exist, however dirty. ``slice_route.png`` shows it: the cells leave a strip of about 10 um along the west edge empty and stand at 64% in the rest.

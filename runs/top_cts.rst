@@ -85,3 +85,5 @@ With the parser judging on a copy of the accept maps and the staging read data r
     final |      61 |    1413 |      103 |     28 |    97 |    +0.0% |  -67.185 |     -287.7 |     -611.3 |     17 | u_parser.accepting$_SDFFE_PN0P_/D
 
 The staging read path is gone from the worst list. The parser path still crosses two long wires: the placer put the copy registers halfway (``parser_rtt_map[23]`` to the parser's first gates, 180 ps of buffers) and spread the parser's judgement over a second stretch of 280 ps. The next worst are the staging banks' chip enables (-46.7 ps, 300 ps of wire to ``u_stage_in.u_bank0_hi`` in the north of the west strip) and ``u_rtt_queue.slice_open`` (-45.3 ps). The copies and the parser need a placement region of their own in the west strip.
+
+A trial region for the parser's copies and registers beside the ``tl_`` pins (an inclusive ``odb`` region and group before global placement) was placed by the global placer, but the detailed placement failed with it: at 42 x 70 um it could not place 15 cells crowded out of the region (DPL-0036), and at 20 x 22 um and 32 x 45 um 61 and 58 of the group's cells ended outside it (DPL-0008, DPL-0033). It was not kept.

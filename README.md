@@ -8,14 +8,14 @@ The design is **not signed off**. RTL, bench, model checks, constraints, scan, t
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 5ea1e71 (`signoff run signoff/rab_top.toml --only lock,design,bench,coverage,mutants`, RTL of 9ba8d6d) and those of `rab_slice` from e7b5c88. The slice's flow figures come from run `slice_route` (e1bc0c0, global route of dedbce7), the top's placement from `top_place_b` (9ba8d6d) and its clock trunks from `top_trunk` (RTL of 8dffa95, flow of 067d5f5).
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 5ea1e71 (`signoff run signoff/rab_top.toml --only lock,design,bench,coverage,mutants`, RTL of 9ba8d6d) and those of `rab_slice` from the same commit (`--only lock,design,bench,coverage`). The slice's flow figures come from run `slice_route` (e1bc0c0, global route of dedbce7), the top's placement from `top_place_b` (9ba8d6d) and its clock trunks from `top_trunk` (RTL of 8dffa95, flow of 067d5f5).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | DATA IN throughput, workload | at most 4.0 core cycles a beat | 4.0000 | bench (5ea1e71) |
 | DATA OUT throughput, workload | at most 4.0 core cycles a beat | 4.0000 | bench (5ea1e71) |
 | code coverage, rab_top | 90% of lines and branches | 99.9% of lines, 99.4% of branches | `--only coverage` (5ea1e71) |
-| code coverage, rab_slice | 90% of lines and branches | 100% of lines, 99.6% of branches | `--only coverage` (e7b5c88) |
+| code coverage, rab_slice | 90% of lines and branches | 100% of lines, 99.6% of branches | `--only coverage` (5ea1e71) |
 | mutants caught by the bench, rab_top | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `--only mutants` (5ea1e71) |
 | slice setup slack at placement, SS, ideal clocks, scan in | no worse than -47 ps | +2.2 ps | `slice_route` (e1bc0c0) |
 | slice after its clock tree, SS | no negative slack | setup +0.5 ps, hold +10.0 ps at the flow's 10 ps margin with 1,774 buffers; -118.0 ps at global route | `slice_route` |
@@ -24,7 +24,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routing | no overflow, no DRC violation | 238 overflowing units at global route; 38,300 violations after the detailed router's first pass | `slice_route` |
 | top's own placed setup slack, SS | no worse than -47 ps | not met: -67.2 ps (u_parser.accepting) | `top_place_b` (9ba8d6d) |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
-| scan flush through every chain | every chain shifts its length | slice: 12 chains, 19,568 flip-flops pass on its placement (`tests/scan_flush.sh`); top not run | `slice_scan` (e723469) |
+| scan flush through every chain | every chain shifts its length | slice: 12 chains, 19,568 flip-flops pass on its global placement (`tests/scan_flush.sh`); top not run | `slice_route` (e1bc0c0) |
 | four-state reset | no control output unknown after reset | 0 of 15,932 samples unknown (`tests/four_state_reset.sh`) | 9ba8d6d |
 | clk_core insertion delay | at most 595 ps | not met: 452 ps mean in the slice alone, about 1,290 ps at the top | `slice_route`, `top_trunk` |
 | skew within each clock and at crossings | at most 100 ps (30 ps design target) | means of the top's registers, gated registers and slices' registers within 10 ps; slices' clock pins within 32 ps (clk_core) and 27 ps (clk_fab); flat measurement not run | `top_trunk` |
