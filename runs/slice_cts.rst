@@ -106,3 +106,18 @@ Global routing now holds back 45% of M2, 35% of M3, 15% of M4 and 10% of M5 (``f
    eolKeepOut           0   9081      0   2148      0   2455      0    246
 
 A run limited to two passes (``DETAILED_ROUTE_END_ITERATION=1``) was stopped by the kernel in its second pass, out of memory (the router held 26 GB beside other runs). The slice was then routed with one pass (``DETAILED_ROUTE_END_ITERATION=0``, 53 minutes on nine threads, 38,300 violations as before), without antenna repair after routing, and taken on to fill, GDS and its timing views (``make abstract-slice``), so that its database and views exist, however dirty. ``slice_route.png`` shows it: the cells leave a strip of about 10 um along the west edge empty and stand at 64% in the rest.
+
+Sign-off run
+------------
+
+``signoff run signoff/rab_slice.toml`` on the routed slice had reported these checks when recorded (the rest, among them DRC, LVS, IR drop, gate-level simulation and mutants, were still running). Placement, size, structure, grid, crossings, parasitics and corners pass, and design passes. Slack is open:
+
+::
+
+   fail setup/func/SS: -0.13589 ns (at least 0), u_combiner.pick_valid$_SDFFE_PN0P_/QN to queue_data[175]$_DFF_P_/D; 1827 of 39588 endpoints miss, by 30.5 ns in all
+   fail output_setup/func/SS: -0.11807 ns (at least 0), accept_rtt[8]$_SDFF_PN0_/QN to accept_rtt[8]; 2 of 432 endpoints miss, by 0.1388 ns in all
+   fail hold/func/FF: -0.013661 ns (at least 0), scan_in[3] to queue_data[230]$_DFF_P_/SI; 9 of 39545 endpoints miss, by 0.03491 ns in all
+   fail hold/shift/SS: -0.28562 ns (at least 0), u_ring_node.hold_wdata[8]$_DFF_P_/QN to reg_wdata[8]$_DFF_P_/D; 46 of 59380 endpoints miss, by 12.3 ns in all
+   fail output_hold/shift/SS: -0.14111 ns (at least 0), u_ring_node.response_data[15]$_SDFF_PN0_/QN to scan_out[11]; 63 of 432 endpoints miss, by 3.346 ns in all
+
+Setup reads 136 ps worse routed than after the tree, and no repair ran after routing. The shift-mode hold misses lie on the ring node's crossing registers, which share the shift clock with the core side in ``shift``; the flow repairs hold in ``func`` only, where those paths are asynchronous.

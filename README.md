@@ -4,7 +4,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![placed top level](runs/top_place.png)
 
-The design is **not signed off**. RTL, bench, model checks, constraints, scan, the slice's placement and clock tree, and the top's placement and clock trunks exist; neither level has reached GDS, and `signoff run` has not run in full on either (see Status).
+The design is **not signed off**. RTL, bench, model checks, constraints, scan, the slice's layout to GDS (after one detailed routing pass, with 38,300 violations left), and the top's placement and clock trunks exist; the top is not routed, and `signoff run` has run on the slice only in part (see Status).
 
 ## Targets and results
 
@@ -22,14 +22,15 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice cells | synthesized at most 72,000 | 60,589 placed with scan, 68,522 after the tree | `slice_route` |
 | slice utilization at the start, scan included | 58% | 58.0% (63.3% after the tree) | `slice_route` |
 | slice routing | no overflow, no DRC violation | 238 overflowing units at global route; 38,300 violations after the detailed router's first pass | `slice_route` |
+| slice routed, sign-off timing | no negative slack | func SS setup -135.9 ps (1,827 endpoints), func FF hold -13.7 ps (9), shift hold -285.6 ps (ring to core registers); no repair after routing | `signoff run` on slice_route, partial (configuration of e1bc0c0) |
 | top's own placed setup slack, SS | no worse than -47 ps | not met: -67.2 ps (u_parser.accepting) | `top_place_b` (9ba8d6d) |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
-| scan flush through every chain | every chain shifts its length | slice: 12 chains, 19,568 flip-flops pass on its global placement (`tests/scan_flush.sh`); top not run | `slice_route` (e1bc0c0) |
+| scan flush through every chain | every chain shifts its length | slice: 12 chains, 19,568 flip-flops pass on its routed database (`tests/scan_flush.sh`); top not run | `slice_route` (e1bc0c0) |
 | four-state reset | no control output unknown after reset | 0 of 15,932 samples unknown (`tests/four_state_reset.sh`) | 9ba8d6d |
 | clk_core insertion delay | at most 595 ps | not met: 452 ps mean in the slice alone, about 1,290 ps at the top | `slice_route`, `top_trunk` |
 | skew within each clock and at crossings | at most 100 ps (30 ps design target) | means of the top's registers, gated registers and slices' registers within 10 ps; slices' clock pins within 32 ps (clk_core) and 27 ps (clk_fab); flat measurement not run | `top_trunk` |
 | idle against full-load standard-cell power | at most 15% | 12.4% on the placed netlists (no parasitics, no trees) | `tests/idle_power.sh` (5ea1e71) |
-| SLVT share | at most 32% | 7.6% of the slice's placed cells | `slice_route` |
+| SLVT share | at most 32% | 12.2% of the routed slice's cells | `slice_route` |
 | every other target (IR drop, DRC, LVS, flat timing) | | not measured yet | |
 
 ## Status
@@ -40,7 +41,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 - the top's own placed timing (-67.2 ps): the parser and its accept-map copies need a placement region in the west strip;
 - the top's clock insertion (about 1,290 ps against 595 ps): the roots stand in the south-east corner, and the trunk up the spine is the builder's long-wire repair;
-- the slice's detailed routing: its first pass leaves 38,300 violations on M2 to M4, and each pass takes close to an hour on nine threads;
+- the slice's detailed routing: its first pass leaves 38,300 violations on M2 to M4, and each pass takes close to an hour on nine threads; its routed timing misses (-135.9 ps setup, shift hold -285.6 ps) without a repair after routing;
 - routing of the top, GDS, the hand-off views and the full `signoff run` of both levels, and with them flat timing, skew across the hierarchy, IR drop, and idle power on the final netlists.
 
 ## Building
