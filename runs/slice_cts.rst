@@ -120,4 +120,4 @@ Sign-off run
    fail hold/shift/SS: -0.28562 ns (at least 0), u_ring_node.hold_wdata[8]$_DFF_P_/QN to reg_wdata[8]$_DFF_P_/D; 46 of 59380 endpoints miss, by 12.3 ns in all
    fail output_hold/shift/SS: -0.14111 ns (at least 0), u_ring_node.response_data[15]$_SDFF_PN0_/QN to scan_out[11]; 63 of 432 endpoints miss, by 3.346 ns in all
 
-Setup reads 136 ps worse routed than after the tree, and no repair ran after routing. The shift-mode hold misses lie on the ring node's crossing registers, which share the shift clock with the core side in ``shift``; the flow repairs hold in ``func`` only, where those paths are asynchronous.
+LVS (metal traced to the cells' pins, as the kit has no deck) finds 1,819 shorts, which the routing violations leave, and 162 pins exceed the 320 ps slew limit at SS. Setup reads 136 ps worse routed than after the tree, and no repair ran after routing. The shift-mode hold misses lie on the ring node's crossing registers, which share the shift clock with the core side in ``shift``; the flow repairs hold in ``func`` only, where those paths are asynchronous.
