@@ -144,3 +144,64 @@ The routed slice of slice_route (its first detailed routing pass) was repaired b
      - setup 0.0 ps, hold -7.5 ps (``scan_in[3]`` to ``queue_data[230]``, which the repair could not reach, RSZ-0064)
 
 The setup figure before the repair is within 9 ps of sign-off's on the same database (-135.9 ps), and the shift hold figure equals it. The new nets have no parasitics until they are routed, so the figures after the repair are estimates.
+
+Where the tree's insertion goes
+-------------------------------
+
+The slice's tree (about 451 ps mean at SS on placement parasitics, 452 ps routed) takes most of the 595 ps that the specification gives ``clk_core`` from the top's pin. A breakdown of ``4_cts.odb`` (slow corner, placement parasitics, 5% late derate, measured at the 19,366 ``clk_core`` register clock pins as ``flow/common/clock_balance.tcl`` measures) puts its deepest path, which a third of the registers take, at 11 buffers and two clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay (ps)
+   * - port and 104 um of wire to the first buffer
+     - 52
+   * - two trunk buffers
+     - 68
+   * - root gate ``u_core_gate.u_icg``
+     - 42
+   * - four buffers to a synthesized clock gate
+     - 130
+   * - synthesized clock gate
+     - 30
+   * - four buffers to the registers
+     - 128
+
+Each BUFx12 stage costs 25 to 37 ps, and wires add 1 to 10 ps a stage. The tree builder moves the root gate from beside the port to the middle of the slice, and the ring node's ten ``clk_core`` registers on the port's net give it a two-level tree ahead of the root gate (120 ps). The 2,029 registers directly behind the root gate get six or seven delay buffers to meet the gated branches.
+
+Trials of the tree step alone on copies of ``3_place.odb`` (no repair, same measurement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - stock settings, as in the flow
+     - 452.6
+     - 493.2
+     - 131
+   * - sink clusters of 40 within 40 um, macro clusters of 20 within 80 um
+     - 446.2
+     - 492.7
+     - 143
+   * - same, root buffer BUFx24
+     - 472.8
+     - 518.4
+     - 154
+   * - ``-no_insertion_delay``
+     - 450.2
+     - 513.1
+     - 406
+   * - a BUFx24 beside the port driving the root gate and the ring branch, the builder's trunk removed after the tree
+     - 404.3
+     - 434.9
+     - 117
+   * - same, with the clusters above and delay chains trimmed to the unpadded mean
+     - 392.2
+     - 428.5
+     - 129
+
+No clock pin exceeded the 320 ps slew limit in any trial. The tree's settings alone move the mean by at most 6 ps; a trunk by script gains about 50 ps, and the path that remains (a BUFx24, the root gate, three buffers, a synthesized gate, three buffers) needs about five fewer stages to reach 250 ps. That calls for fewer gate levels (the synthesized gates' enables taking the root gate's term, or gates cloned to drive 30 to 40 registers each), which is a design change. Neither the trunk hook nor the trials' scripts are in the flow yet, and hold was not judged on them.
