@@ -93,10 +93,12 @@ export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = flow/top/post_cts.tcl
-# The repair after the trees stalled (top_trunk: -871.8 ps at parser_drop, 2,040 endpoints,
-# where single registers sit far from their trunk's mean), so setup and hold wait for the
-# routed database.
-export TOP_CTS_REPAIR = 0
+# The stock repair after the trees stalled (top_trunk: -871.8 ps at parser_drop, 2,040
+# endpoints, where single registers sit far from their trunk's mean), and without it the routed
+# top missed hold by 1,355.6 ps (top_route). Unbounded, the hold repair took 35 minutes for
+# half of -1,021 ns over 8,023 endpoints (top_route2), so it stops at 5% new buffers.
+export TOP_CTS_REPAIR = bounded
+export TOP_CTS_HOLD_BUFFER_PERCENT = 5
 export HOLD_SLACK_MARGIN = 10
 
 # routing
