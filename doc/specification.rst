@@ -632,17 +632,17 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``hazard``
      - frames of one tag that overlap in host bytes, and disjoint bytes of one line, with slow B responses, and in every slice a later line overlapping each write entry in turn
    * - ``prdt``
-     - unaligned entries, entry edges off 16 bytes in both directions, frames away from the tag's window, a seek across a 256 KB entry edge at offset 1 MiB, a forced miss in one slice while the others stream, and 4 KB entries with the figures of that case
+     - unaligned entries, entry edges off 16 bytes in both directions, frames away from the tag's window, a seek across a 256 KB entry edge at offset 1 MiB, a PRDT of 260 entries whose last window is the 65th, 64 KB entries across a 1 MiB host address entered at an offset and then sought back to its start in both directions, a forced miss in one slice while the others stream, and 4 KB entries with the figures of that case
    * - ``rtt_order``
      - several RTTs with the first missing in the PRDT cache, data-out staging full, AR back-pressure, and R beats of different slices interleaved
    * - ``errors``
-     - error responses on refills, writes and reads, a PRDT of no entries, offsets past the last entry, and every tag open with PRDTs longer than its length while one refill in each slice fails
+     - error responses on refills, writes and reads, a PRDT of no entries, offsets past the last entry, every tag open with PRDTs longer than its length while one refill in each slice fails, and one reopened tag in each slice failing on its first write while the slice's other tags stay open and clean
    * - ``close``
-     - short transfers ended by a close, a stream of one-line frames racing the close in six slices (``DROP_COUNT`` tells which frames taken during the close were accepted, and each must be written before the close ends), closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, and in every slice an RTT that waits for data-out space dropped at its tag's close
+     - short transfers ended by a close, a stream of one-line frames racing the close in six slices (``DROP_COUNT`` tells which frames taken during the close were accepted, and each must be written before the close ends), closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, setup writes refused while a tag is open or closing (the registers read back unchanged), in every slice an RTT that waits for data-out space dropped at its tag's close, and closes that end within 100 core cycles of their own writes while another tag fills its slice's RTT list
    * - ``drop_drain``
      - frames for closed, closing, failed, wrong-direction and out-of-range tags and other frame types, and drain in mid-traffic
    * - ``reset_core``
-     - ``rst_core_n`` alone after ``DRAIN.IDLE``, at its minimum length, starting in each cycle of a ``clk_link`` period, with a transfer offered in the first cycle after the ports open, and a ring read that meets the reset at its node
+     - ``rst_core_n`` alone after ``DRAIN.IDLE``, at its minimum length, with ``XFER_COUNT`` and ``STATUS`` of every tag opened before it reading 0 after it (as after every core reset), starting in each cycle of a ``clk_link`` period, with a transfer offered in the first cycle after the ports open, and a ring read that meets the reset at its node
    * - ``reset_ring``
      - ``rst_ring_n`` alone in mid-access at its minimum length, with a ring access right after
    * - ``reset_both``

@@ -216,6 +216,17 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - 30,562 after the pass
      - 
      - die 373.4 x 746.7 um
+   * - top_route2
+     - top, slices as views of slice_eco's routed database
+     - placement of top_place_f (39900b6), trees and global route with the flow of 1e1c6d6 (M6 at full capacity over the slices, bounded repair after the trees)
+     - trunks and trees (about 1,160 ps mean insertion), slew repair and 3,915 hold buffers, global route (22.7 min)
+     - -1,051.4 at global route (-999.7 after the tree's repair)
+     - -640,493 at global route
+     - -1,166.2 at global route (-1,057.5 after the tree's repair, from TNS -1,021 ns to -621 ns)
+     - 331 (M6 289)
+     - 
+     - 
+     - die 373.4 x 746.7 um
 
 Records
 -------
@@ -229,3 +240,4 @@ Records
 - ``slice_route.png``: the slice of slice_eco after its final routing pass (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
 - ``top_route.png``: the top of top_route after its routing pass (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick); M7 (vertical) and M6 (horizontal) over the slices carry the top's wires.
 - ``top_route.rst``: the top's trees, global and detailed routing of this pass, and the sign-off run of both levels.
+- ``top_route2.rst``: the cause of the top's M6 overflow and its fix, and the frozen RTL's placement through its trees, their bounded repair and global routing.

@@ -31,6 +31,7 @@ package rab_test_pkg;
     realtime reset_window_low;
     realtime reset_window_high;
     int tag_in_use [int];
+    int opened_since_reset [int];
     int forks_running;
 
     function new();
@@ -174,6 +175,25 @@ package rab_test_pkg;
       slice_read(tag, REG_XFER_COUNT, value, a);
       if (value != 32'(t.direction ? t.sent : t.received))
         fail($sformatf("XFER_COUNT of tag %0d is %0d, expected %0d", tag, value, t.direction ? t.sent : t.received));
+    endtask
+
+    task check_setup(int tag);
+      ring_access a;
+      bit [31:0] value;
+      tag_state t;
+      t = tags[tag];
+      slice_read(tag, REG_PRDT_LOW, value, a);
+      if (value != t.prdt_low)
+        fail($sformatf("PRDT_LO of tag %0d reads %h, expected %h", tag, value, t.prdt_low));
+      slice_read(tag, REG_PRDT_HIGH, value, a);
+      if (value != t.prdt_high)
+        fail($sformatf("PRDT_HI of tag %0d reads %h, expected %h", tag, value, t.prdt_high));
+      slice_read(tag, REG_PRDT_ENTRIES, value, a);
+      if (value != t.prdt_entries)
+        fail($sformatf("PRDT_ENTRIES of tag %0d reads %h, expected %h", tag, value, t.prdt_entries));
+      slice_read(tag, REG_XFER_LENGTH, value, a);
+      if (value != t.xfer_length)
+        fail($sformatf("XFER_LENGTH of tag %0d reads %h, expected %h", tag, value, t.xfer_length));
     endtask
 
     task wait_status(int tag, int bit_index, bit level, int limit = 400);
@@ -327,18 +347,7 @@ package rab_test_pkg;
       t.prdt_entries = 32'(entries);
       slice_write(tag, REG_XFER_LENGTH, 32'(length), KIND_OKAY, a);
       t.xfer_length = 32'(length);
-      slice_read(tag, REG_PRDT_LOW, value, a);
-      if (value != t.prdt_low)
-        fail($sformatf("PRDT_LO of tag %0d reads %h, expected %h", tag, value, t.prdt_low));
-      slice_read(tag, REG_PRDT_HIGH, value, a);
-      if (value != t.prdt_high)
-        fail($sformatf("PRDT_HI of tag %0d reads %h, expected %h", tag, value, t.prdt_high));
-      slice_read(tag, REG_PRDT_ENTRIES, value, a);
-      if (value != t.prdt_entries)
-        fail($sformatf("PRDT_ENTRIES of tag %0d reads %h, expected %h", tag, value, t.prdt_entries));
-      slice_read(tag, REG_XFER_LENGTH, value, a);
-      if (value != t.xfer_length)
-        fail($sformatf("XFER_LENGTH of tag %0d reads %h, expected %h", tag, value, t.xfer_length));
+      check_setup(tag);
       slice_read(tag, REG_CONTROL, value, a);
       if (value != 0)
         fail($sformatf("CONTROL of tag %0d reads %h", tag, value));
@@ -362,6 +371,7 @@ package rab_test_pkg;
       t.complete_time = 0;
       t.unsettled = 0;
       t.open_time = $realtime;
+      opened_since_reset[tag] = 1;
       if (t.prdt_entries == 0)
         fail_tag(t, ERROR_REFILL, 0);
       note($sformatf("tag %0d open, direction %0d, %0d bytes", tag, direction, t.xfer_length));
@@ -548,6 +558,20 @@ package rab_test_pkg;
         if (waited > limit)
           fail($sformatf("block never went quiet: writes %0d, unanswered %0d, DATA OUT frames %0d, AXI %0d",
                          required_writes(), writes_unanswered_total, frames_expected_total, axi_outstanding));
+      end
+    endtask
+
+    // every frame taken and every write answered, while DATA OUT frames may still wait at the sink
+    task wait_writes(int limit = 100000);
+      int waited;
+      waited = 0;
+      wait_source_idle(limit);
+      while (required_writes() != 0 || writes_unanswered_total != 0) begin
+        core_wait(16);
+        waited += 16;
+        if (waited > limit)
+          fail($sformatf("writes never finished: writes %0d, unanswered %0d", required_writes(),
+                         writes_unanswered_total));
       end
     endtask
 
@@ -796,6 +820,41 @@ package rab_test_pkg;
         join_none
       end
       wait_forks();
+    endtask
+
+    // each tag must close once its own work is done, whatever other tags of its slice still hold
+    task close_promptly(int list [$]);
+      foreach (list[i]) begin
+        automatic int tag = list[i];
+        forks_running++;
+        fork
+          begin
+            check_count(tag);
+            close_tag(tag, 0);
+            forks_running--;
+          end
+        join_none
+      end
+      wait_forks();
+      wait_writes();
+      core_wait(100);
+      foreach (list[i]) begin
+        automatic int tag = list[i];
+        forks_running++;
+        fork
+          begin
+            ring_access a;
+            bit [31:0] value;
+            slice_read(tag, REG_STATUS, value, a);
+            if (!check_status(tag, value, a.send_time, a.response_time))
+              fail($sformatf("close of tag %0d still waits after its own work finished (STATUS %h)", tag, value));
+            forks_running--;
+          end
+        join_none
+      end
+      wait_forks();
+      foreach (list[i])
+        tag_in_use.delete(list[i]);
     endtask
 
     task finish_many(int list [$]);
@@ -1196,6 +1255,50 @@ package rab_test_pkg;
         tag_in_use.delete(deep);
       end
 
+      // a PRDT of 260 entries, so that the last window is window 64, beside frames and RTTs that seek back
+      // inside one entry across a 1 MiB host address
+      begin
+        int long_table;
+        int backward [2];
+        long_table = pick_tag(5);
+        list.push_back(long_table);
+        forks_running++;
+        fork
+          begin
+            setup_plain(long_table, 0, 4160, 5);
+            forks_running--;
+          end
+        join_none
+        for (int i = 0; i < 2; i++) begin
+          automatic bit [39:0] bases [$];
+          automatic longint sizes [$];
+          automatic int tag = pick_tag(i == 0 ? 2 : 6);
+          automatic bit direction = i;
+          bases.push_back(allocate(2 * 1048576, 1048576) + 40'd1048576 - 40'd32768);
+          sizes.push_back(65536);
+          backward[i] = tag;
+          list.push_back(tag);
+          forks_running++;
+          fork
+            begin
+              setup_tag(tag, direction, 65536, bases, sizes);
+              forks_running--;
+            end
+          join_none
+        end
+        wait_forks();
+        send(data_in_frame(long_table, 0, 2080));
+        send(data_in_frame(long_table, 2080, 2080));
+        send(data_in_frame(backward[0], 40960, 1024));
+        send(data_in_frame(backward[0], 0, 1024));
+        send(rtt_frame(backward[1], 40960, 1024));
+        send(rtt_frame(backward[1], 0, 1024));
+        wait_quiet();
+        finish_many(list);
+        list.delete();
+        check_memory();
+      end
+
       // 16-byte entries under back-to-back beats of two tags of one slice
       begin
         int narrow [2];
@@ -1525,6 +1628,30 @@ package rab_test_pkg;
         shuffle_frames(frames);
         send_all(frames);
         wait_quiet();
+
+        // the same tags open again for DATA IN, and a write error in each slice fails only its own tag
+        // while every other tag of the slice stays open
+        finish_many(failing);
+        begin
+          bit writer_directions [$];
+          longint writer_lengths [$];
+          int writer_styles [$];
+          foreach (failing[i]) begin
+            tag_in_use[failing[i]] = 1;
+            writer_directions.push_back(0);
+            writer_lengths.push_back(4096);
+            writer_styles.push_back(0);
+          end
+          setup_many(failing, writer_directions, writer_lengths, writer_styles);
+        end
+        foreach (failing[i])
+          add_range(write_errors, tags[failing[i]].entry_base[0], tags[failing[i]].entry_base[0] + 40'd63);
+        foreach (failing[i])
+          send(data_in_frame(failing[i], 0, 64));
+        foreach (failing[i])
+          wait_status(failing[i], 4, 1);
+        wait_quiet();
+        write_errors.delete();
         finish_many(walkers);
         finish_many(failing);
       end
@@ -1619,14 +1746,17 @@ package rab_test_pkg;
       send(data_in_frame(stalled, 0, 4096));
       send(data_in_frame(stalled, 8192, 1000));
       wait_source_idle();
+      slice_write(stalled, REG_PRDT_HIGH, tags[stalled].prdt_high ^ 32'h1, KIND_ERROR, a);
+      slice_write(stalled, REG_PRDT_ENTRIES, tags[stalled].prdt_entries + 32'd5, KIND_ERROR, a);
       close_tag(stalled, 0);
       core_wait(300);
       read_status(stalled, value);
       if (!value[3])
         fail("the close finished while the tag's writes were stalled");
-      slice_write(stalled, REG_PRDT_LOW, 32'h1000, KIND_ERROR, a);
+      slice_write(stalled, REG_PRDT_LOW, tags[stalled].prdt_low ^ 32'h1000, KIND_ERROR, a);
       slice_write(stalled, REG_XFER_LENGTH, 32'h1000, KIND_ERROR, a);
       slice_write(stalled, REG_CONTROL, 32'h1, KIND_ERROR, a);
+      check_setup(stalled);
       send(data_in_frame(stalled, 16384, 256));
       core_wait(100);
       aw_hold = 0;
@@ -1772,35 +1902,53 @@ package rab_test_pkg;
       list.push_back(last_of_slice);
       finish_many(list);
 
-      // every tag closed short, one local index in all slices per round
+      // every tag closed short, one local index in all slices per round, while the last tag of one slice
+      // holds eight RTTs at a stalled sink, so that every entry of that slice's RTT list is in use
       wait_quiet();
-      for (int index = 0; index < tags_per_slice; index++) begin
-        bit directions [$];
-        longint lengths [$];
-        int styles [$];
-        list.delete();
-        for (int s = 0; s < SLICES; s++) begin
-          int tag;
-          tag = s * tags_per_slice + index;
-          if (tags[tag].open || tag_in_use.exists(tag))
-            continue;
-          tag_in_use[tag] = 1;
-          list.push_back(tag);
-          directions.push_back(0);
-          lengths.push_back(1024);
-          styles.push_back(0);
-        end
-        setup_many(list, directions, lengths, styles);
-        aw_hold = 1;
-        foreach (list[i])
-          send(data_in_frame(list[i], 0, 100));
-        foreach (list[i])
-          send(data_in_frame(list[i], 128, 36));
+      begin
+        int holder;
+        holder = random_range(0, 7) * tags_per_slice + tags_per_slice - 1;
+        if (tags[holder].open || tag_in_use.exists(holder))
+          fail($sformatf("bench: tag %0d is busy before it holds the RTT list", holder));
+        tag_in_use[holder] = 1;
+        setup_plain(holder, 1, 512, 0);
+        sink_hold = 1;
+        for (int k = 0; k < 8; k++)
+          send(rtt_frame(holder, 64 * k, 64));
         wait_source_idle();
-        aw_hold = 0;
-        // XFER_COUNT counts the bytes once the slice takes them from staging, which the held AW delays
+        core_wait(300);
+        for (int index = 0; index < tags_per_slice; index++) begin
+          bit directions [$];
+          longint lengths [$];
+          int styles [$];
+          list.delete();
+          for (int s = 0; s < SLICES; s++) begin
+            int tag;
+            tag = s * tags_per_slice + index;
+            if (tags[tag].open || tag_in_use.exists(tag))
+              continue;
+            tag_in_use[tag] = 1;
+            list.push_back(tag);
+            directions.push_back(0);
+            lengths.push_back(1024);
+            styles.push_back(0);
+          end
+          setup_many(list, directions, lengths, styles);
+          aw_hold = 1;
+          foreach (list[i])
+            send(data_in_frame(list[i], 0, 100));
+          foreach (list[i])
+            send(data_in_frame(list[i], 128, 36));
+          wait_source_idle();
+          aw_hold = 0;
+          // XFER_COUNT counts the bytes once the slice takes them from staging, which the held AW delays
+          wait_writes();
+          close_promptly(list);
+        end
+        sink_hold = 0;
         wait_quiet();
-        finish_many(list);
+        finish_tag(holder);
+        tag_in_use.delete(holder);
       end
       finish_all();
     endtask
@@ -2089,6 +2237,25 @@ package rab_test_pkg;
         if (value != 0)
           fail($sformatf("register %0d of tag %0d reads %h after the reset", a.address[4:0], tag, value));
       end
+      // tags opened before the reset count again from zero
+      foreach (opened_since_reset[tag]) begin
+        automatic int used = tag;
+        forks_running++;
+        fork
+          begin
+            ring_access r;
+            bit [31:0] count;
+            bit [31:0] status;
+            slice_read(used, REG_XFER_COUNT, count, r);
+            slice_read(used, REG_STATUS, status, r);
+            if (count != 0 || status != 0)
+              fail($sformatf("tag %0d reads XFER_COUNT %h and STATUS %h after the reset", used, count, status));
+            forks_running--;
+          end
+        join_none
+      end
+      wait_forks();
+      opened_since_reset.delete();
       wait_quiet();
       check_counters();
       list.push_back(pick_tag());

@@ -4,11 +4,11 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route.png)
 
-The design is **not signed off**. Both levels have been taken to GDS once: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top after its clock trunks and one routing pass (30,562 violations left, over an M6 overflow beside the spine). `signoff run` has been run on both final databases, but neither whole run has reached its end (see Status), and every miss found is in `signoff/pending`. The RTL is frozen; the top's own placement on the frozen RTL meets its placement target, and the routed top predates that placement.
+The design is **not signed off**. Both levels have been taken to GDS once: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top after its clock trunks and one routing pass (30,562 violations left, over an M6 overflow beside the spine). The slice's whole `signoff run` has reached its end; the top's whole runs were stopped by the kernel for lack of memory, and its checks have been run in groups as far as memory allowed (see Status). Every miss found is in `signoff/pending`. The RTL is frozen; the top's own placement on the frozen RTL meets its placement target and has been taken through its trees and global routing (top_route2), while the routed top predates that placement.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98).
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -17,14 +17,15 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | code coverage, rab_top | 90% of lines and branches | 99.9% of lines, 99.4% of branches | `--only coverage` (39900b6) |
 | code coverage, rab_slice | 90% of lines and branches | 100% of lines, 99.6% of branches | `--only coverage` (5ea1e71) |
 | mutants caught by the bench, rab_top | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `--only mutants` (39900b6) |
+| mutants caught by the bench, rab_slice | 85% over all modules, 70% in control | 26 of 30 (86.7%) and 18 of 20 (90%); 23 of 30 and 14 of 20 before the bench's new checks | `--only mutants`; slice_full_s5 before |
 | slice setup slack at placement, SS, ideal clocks, scan in | no worse than -47 ps | +2.2 ps | `slice_route` (e1bc0c0) |
 | top's own placed setup slack, SS | no worse than -47 ps | -41.4 ps (one endpoint, `u_prdt_cache.request_seen[4]`) | `top_place_f` (39900b6) |
 | slice cells | synthesized at most 72,000 | 60,589 placed with scan, 69,564 routed | `slice_route`, `slice_eco` |
 | slice utilization at the start, scan included | 58% | 58.0% (64% routed) | `slice_route`, `slice_eco` |
-| slice routing | no overflow, no DRC violation | not met: 238 overflowing units at global route; 40,898 violations after the final route's one pass | `slice_eco` |
+| slice routing | no overflow, no DRC violation | not met: 238 overflowing units at global route; 40,898 violations after the final route's one pass, 27,744 in sign-off's count, with none of 68,342 signal nets open | `slice_eco`, slice_full_s5 |
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163) |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
-| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6); 30,562 violations after one pass | `top_route` |
+| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; 331 overflowing units at global route with M6 at full capacity over the slices | `top_route`, `top_route2` (1e1c6d6) |
 | top routed, sign-off timing | no negative slack | not met, with no repair after the trunks: func SS setup -1,081.2 ps (4,365 endpoints, -910.2 ns), hold -1,355.6 ps (4,351), outputs -491.7 ps, shift setup -335.0 ps and hold -1,352.8 ps | `signoff run` on `top_route`, to its IR check (top_full_s4) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 2,136 pins over the slew limit at SS (worst 3.94 ns at the clk_link mux), 26 over the capacitance limit | same run |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
@@ -40,17 +41,17 @@ Figures come from the runs named, on the commits named; the run table is in `run
 
 ## Status
 
-Sign-off runs of this pass: on the slice's final database, `--only slack,electrical,clocks,parasitics,corners` (slice_timing_s4; clocks was stopped after 40 minutes to free memory) and a whole run (slice_full_s4) that passed lock, placement, size, design, structure, crossings, grid and equiv and found the LVS shorts before the kernel stopped it for lack of memory; on the top's final database a whole run (top_full_s4, from a checkout of 06c50b6, whose RTL is that of the routed top) that passed lock, size, design, structure, placement, grid, macros, equiv, bench (16 items), power, parasitics, corners and coverage, found the misses of crossings, slack, electrical and IR drop, and was stopped by the kernel for lack of memory after its IR check, with the sign-off process at 37 GB. A second whole run of the slice alone (slice_full_s4c) had passed everything up to LVS again, and equiv, parasitics, corners, power, coverage, IR drop, bench, exceptions, constrained, clocks and sdc, with the same slack, electrical and LVS misses, and was still running (gate-level simulation, DRC, mutants, RTL, routing) when recorded.
+Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss, and no record row was written (the run was made without `--record`). The bench has since gained the tests that catch seven of the surviving mutants. The top's whole run on top_route's final database (top_full_s5, from a checkout of 06c50b6, whose RTL is that of the routed top) passed lock, size, structure, placement, design, bench, grid, crossings, coverage and equiv before the kernel stopped it: the Yosys process of the mutants' proof had reached 47.8 GB. On the same database `--only gatesim,rtl` (top_sim_s5) passed both, and `--only ir,drc,lvs,gatesim,rtl,clocks,routing,exceptions,constrained,sdc,levels,goals,faults` (top_rest_s5) was stopped by the kernel with the sign-off process at 38.3 GB before any check reported. The slack, electrical, power, parasitics, corners and macros figures of the top come from top_full_s4 on the same database. DRC, LVS, routing, clocks, exceptions, constrained, sdc and levels have not run on the top; on this machine of 47 GB they need a run of their own each.
 
-RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top of this pass was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision.
+RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
 
 Closed: the specification and interface (`doc/`), the review table with its covering runs, the Murphi models (`make model`), full-size RTL of both levels, a self-checking bench of twelve runs with 99% coverage at both levels, constraints for `func` and `shift`, full scan by the project's own odb script (`flow/common/scan.tcl`), the slice's placement and clock tree, the top's placement within its target (`flow/top/parser_place.tcl` fixes the parser's accept-map copies beside the `tl_rx` pins), the top's clock trunks by script (`flow/top/trunk.tcl`), the repair on the routed database (`flow/common/eco.tcl`, one mode a session), and the project's own checks (`tests/README.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and the top 30,562 over 44,393 units of M6 overflow beside the spine, where the global router gives M6 over the slices about 3 tracks a global-routing cell against 8 for M7 (cause not found);
+- routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and top_route 30,562 over 44,393 units of M6 overflow beside the spine. The global router had halved M6 over the slices (VIA67 is wider than 0.8 of the M6 pitch, and the slices obstruct M5); `flow/top/fastroute.tcl` takes M6 out of that rule, and top_route2's global route leaves 331 overflowing units;
 - the slice's routed timing (-109.8 ps setup, slew up to 823.7 ps), which needs a second repair round and a cleaner route;
-- the top's clock insertion (1,333 ps against 595 ps) and its timing after the trunks, left to the routed database and not repaired in this pass;
+- the clock trees: the top's trunks give about 1,160 ps of mean insertion against 595 ps (top_route2), and the slice's tree alone takes 452 ps, of which the tree step's settings remove at most 6 ps and a trunk by script about 50 ps (`runs/slice_cts.rst`); hold at the clock generator's phase registers (-1,057.5 ps) and the setup left by skew between trunks wait for that work;
 - idle power on the final netlists, which has not run, and flat timing at FF and in shift; flat timing at SS in func and the clock trees measured flat miss by far (setup -1,288.7 ps, clk_core 1,947.6 ps at the latest sink with 1,726.4 ps of skew).
 
 ## Building
