@@ -218,13 +218,13 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - die 373.4 x 746.7 um
    * - top_route2
      - top, slices as views of slice_eco's routed database
-     - placement of top_place_f (39900b6), trees and global route with the flow of 1e1c6d6 (M6 at full capacity over the slices, bounded repair after the trees)
-     - trunks and trees (about 1,160 ps mean insertion), slew repair and 3,915 hold buffers, global route (22.7 min)
+     - placement of top_place_f (39900b6), trees and routing with the flow of 1e1c6d6 (M6 at full capacity over the slices, bounded repair after the trees)
+     - trunks and trees (about 1,160 ps mean insertion), slew repair and 3,915 hold buffers, global route (22.7 min), one detailed routing pass (69 min on 12 threads, 28.3 GB)
      - -1,051.4 at global route (-999.7 after the tree's repair)
      - -640,493 at global route
      - -1,166.2 at global route (-1,057.5 after the tree's repair, from TNS -1,021 ns to -621 ns)
      - 331 (M6 289)
-     - 
+     - 17,755 after the pass
      - 
      - die 373.4 x 746.7 um
 

@@ -1,7 +1,7 @@
 Top routing on the frozen RTL
 =============================
 
-Run top_route2 takes the placement of top_place_f (RTL of 39900b6, the parser's copies fixed beside the ``tl_rx`` pins) through the trees and a bounded repair after them to global routing, with the views of slice_eco's routed slice.
+Run top_route2 takes the placement of top_place_f (RTL of 39900b6, the parser's copies fixed beside the ``tl_rx`` pins) through the trees, a bounded repair after them, global routing, one detailed routing pass and the final steps to GDS, with the views of slice_eco's routed slice.
 
 M6 over the slices
 ------------------
@@ -78,3 +78,22 @@ With M6 at its full capacity the global route of the same eight congestion round
    Total         24403838       4570831           18.73%             8 /  2 / 331
 
 M6 now carries 1,028,600 units of demand against 782,129 in top_route, taken from M4 and M5 over the strips. On global-route parasitics setup reads -1,051.4 ps (TNS -640.5 ns) and hold -1,166.2 ps, against -1,077.5 ps and -1,377.2 ps in top_route.
+
+Detailed routing
+----------------
+
+One pass (``DETAILED_ROUTE_END_ITERATION = 0``) took 69 minutes on 12 threads with a peak of 28.3 GB and left 17,755 violations, against 30,562 in top_route (``5_2_route.log``):
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    224      0    304      0     54      0    141      0
+   EOL                  0    730      0    187      0     55      0     12      0      3      0      3
+   Metal Spacing        3    370      0   1208      0     61      0     45      0      9      0      3
+   Recheck              9   2779      0   1913      0    638      0    361      0    181      0     21
+   Short                0   1387     54    578     10    110     26    459     14    165      7     53
+   eolKeepOut           0   4506      0    640      0    261      0    129      0     33      0      9
+
+Four fifths of them (14,298) lie on M2 and M3, in the top's own logic, and 480 on M6 and M7. The wires total 2,613 mm, 1,328 mm of them on M6 and M7.
+
+The final steps (fill, the flow's final report and the GDS merge) followed. The report's first run was stopped by the kernel for lack of memory, beside a run of the project's test command, and ran again alone. Its drop analysis, on its default bump pattern of 140 um rather than the project's feed points, gives a worst drop of 45.5 mV on VDD and 43.6 mV on VSS. Sign-off has not been run on this database.

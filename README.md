@@ -4,7 +4,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route.png)
 
-The design is **not signed off**. Both levels have been taken to GDS once: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top after its clock trunks and one routing pass (30,562 violations left, over an M6 overflow beside the spine). The slice's whole `signoff run` has reached its end; the top's whole runs were stopped by the kernel for lack of memory, and its checks have been run in groups as far as memory allowed (see Status). Every miss found is in `signoff/pending`. The RTL is frozen; the top's own placement on the frozen RTL meets its placement target and has been taken through its trees and global routing (top_route2), while the routed top predates that placement.
+The design is **not signed off**. Both levels have been taken to GDS once: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top after its clock trunks and one routing pass (30,562 violations left, over an M6 overflow beside the spine). The slice's whole `signoff run` has reached its end; the top's whole runs were stopped by the kernel for lack of memory, and its checks have been run in groups as far as memory allowed (see Status). Every miss found is in `signoff/pending`. The RTL is frozen; the top's own placement on the frozen RTL meets its placement target and has been taken through its trees, global routing, one detailed routing pass and GDS (top_route2), which sign-off has not yet judged; the sign-off figures of the top come from top_route, which predates that placement.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routing | no overflow, no DRC violation | not met: 238 overflowing units at global route; 40,898 violations after the final route's one pass, 27,744 in sign-off's count, with none of 68,342 signal nets open | `slice_eco`, slice_full_s5 |
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163) |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
-| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; 331 overflowing units at global route with M6 at full capacity over the slices | `top_route`, `top_route2` (1e1c6d6) |
+| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB) | `top_route`, `top_route2` (1e1c6d6) |
 | top routed, sign-off timing | no negative slack | not met, with no repair after the trunks: func SS setup -1,081.2 ps (4,365 endpoints, -910.2 ns), hold -1,355.6 ps (4,351), outputs -491.7 ps, shift setup -335.0 ps and hold -1,352.8 ps | `signoff run` on `top_route`, to its IR check (top_full_s4) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 2,136 pins over the slew limit at SS (worst 3.94 ns at the clk_link mux), 26 over the capacitance limit | same run |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
@@ -49,7 +49,7 @@ Closed: the specification and interface (`doc/`), the review table with its cove
 
 Open, each listed in `signoff/pending` with its figure:
 
-- routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and top_route 30,562 over 44,393 units of M6 overflow beside the spine. The global router had halved M6 over the slices (VIA67 is wider than 0.8 of the M6 pitch, and the slices obstruct M5); `flow/top/fastroute.tcl` takes M6 out of that rule, and top_route2's global route leaves 331 overflowing units;
+- routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and top_route 30,562 over 44,393 units of M6 overflow beside the spine. The global router had halved M6 over the slices (VIA67 is wider than 0.8 of the M6 pitch, and the slices obstruct M5); `flow/top/fastroute.tcl` takes M6 out of that rule, and top_route2 leaves 331 overflowing units at global route and 17,755 violations after its one detailed pass;
 - the slice's routed timing (-109.8 ps setup, slew up to 823.7 ps), which needs a second repair round and a cleaner route;
 - the clock trees: the top's trunks give about 1,160 ps of mean insertion against 595 ps (top_route2), and the slice's tree alone takes 452 ps, of which the tree step's settings remove at most 6 ps and a trunk by script about 50 ps (`runs/slice_cts.rst`); hold at the clock generator's phase registers (-1,057.5 ps) and the setup left by skew between trunks wait for that work;
 - idle power on the final netlists, which has not run, and flat timing at FF and in shift; flat timing at SS in func and the clock trees measured flat miss by far (setup -1,288.7 ps, clk_core 1,947.6 ps at the latest sink with 1,726.4 ps of skew).
