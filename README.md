@@ -2,13 +2,13 @@
 
 Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an application processor, in ASAP7 at a 941 ps core clock. It takes DATA IN frames and Ready To Transfer requests for up to 96 tags, in any order, from the UniPro transport layer on 256-bit streams, writes each frame's payload to the host buffers that its tag's PRDT describes over a 128-bit AXI4 master, and turns each RTT into AXI reads whose data leaves as a DATA OUT frame. The top holds eight hardened `rab_slice` partitions of 12 tags each and fourteen `fakeram_256x128` SRAMs (data-in staging, data-out staging, PRDT cache).
 
-![routed top level](runs/top_route.png)
+![routed top level](runs/top_route2.png)
 
 The design is **not signed off**. Both levels have been taken to GDS once: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top after its clock trunks and one routing pass (30,562 violations left, over an M6 overflow beside the spine). The slice's whole `signoff run` has reached its end; the top's whole runs were stopped by the kernel for lack of memory, and its checks have been run in groups as far as memory allowed (see Status). Every miss found is in `signoff/pending`. The RTL is frozen; the top's own placement on the frozen RTL meets its placement target and has been taken through its trees, global routing, one detailed routing pass and GDS (top_route2), which sign-off has not yet judged; the sign-off figures of the top come from top_route, which predates that placement.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98).
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -27,16 +27,17 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
 | top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB) | `top_route`, `top_route2` (1e1c6d6) |
 | top routed, sign-off timing | no negative slack | not met, with no repair after the trunks: func SS setup -1,081.2 ps (4,365 endpoints, -910.2 ns), hold -1,355.6 ps (4,351), outputs -491.7 ps, shift setup -335.0 ps and hold -1,352.8 ps | `signoff run` on `top_route`, to its IR check (top_full_s4) |
-| top slew and capacitance | 320 ps, 92.16 fF | not met: 2,136 pins over the slew limit at SS (worst 3.94 ns at the clk_link mux), 26 over the capacitance limit | same run |
+| top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps; shift hold -1,183.3 ps, shift setup met | `--only slack,electrical` on `top_route2` (top_timing_s5, edaa56e) |
+| top slew and capacitance | 320 ps, 92.16 fF | not met: 2,136 pins over the slew limit at SS (worst 3.94 ns at the clk_link mux), 26 over the capacitance limit (top_full_s4); 1,508 and 4 on `top_route2` (worst 4.68 ns) | top_full_s4, top_timing_s5 |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
-| scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,954 flip-flops pass on the final databases (`make scan-flush`); slice alone: 12 chains, 19,568 flip-flops | `top_route`, `slice_eco` |
+| scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,959 flip-flops pass on the final databases (`make scan-flush`; 166,954 on `top_route`); slice alone: 12 chains, 19,568 flip-flops | `top_route2`, `slice_eco` |
 | four-state reset | no control output unknown after reset | 0 of 15,932 samples unknown (`tests/four_state_reset.sh`) | 39900b6 |
 | clk_core insertion delay | at most 595 ps | not met: 1,947.6 ps at the latest sink, 1,461.3 ps mean, flat at SS (`make clock-trees`); clk_fab 1,435.7 ps and clk_link 1,397.9 ps against 714 ps | `top_route` with `slice_eco` |
 | skew within each clock and at crossings | at most 100 ps (30 ps design target) | not met: clk_core 1,726.4 ps (each slice about 220 ps), clk_fab 259.7 ps, clk_link 287.5 ps, clk_ring 291.6 ps; up to 769.3 ps between clk_core and clk_link at crossing registers | same run |
 | IR drop | 3% of each rail, 2.5% of it for the top | top VSS 2.82% in sign-off (VDD not analysed: feed points off their straps, since mended); slice 1.84% (VDD) and 2.00% (VSS) in the flow's own analysis | top_full_s4, `slice_eco` |
 | idle against full-load standard-cell power | at most 15% | 12.4% on the placed netlists (no parasitics, no trees); not run on the final netlists | `tests/idle_power.sh` (5ea1e71) |
-| SLVT share | at most 32% | 11.91% of 615,581 functional cells, the top with eight slices (`make check-slvt`); 12.41% in the slice | `top_route`, `slice_eco` |
-| top utilization and channels | channels at most 12 um | 11.06% utilization of the free core, widest channel 11.892 um (`make check-utilization`) | `top_route` |
+| SLVT share | at most 32% | 11.82% of 618,483 functional cells, the top with eight slices (`make check-slvt`; 11.91% on `top_route`); 12.41% in the slice | `top_route2`, `slice_eco` |
+| top utilization and channels | channels at most 12 um | 11.34% utilization of the free core, widest channel 11.892 um (`make check-utilization`) | `top_route2` |
 | flat timing across the hierarchy | no negative slack | not met: func SS setup -1,288.7 ps (top to slice; -386.5 ps inside a slice), hold -1,355.6 ps (`make flat-func-SS`); FF and shift not run | `top_route` with `slice_eco` |
 
 ## Status
