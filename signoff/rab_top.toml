@@ -1,5 +1,7 @@
 include = "signoff/rab_top.limits.toml"
 design = "design.json"
+# the timing audits of the flat top (clocks, constrained, exceptions, sdc) take over an hour on one thread
+patience = 10
 
 [vars]
 top = "build/top/results/asap7/rab_top/base"
