@@ -241,3 +241,4 @@ Records
 - ``top_route.png``: the top of top_route after its routing pass (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick); M7 (vertical) and M6 (horizontal) over the slices carry the top's wires.
 - ``top_route.rst``: the top's trees, global and detailed routing of this pass, and the sign-off run of both levels.
 - ``top_route2.rst``: the cause of the top's M6 overflow and its fix, and the frozen RTL's placement through its trees, their bounded repair, routing and GDS; ``top_route2.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
+- ``top_signoff.rst``: the sign-off of top_route2's final database: the whole run (top_full_s6), how it was kept from the kernel, where it stopped, and the runs of the remaining checks.

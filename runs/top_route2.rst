@@ -96,4 +96,4 @@ One pass (``DETAILED_ROUTE_END_ITERATION = 0``) took 69 minutes on 12 threads wi
 
 Four fifths of them (14,298) lie on M2 and M3, in the top's own logic, and 480 on M6 and M7. The wires total 2,613 mm, 1,328 mm of them on M6 and M7.
 
-The final steps (fill, the flow's final report and the GDS merge) followed. The report's first run was stopped by the kernel for lack of memory, beside a run of the project's test command, and ran again alone. Its drop analysis, on its default bump pattern of 140 um rather than the project's feed points, gives a worst drop of 45.5 mV on VDD and 43.6 mV on VSS. Sign-off has not been run on this database.
+The final steps (fill, the flow's final report and the GDS merge) followed. The report's first run was stopped by the kernel for lack of memory, beside a run of the project's test command, and ran again alone. Its drop analysis, on its default bump pattern of 140 um rather than the project's feed points, gives a worst drop of 45.5 mV on VDD and 43.6 mV on VSS. Sign-off's judgement of this database is in ``top_signoff.rst``.

@@ -4,11 +4,11 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route2.png)
 
-The design is **not signed off**. Both levels have been taken to GDS once: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top after its clock trunks and one routing pass (30,562 violations left, over an M6 overflow beside the spine). The slice's whole `signoff run` has reached its end; the top's whole runs were stopped by the kernel for lack of memory, and its checks have been run in groups as far as memory allowed (see Status). Every miss found is in `signoff/pending`. The RTL is frozen; the top's own placement on the frozen RTL meets its placement target and has been taken through its trees, global routing, one detailed routing pass and GDS (top_route2), which sign-off has not yet judged; the sign-off figures of the top come from top_route, which predates that placement.
+The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end (slice_full_s5). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. Every miss found is in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98).
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s6 on top_route2's final database (configuration of ecb1118) and the runs of single checks after it (2ad6f18, which sets `patience = 10`); the own checks' figures on top_route2 from the scripts of ecb1118 (`runs/top_signoff.rst`).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -16,7 +16,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | DATA OUT throughput, workload | at most 4.0 core cycles a beat | 4.0000 | bench (39900b6) |
 | code coverage, rab_top | 90% of lines and branches | 99.9% of lines, 99.4% of branches | `--only coverage` (39900b6) |
 | code coverage, rab_slice | 90% of lines and branches | 100% of lines, 99.6% of branches | `--only coverage` (5ea1e71) |
-| mutants caught by the bench, rab_top | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `--only mutants` (39900b6) |
+| mutants caught by the bench, rab_top | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `--only mutants` (39900b6); the same in the whole run top_full_s6 |
 | mutants caught by the bench, rab_slice | 85% over all modules, 70% in control | 26 of 30 (86.7%) and 18 of 20 (90%); 23 of 30 and 14 of 20 before the bench's new checks | `--only mutants`; slice_full_s5 before |
 | slice setup slack at placement, SS, ideal clocks, scan in | no worse than -47 ps | +2.2 ps | `slice_route` (e1bc0c0) |
 | top's own placed setup slack, SS | no worse than -47 ps | -41.4 ps (one endpoint, `u_prdt_cache.request_seen[4]`) | `top_place_f` (39900b6) |
@@ -25,24 +25,24 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routing | no overflow, no DRC violation | not met: 238 overflowing units at global route; 40,898 violations after the final route's one pass, 27,744 in sign-off's count, with none of 68,342 signal nets open | `slice_eco`, slice_full_s5 |
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163) |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
-| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB) | `top_route`, `top_route2` (1e1c6d6) |
-| top routed, sign-off timing | no negative slack | not met, with no repair after the trunks: func SS setup -1,081.2 ps (4,365 endpoints, -910.2 ns), hold -1,355.6 ps (4,351), outputs -491.7 ps, shift setup -335.0 ps and hold -1,352.8 ps | `signoff run` on `top_route`, to its IR check (top_full_s4) |
-| top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps; shift hold -1,183.3 ps, shift setup met | `--only slack,electrical` on `top_route2` (top_timing_s5, edaa56e) |
-| top slew and capacitance | 320 ps, 92.16 fF | not met: 2,136 pins over the slew limit at SS (worst 3.94 ns at the clk_link mux), 26 over the capacitance limit (top_full_s4); 1,508 and 4 on `top_route2` (worst 4.68 ns) | top_full_s4, top_timing_s5 |
+| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it: its trace passed 86 GB (pending row with 'tool:') | `top_route`, `top_route2` (1e1c6d6), top_full_s6 |
+| top DRC and LVS | no marker; no open, short or missing label | not met: 2,714 markers of 18 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
+| top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5) |
+| top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing | top_full_s6 on `top_route2` |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
 | scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,959 flip-flops pass on the final databases (`make scan-flush`; 166,954 on `top_route`); slice alone: 12 chains, 19,568 flip-flops | `top_route2`, `slice_eco` |
 | four-state reset | no control output unknown after reset | 0 of 15,932 samples unknown (`tests/four_state_reset.sh`) | 39900b6 |
 | clk_core insertion delay | at most 595 ps | not met: 1,656.7 ps at the latest sink, 1,241.0 ps mean, flat at SS (`make clock-trees`); clk_fab 1,346.6 ps and clk_link 1,206.1 ps against 714 ps (on `top_route`: 1,947.6, 1,435.7 and 1,397.9 ps) | `top_route2` with `slice_eco` |
 | skew within each clock and at crossings | at most 100 ps (30 ps design target) | not met: clk_core 1,464.9 ps (each slice about 200 ps), clk_fab 510.8 ps, clk_link 230.7 ps, clk_ring 303.5 ps; up to 595.2 ps between clk_core and clk_link at crossing pairs (on `top_route`: 1,726.4 ps and 769.3 ps) | same run |
-| IR drop | 3% of each rail, 2.5% of it for the top | top VSS 2.82% in sign-off (VDD not analysed: feed points off their straps, since mended); slice 1.84% (VDD) and 2.00% (VSS) in the flow's own analysis | top_full_s4, `slice_eco` |
-| idle against full-load standard-cell power | at most 15% | 12.4% on the placed netlists (no parasitics, no trees); not run on the final netlists | `tests/idle_power.sh` (5ea1e71) |
+| IR drop | 3% of each rail, 2.5% of it for the top | not met at the top: VDD 4.79% (33.6 mV) and VSS 4.69% (32.8 mV) at the project's 1,288 feed points, 4,080 cell supply pins beyond 2.5% in the top's own logic; the slice passes in sign-off | top_full_s6 on `top_route2`; slice_full_s5 |
+| idle against full-load standard-cell power | at most 15% | not met: 16.6% on the final netlists with their SPEF (idle 21.945 mW, full 132.445 mW; the top's own cells 15.044 mW idle, 53.8% of their full load); 12.4% on the placed netlists without parasitics or trees | `make check-idle-power TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `tests/idle_power.sh` (5ea1e71) |
 | SLVT share | at most 32% | 11.82% of 618,483 functional cells, the top with eight slices (`make check-slvt`; 11.91% on `top_route`); 12.41% in the slice | `top_route2`, `slice_eco` |
 | top utilization and channels | channels at most 12 um | 11.34% utilization of the free core, widest channel 11.892 um (`make check-utilization`) | `top_route2` |
-| flat timing across the hierarchy | no negative slack | not met: func SS setup -1,288.7 ps (top to slice; -386.5 ps inside a slice), hold -1,355.6 ps (`make flat-func-SS`); FF and shift not run | `top_route` with `slice_eco` |
+| flat timing across the hierarchy | no negative slack | not met: func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -326.9 ps, hold -1,183.3 ps; shift FF hold -752.5 ps; in shift 306,145 endpoints are unconstrained, not yet diagnosed | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118) |
 
 ## Status
 
-Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss, and no record row was written (the run was made without `--record`). The bench has since gained the tests that catch seven of the surviving mutants. The top's whole run on top_route's final database (top_full_s5, from a checkout of 06c50b6, whose RTL is that of the routed top) passed lock, size, structure, placement, design, bench, grid, crossings, coverage and equiv before the kernel stopped it: the Yosys process of the mutants' proof had reached 47.8 GB. On the same database `--only gatesim,rtl` (top_sim_s5) passed both, and `--only ir,drc,lvs,gatesim,rtl,clocks,routing,exceptions,constrained,sdc,levels,goals,faults` (top_rest_s5) was stopped by the kernel with the sign-off process at 38.3 GB before any check reported. The slack, electrical, power, parasitics, corners and macros figures of the top come from top_full_s4 on the same database. DRC, LVS, routing, clocks, exceptions, constrained, sdc and levels have not run on the top; on this machine of 47 GB they need a run of their own each.
+Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss. No run has written a record row yet. The top's whole run on top_route2's final database (top_full_s6, configuration of ecb1118) passed lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv, power, macros, gate-level simulation, parasitics, corners, mutants and RTL, and missed electrical, slack and IR drop; its four timing audits (clocks, constrained, exceptions, sdc) ended at their 60-minute time-out, and it was stopped after 110 minutes in its routing check, whose trace held 86.3 GB (39.7 GB in memory, 46.6 GB in swap), with DRC at 402 of its 570 windows. Runs of their own then gave DRC (2,714 markers, top_drc_s6), LVS up to its metal trace (top_lvs_s6), levels (open, since the slice's run fails), goals (pass) and faults (none listed); the timing audits, run again with `patience = 10`, had not ended at this commit. On this machine the top's routing check cannot reach a verdict: its row in `signoff/pending` starts with 'tool:' and the router's own count stands in (17,755 violations). The top's whole run needs more than 47 GB; these runs kept the kernel from ending the sign-off process by giving it an `oom_score_adj` of 0 and every tool that it starts 1000, and the machine had 54 GB of swap added (`runs/top_signoff.rst`).
 
 RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
 
@@ -53,7 +53,8 @@ Open, each listed in `signoff/pending` with its figure:
 - routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and top_route 30,562 over 44,393 units of M6 overflow beside the spine. The global router had halved M6 over the slices (VIA67 is wider than 0.8 of the M6 pitch, and the slices obstruct M5); `flow/top/fastroute.tcl` takes M6 out of that rule, and top_route2 leaves 331 overflowing units at global route and 17,755 violations after its one detailed pass;
 - the slice's routed timing (-109.8 ps setup, slew up to 823.7 ps), which needs a second repair round and a cleaner route;
 - the clock trees: the top's trunks give about 1,160 ps of mean insertion against 595 ps (top_route2), and the slice's tree alone takes 452 ps, of which the tree step's settings remove at most 6 ps and a trunk by script about 50 ps (`runs/slice_cts.rst`); hold at the clock generator's phase registers (-1,057.5 ps) and the setup left by skew between trunks wait for that work;
-- idle power on the final netlists, which has not run, and flat timing at FF and in shift; flat timing at SS in func and the clock trees measured flat miss by far (setup -1,288.7 ps, clk_core 1,947.6 ps at the latest sink with 1,726.4 ps of skew).
+- the top's IR drop: 4.79% against 2.5%, spread over the top's own logic; the grid below M7 is the first suspect, not yet analysed by layer;
+- idle power at 16.6% against 15% on the final netlists, where the top's own cells draw 15.0 mW idle; flat timing misses in both modes and at both corners (func SS setup -1,291.7 ps, hold -1,186.0 ps), and the clock trees measured flat miss by far (clk_core 1,656.7 ps at the latest sink, 1,464.9 ps of skew).
 
 ## Building
 
