@@ -98,3 +98,16 @@ The scripts of ecb1118 on top_route2's and slice_eco's final netlists and SPEF (
 In ``shift`` the flat timing times hold at 39,492 endpoints and lists the others as unconstrained: data pins of the top's registers (``u_prdt_cache.seen_addr``, the accept maps), the enables of the slices' clock gates and 88 of the 104 ``scan_out`` ports. The cause has not been found, so the shift figures cover only part of the design.
 
 Idle power: the top's own cells draw 15.044 mW idle, 53.8% of their 27.986 mW at full load, with 3,813 of the top's 10,662 registers clocked in the idle window and 9 of its 233 clock gates open; the slices draw 6.901 mW idle (6.6% of 104.460 mW), with no root gate open and 85 of each slice's 19,798 registers clocked. On the placed netlists, without parasitics or trees, the top's cells had drawn 1.503 mW idle, so the rise came with the trees, the hold and slew buffers and the wires' parasitics; how it divides among them, and which of the top's registers run while idle, has not been measured.
+- ``--only clocks,constrained,exceptions,sdc`` (top_audit_s6, ``patience = 10``, 2 hours 48 minutes; its audit processes ran at ``oom_score_adj`` 0, since the kernel had ended the audit of a first attempt beside other runs):
+
+  ::
+
+     PASS  exceptions   3 of 3 items passed, 10081 s
+     OPEN  clocks       8 of 19 items passed, 10082 s
+             fail port_skew/func/SS/clk_core: 0.19897 ns (at most 0.04705), u_stage_in.side_slice[0][0]$_DFFE_PP_/CLK at 1.365, mean 1.166; 6 of 8 port registers over
+             fail port_skew/func/SS/clk_fab: 0.28278 ns (at most 0.0941), u_axi_master.u_ar_queue.entries[0][32]$_DFF_P_/CLK at 0.8379, mean 1.121; 259 of 439 port registers over
+             fail slew/func/TT: 515.3 ps (at most 60), stage_beat_data[109]$_DFF_P_/CLK; 80 of 10662 pins over
+     PASS  constrained  19 of 19 items passed, 10082 s
+     PASS  sdc          21 of 21 items passed, 10084 s
+
+  The other misses are the same port skews at TT and FF, the shift clock's port skew (910.7 ps against 500 ps at SS, ``u_clock_gen.u_link_mux.clk0`` at 0.191 ns against a mean of 1.102 ns) and the same slew in shift. The clock arrival that the check reports for clk_core at SS is 1.166 ns on average.

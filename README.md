@@ -42,7 +42,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 
 ## Status
 
-Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss. No run has written a record row yet. The top's whole run on top_route2's final database (top_full_s6, configuration of ecb1118) passed lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv, power, macros, gate-level simulation, parasitics, corners, mutants and RTL, and missed electrical, slack and IR drop; its four timing audits (clocks, constrained, exceptions, sdc) ended at their 60-minute time-out, and it was stopped after 110 minutes in its routing check, whose trace held 86.3 GB (39.7 GB in memory, 46.6 GB in swap), with DRC at 402 of its 570 windows. Runs of their own then gave DRC (2,714 markers, top_drc_s6), LVS up to its metal trace (top_lvs_s6), levels (open, since the slice's run fails), goals (pass) and faults (none listed); the timing audits, run again with `patience = 10`, had not ended at this commit. On this machine the top's routing check cannot reach a verdict: its row in `signoff/pending` starts with 'tool:' and the router's own count stands in (17,755 violations). The top's whole run needs more than 47 GB; these runs kept the kernel from ending the sign-off process by giving it an `oom_score_adj` of 0 and every tool that it starts 1000, and the machine had 54 GB of swap added (`runs/top_signoff.rst`).
+Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss. No run has written a record row yet. The top's whole run on top_route2's final database (top_full_s6, configuration of ecb1118) passed lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv, power, macros, gate-level simulation, parasitics, corners, mutants and RTL, and missed electrical, slack and IR drop; its four timing audits (clocks, constrained, exceptions, sdc) ended at their 60-minute time-out, and it was stopped after 110 minutes in its routing check, whose trace held 86.3 GB (39.7 GB in memory, 46.6 GB in swap), with DRC at 402 of its 570 windows. Runs of their own then gave DRC (2,714 markers, top_drc_s6), LVS up to its metal trace (top_lvs_s6), levels (open, since the slice's run fails), goals (pass) and faults (none listed), and, with `patience = 10`, the timing audits (top_audit_s6, 2 hours 48 minutes): exceptions, constrained and sdc pass, and clocks misses on the port registers' skew (clk_core 199.0 ps against 47.1 ps, clk_fab 282.8 ps against 94.1 ps) and on clock slew at TT (515.3 ps). On this machine the top's routing check cannot reach a verdict: its row in `signoff/pending` starts with 'tool:' and the router's own count stands in (17,755 violations). The top's whole run needs more than 47 GB; these runs kept the kernel from ending the sign-off process by giving it an `oom_score_adj` of 0 and every tool that it starts 1000, and the machine had 54 GB of swap added (`runs/top_signoff.rst`).
 
 RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
 
