@@ -97,7 +97,7 @@ The scripts of ecb1118 on top_route2's and slice_eco's final netlists and SPEF (
 
 In ``shift`` the flat timing times hold at 39,492 endpoints and lists the others as unconstrained: data pins of the top's registers (``u_prdt_cache.seen_addr``, the accept maps), the enables of the slices' clock gates and 88 of the 104 ``scan_out`` ports. The cause has not been found, so the shift figures cover only part of the design.
 
-Idle power: the top's own cells draw 15.044 mW idle, 53.8% of their 27.986 mW at full load, with 3,813 of the top's 10,662 registers clocked in the idle window and 9 of its 233 clock gates open; the slices draw 6.901 mW idle (6.6% of 104.460 mW), with no root gate open and 85 of each slice's 19,798 registers clocked. On the placed netlists, without parasitics or trees, the top's cells had drawn 1.503 mW idle, so the rise came with the trees, the hold and slew buffers and the wires' parasitics; how it divides among them, and which of the top's registers run while idle, has not been measured.
+Idle power: the top's own cells draw 15.044 mW idle, 53.8% of their 27.986 mW at full load, with 3,813 of the top's 10,662 registers clocked in the idle window and 9 of its 233 clock gates open; the slices draw 6.901 mW idle (6.6% of 104.460 mW), with no root gate open and 85 of each slice's 19,798 registers clocked. A breakdown of the same idle activity by instance name (the power script's own steps in OpenSTA with a sum by name pattern, run once outside the repository) gives the top's 15.044 mW as 7.319 mW in the 1,672 cells of the clock trunks and trees (``clkbuf*``, ``root_*``, the trunk's delay cells), 4.371 mW in its 10,662 registers, 2.780 mW in 17,065 placement and repair buffers (``place*``, ``wire*`` and the port buffers), 0.405 mW in other logic, 0.169 mW in its 233 clock gates and 1 uW in the 3,915 hold buffers. On the placed netlists, without parasitics or trees, the top's cells had drawn 1.503 mW idle, so the rise came with the trees, the hold and slew buffers and the wires' parasitics; how it divides among them, and which of the top's registers run while idle, has not been measured.
 - ``--only clocks,constrained,exceptions,sdc`` (top_audit_s6, ``patience = 10``, 2 hours 48 minutes; its audit processes ran at ``oom_score_adj`` 0, since the kernel had ended the audit of a first attempt beside other runs):
 
   ::
@@ -111,3 +111,8 @@ Idle power: the top's own cells draw 15.044 mW idle, 53.8% of their 27.986 mW at
      PASS  sdc          21 of 21 items passed, 10084 s
 
   The other misses are the same port skews at TT and FF, the shift clock's port skew (910.7 ps against 500 ps at SS, ``u_clock_gen.u_link_mux.clk0`` at 0.191 ns against a mean of 1.102 ns) and the same slew in shift. The clock arrival that the check reports for clk_core at SS is 1.166 ns on average.
+
+The slice's recorded run (slice_full_s6)
+----------------------------------------
+
+``signoff run signoff/rab_slice.toml -j 4 --record`` on slice_eco's final database (configuration of ecb1118 without the record row, 2 hours 12 minutes beside the runs above) ended in ``SIGNOFF OPEN rab_slice (not signed off): 21 passed; open: routing, drc, lvs, slack, electrical``. Mutants now pass (26 caught, 4 survived and 1 equivalent over all modules; 17 caught, 1 hung and 2 survived in control); the open checks give the figures of slice_full_s5, on the same database. It wrote 19 figures of the slice to ``runs/signoff.csv`` (``N/A record 19 figures were written to runs/signoff.csv, not compared``).

@@ -4,7 +4,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route2.png)
 
-The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end (slice_full_s5). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. Every miss found is in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. Every miss found is in `signoff/pending`.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | code coverage, rab_top | 90% of lines and branches | 99.9% of lines, 99.4% of branches | `--only coverage` (39900b6) |
 | code coverage, rab_slice | 90% of lines and branches | 100% of lines, 99.6% of branches | `--only coverage` (5ea1e71) |
 | mutants caught by the bench, rab_top | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `--only mutants` (39900b6); the same in the whole run top_full_s6 |
-| mutants caught by the bench, rab_slice | 85% over all modules, 70% in control | 26 of 30 (86.7%) and 18 of 20 (90%); 23 of 30 and 14 of 20 before the bench's new checks | `--only mutants`; slice_full_s5 before |
+| mutants caught by the bench, rab_slice | 85% over all modules, 70% in control | 26 of 30 (86.7%) and 18 of 20 (90%); in the whole run slice_full_s6 26 caught, 4 survived and 1 equivalent over all modules, 17 caught, 1 hung and 2 survived in control (check passes); 23 of 30 and 14 of 20 before the bench's new checks | `--only mutants`; slice_full_s6 (ecb1118); slice_full_s5 before |
 | slice setup slack at placement, SS, ideal clocks, scan in | no worse than -47 ps | +2.2 ps | `slice_route` (e1bc0c0) |
 | top's own placed setup slack, SS | no worse than -47 ps | -41.4 ps (one endpoint, `u_prdt_cache.request_seen[4]`) | `top_place_f` (39900b6) |
 | slice cells | synthesized at most 72,000 | 60,589 placed with scan, 69,564 routed | `slice_route`, `slice_eco` |
@@ -42,7 +42,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 
 ## Status
 
-Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss. No run has written a record row yet. The top's whole run on top_route2's final database (top_full_s6, configuration of ecb1118) passed lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv, power, macros, gate-level simulation, parasitics, corners, mutants and RTL, and missed electrical, slack and IR drop; its four timing audits (clocks, constrained, exceptions, sdc) ended at their 60-minute time-out, and it was stopped after 110 minutes in its routing check, whose trace held 86.3 GB (39.7 GB in memory, 46.6 GB in swap), with DRC at 402 of its 570 windows. Runs of their own then gave DRC (2,714 markers, top_drc_s6), LVS up to its metal trace (top_lvs_s6), levels (open, since the slice's run fails), goals (pass) and faults (none listed), and, with `patience = 10`, the timing audits (top_audit_s6, 2 hours 48 minutes): exceptions, constrained and sdc pass, and clocks misses on the port registers' skew (clk_core 199.0 ps against 47.1 ps, clk_fab 282.8 ps against 94.1 ps) and on clock slew at TT (515.3 ps). On this machine the top's routing check cannot reach a verdict: its row in `signoff/pending` starts with 'tool:' and the router's own count stands in (17,755 violations). The top's whole run needs more than 47 GB; these runs kept the kernel from ending the sign-off process by giving it an `oom_score_adj` of 0 and every tool that it starts 1000, and the machine had 54 GB of swap added (`runs/top_signoff.rst`).
+Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss. Its second whole run with `--record` on the same database (slice_full_s6, configuration of ecb1118) ended in SIGNOFF OPEN: 21 checks pass, mutants now among them with the bench's new tests, routing, DRC, LVS, slack and electrical stay open with the same figures, and it wrote the slice's 19 figures to `runs/signoff.csv`. The top has no row there. The top's whole run on top_route2's final database (top_full_s6, configuration of ecb1118) passed lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv, power, macros, gate-level simulation, parasitics, corners, mutants and RTL, and missed electrical, slack and IR drop; its four timing audits (clocks, constrained, exceptions, sdc) ended at their 60-minute time-out, and it was stopped after 110 minutes in its routing check, whose trace held 86.3 GB (39.7 GB in memory, 46.6 GB in swap), with DRC at 402 of its 570 windows. Runs of their own then gave DRC (2,714 markers, top_drc_s6), LVS up to its metal trace (top_lvs_s6), levels (open, since the slice's run fails), goals (pass) and faults (none listed), and, with `patience = 10`, the timing audits (top_audit_s6, 2 hours 48 minutes): exceptions, constrained and sdc pass, and clocks misses on the port registers' skew (clk_core 199.0 ps against 47.1 ps, clk_fab 282.8 ps against 94.1 ps) and on clock slew at TT (515.3 ps). On this machine the top's routing check cannot reach a verdict: its row in `signoff/pending` starts with 'tool:' and the router's own count stands in (17,755 violations). The top's whole run needs more than 47 GB; these runs kept the kernel from ending the sign-off process by giving it an `oom_score_adj` of 0 and every tool that it starts 1000, and the machine had 54 GB of swap added (`runs/top_signoff.rst`).
 
 RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
 
