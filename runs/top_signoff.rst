@@ -86,16 +86,16 @@ The scripts of ecb1118 on top_route2's and slice_eco's final netlists and SPEF (
      - setup -573.1 ps (``scan_in[83]`` into ``u_slice6``; inside a slice +132.5), hold -756.1 ps (TNS -798.8 ns)
      - 21 min, 12.4 GB
    * - ``make flat-shift-SS``
-     - setup -326.9 ps, hold -1,183.3 ps; 306,145 endpoints unconstrained
-     - 9 min, 8.6 GB
+     - first run: setup -326.9 ps, hold -1,183.3 ps, 306,145 endpoints unconstrained; again with the clock gates' SE pins free (see below): setup -2,064.7 ps (30,837 endpoints, TNS -20,076 ns, ``scan_en`` into ``u_slice2``), hold -1,183.3 ps, none unconstrained
+     - 9 min, 8.6 GB; 14 min, 12.3 GB
    * - ``make flat-shift-FF``
-     - setup +1,649.1 ps, hold -752.5 ps; 306,145 endpoints unconstrained
-     - 10 min, 8.7 GB
+     - first run: setup +1,649.1 ps, hold -752.5 ps, 306,145 endpoints unconstrained; again: setup +489.8 ps, hold -752.5 ps (TNS -995.6 ns), none unconstrained
+     - 10 min, 8.7 GB; 13 min, 12.2 GB
    * - ``make check-idle-power``
      - 16.6% (idle 21.945 mW, full load 132.445 mW), over 15%
      - 65 min, 10.9 GB
 
-In ``shift`` the flat timing times hold at 39,492 endpoints and lists the others as unconstrained: data pins of the top's registers (``u_prdt_cache.seen_addr``, the accept maps), the enables of the slices' clock gates and 88 of the 104 ``scan_out`` ports. The cause has not been found, so the shift figures cover only part of the design.
+In ``shift`` the first runs timed hold at 39,492 endpoints and listed the others as unconstrained: data pins of the top's registers (``u_prdt_cache.seen_addr``, the accept maps), the enables of the slices' clock gates and 88 of the 104 ``scan_out`` ports. The cause: ``test_mode``'s case analysis holds each clock gate's SE pin at 1, and OpenSTA then passes no rising edge through the kit's ``ICGx1``, so every register behind a gate that ``test_mode`` forces on was untimed (38,521 endpoints on the slice's final netlist alone; none with those SE pins free). The script now leaves those SE pins free in ``shift`` and holds every other load of ``test_mode`` at its value (``flow/common/free_test_enable.tcl``: 27 pins held, 16 gates' SE pins free in the flat top). With every register timed, shift setup at SS misses by 2,064.7 ps, all of it on paths from ``scan_en``: the placement repair of both levels built ``scan_en`` as daisy chains (on the worst path 23 buffers and 2.8 ns in the top, then 31 buffers and 3.9 ns in the slice, each driving 30 to 60 flip-flops), after the half shift period that the constraints give the port. A fanout tree for ``scan_en`` at both levels is the fix; it needs the slice and the top placed again.
 
 Idle power: the top's own cells draw 15.044 mW idle, 53.8% of their 27.986 mW at full load, with 3,813 of the top's 10,662 registers clocked in the idle window and 9 of its 233 clock gates open; the slices draw 6.901 mW idle (6.6% of 104.460 mW), with no root gate open and 85 of each slice's 19,798 registers clocked. A breakdown of the same idle activity by instance name (the power script's own steps in OpenSTA with a sum by name pattern, run once outside the repository) gives the top's 15.044 mW as 7.319 mW in the 1,672 cells of the clock trunks and trees (``clkbuf*``, ``root_*``, the trunk's delay cells), 4.371 mW in its 10,662 registers, 2.780 mW in 17,065 placement and repair buffers (``place*``, ``wire*`` and the port buffers), 0.405 mW in other logic, 0.169 mW in its 233 clock gates and 1 uW in the 3,915 hold buffers. On the placed netlists, without parasitics or trees, the top's cells had drawn 1.503 mW idle, so the rise came with the trees, the hold and slew buffers and the wires' parasitics; how it divides among them, and which of the top's registers run while idle, has not been measured.
 - ``--only clocks,constrained,exceptions,sdc`` (top_audit_s6, ``patience = 10``, 2 hours 48 minutes; its audit processes ran at ``oom_score_adj`` 0, since the kernel had ended the audit of a first attempt beside other runs):

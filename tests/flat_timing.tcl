@@ -125,6 +125,15 @@ if {[catch {read_sdc $sdc_file} message]} { stop "cannot read $sdc_file: $messag
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} { set_propagated_clock $clock }
 }
+# in shift, test_mode's case analysis moves off the clock gates' SE pins, where OpenSTA would
+# otherwise stop every rising edge and leave the gated registers untimed
+# (flow/common/free_test_enable.tcl)
+if {$mode eq "shift"} {
+  source [file join [file dirname [file normalize [info script]]] .. flow common free_test_enable.tcl]
+  if {[catch {free_test_enable test_mode} result]} { stop $result }
+  lassign $result gates held
+  puts "test_mode holds $held pins; $gates clock gates' SE pins left free"
+}
 puts "constraints read ([elapsed])"
 
 # annotation

@@ -16,6 +16,7 @@
 #
 # Reads ECO_INPUT (a routed database in RESULTS_DIR, fill included) and writes ECO_OUTPUT,
 # with the nets that lost their wires listed in REPORTS_DIR/eco_nets.txt.
+set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 # The database is loaded without constraints, and the mode's SDC is read once: read over the
 # flow's written SDC, the shift SDC crashed the timer (a reference-pin input delay of the other
@@ -29,6 +30,15 @@ proc eco_read_constraints {sdc} {
   set ::clock_tree_built 1
   source $sdc
   set_propagated_clock [all_clocks]
+  # ECO_FREE_TEST_ENABLE names the port that holds the clock gates on in this mode
+  # (flow/common/free_test_enable.tcl), so that the registers behind them are repaired too.
+  # Tried on the slice's shift repair, it left hold at -105.7 ps on reg_addr[4], which the
+  # repair without it takes to +10.2 ps, so the flow does not set it.
+  if {[info exists ::env(ECO_FREE_TEST_ENABLE)] && $::env(ECO_FREE_TEST_ENABLE) ne ""} {
+    source [file join $::eco_dir free_test_enable.tcl]
+    lassign [free_test_enable $::env(ECO_FREE_TEST_ENABLE)] gates held
+    puts "eco: $::env(ECO_FREE_TEST_ENABLE) holds $held pins; $gates clock gates' SE pins left free"
+  }
 }
 
 proc eco_extract {tag} {
