@@ -49,6 +49,11 @@ cts-slice:
 ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINISH_STEPS = do-6_final.sdc do-6_report do-gds
 ECO = RUN_SCRIPT=flow/common/eco.tcl
+# The func repair keeps margins for the complete route that follows it, which on slice_eco took
+# setup from 0.0 ps to -109.8 ps, hold from +10 ps to -12.5 ps at the ports, and left 154 pins
+# over the slew limit (slice_full_s6): 40 ps of setup, 15 ps of hold, and 20% of slew and
+# capacitance.
+ECO_FUNC_MARGINS = SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=20
 ECO_ROUTE = RUN_SCRIPT=flow/common/eco_route.tcl ECO_OUTPUT=5_4_eco RUN_LOG_NAME_STEM=5_5_eco_route
 
 route-slice: cts-slice
@@ -57,7 +62,7 @@ route-slice: cts-slice
 	$(SLICE) $(ECO) ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_shift ECO_SDC=constraints/rab_slice_shift.sdc \
 	  ECO_REPAIRS=hold RUN_LOG_NAME_STEM=5_4_eco_shift run
 	$(SLICE) $(ECO) ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_4_eco ECO_SDC=constraints/rab_slice_func.sdc \
-	  "ECO_REPAIRS=design setup hold" RUN_LOG_NAME_STEM=5_4_eco_func run
+	  "ECO_REPAIRS=design setup hold" $(ECO_FUNC_MARGINS) RUN_LOG_NAME_STEM=5_4_eco_func run
 	$(SLICE) $(ECO_ROUTE) run
 
 final-slice: route-slice

@@ -97,4 +97,6 @@ export MAX_ROUTING_LAYER = M5
 export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_REROUTE_ALL = 1
-export ECO_ROUTE_PASSES = 0
+# the complete route after the repair runs the router's passes until no violation is left or
+# 20 are done; one pass (slice_eco) left 40,898 violations
+export ECO_ROUTE_PASSES = 20

@@ -66,13 +66,20 @@ export PLACE_DENSITY = 0.60
 # The parser's accept-map copies are fixed beside the tl_rx pins before global placement, 8 um
 # from the west edge and 25 um south of the pins' middle, away from the staging logic to the
 # north (trials top_place_d to top_place_f in the run records).
-export PRE_GLOBAL_PLACE_TCL = flow/top/parser_place.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/top/pre_place.tcl
 export PARSER_COPY_PATTERNS = parser_in_map* parser_rtt_map* drain_copy*
 export PARSER_COPY_OFFSET = 8
 export PARSER_COPY_Y_SHIFT = -25
 export PARSER_COPY_COLUMNS = 12
 export PARSER_COPY_PITCH = 2.0
 export PARSER_COPY_HALO = $(MACRO_ROWS_HALO_X)
+# The clock generator's root cells are fixed in the south channel at the clk_core pin before
+# global placement (flow/top/clock_gen_place.tcl).
+export CLOCK_GEN_PATTERNS = u_clock_gen.*
+export CLOCK_GEN_PORT = clk_core
+export CLOCK_GEN_COLUMNS = 6
+export CLOCK_GEN_PITCH = 1.5
+export CLOCK_GEN_HALO = $(MACRO_ROWS_HALO_X)
 export POST_DETAIL_PLACE_TCL = flow/top/post_place.tcl
 export TOP_SDC = $(SDC_FILE)
 
@@ -84,6 +91,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # as macros) in clusters of at most four within 30 um give each slice pin a branch of its own.
 export CTS_TREE_ARGS = -distance_between_buffers 100 -macro_clustering_size 4 -macro_clustering_max_diameter 30
 export CTS_TRUNK_CELL = BUFx12_ASAP7_75t_SL
+# Each root runs up the spine in nodes every half slice row (flow/top/cts.tcl), with feed buffers
+# every 70 um across to the strips; on top_route2 the tree builder's own trunk from a root in the
+# west strip brought clk_fab to the slices' pins at 750 ps and clk_core at 530 ps.
+export TRUNK_SPINE_STEP = 92.6
+export TRUNK_FEED_STEP = 70
+export TRUNK_SPINE_CELL = BUFx16f_ASAP7_75t_SL
 export SRAM_MASTER = fakeram_256x128
 export TOP_TRUNK_SCRIPT = flow/top/trunk.tcl
 export TRUNK_DELAY_CELL = BUFx2_ASAP7_75t_R
@@ -99,6 +112,10 @@ export POST_CTS_TCL = flow/top/post_cts.tcl
 # half of -1,021 ns over 8,023 endpoints (top_route2), so it stops at 5% new buffers.
 export TOP_CTS_REPAIR = bounded
 export TOP_CTS_HOLD_BUFFER_PERCENT = 5
+# with the spine's trunks (flow/top/cts.tcl) setup is repaired after the trees too
+export TOP_CTS_SETUP_REPAIR = 1
+# the phase registers that the clock generator's counter feeds from the clk_core pin's edge
+export TOP_HOLD_CHAIN_PINS = fab_phase$$_DFF_P_/D link_phase$$_DFF_P_/D
 export HOLD_SLACK_MARGIN = 10
 
 # routing

@@ -1,59 +1,13 @@
-# Finishing the top's trunks after both tree sessions (flow/top/cts.tcl): SRAM clock pins onto
-# the nearest leaf of the register tree, each slice's wake register onto that slice's trunk,
-# and delay buffers ahead of one trunk of each split root until the top's registers see the
-# clock when the slices' registers do.
+# Finishing the top's trunks after both tree sessions (flow/top/cts.tcl): each slice's wake
+# register onto that slice's clock pin, and delay buffers ahead of each group's trunk buffer
+# (or at the slices' pins) until every group of a root sees the clock when the latest does.
 namespace eval trunk {}
-
-proc trunk::is_buffer {inst} {
-  return [string match {BUF*} [[$inst getMaster] getName]]
-}
-
-# nets below a trunk, through buffers only, that reach a register
-proc trunk::leaf_nets {net} {
-  set leaves {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[trunk::is_buffer $inst]} {
-      lappend leaves {*}[trunk::leaf_nets [[$inst findITerm Y] getNet]]
-    } else {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    lappend leaves $net
-  }
-  return $leaves
-}
 
 proc trunk::centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set block [ord::get_db_block]
-
-# SRAM clocks
-foreach entry $sram_pins {
-  lassign $entry name instance pin
-  set iterm [[$block findInst $instance] findITerm $pin]
-  lassign [trunk::centre [$iterm getBBox]] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [trunk::leaf_nets [$block findNet [dict get $trunk_nets $name registers]]] {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "trunk: %s on %s, %.1f um from its driver" $instance [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-}
 
 # trunk balance
 set ::clock_tree_built 1
@@ -178,7 +132,8 @@ proc trunk::register_nets {net} {
       lappend found {*}[trunk::register_nets [[$inst findITerm Y] getNet]]
     } elseif {[string match {ICG*} $cell]} {
       lappend found {*}[trunk::register_nets [[$inst findITerm GCLK] getNet]]
-    } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
+    } elseif {[[$inst getMaster] getName] ne "rab_slice"} {
+      # registers and SRAMs
       incr registers
     }
   }
@@ -219,8 +174,9 @@ proc trunk::group_arrival {net group pin} {
   return [trunk::mean_arrival $pins]
 }
 
-# a chain of delay buffers between the root and the trunk buffer that drives net
-proc trunk::delay {net count} {
+# a chain of delay buffers between the root and the trunk buffer that drives net; the parasitics
+# are estimated again unless estimate is 0
+proc trunk::delay {net count {estimate 1}} {
   set block [ord::get_db_block]
   set trunk [[$block findNet $net] getFirstOutput]
   set input [[$trunk getInst] findITerm A]
@@ -238,34 +194,61 @@ proc trunk::delay {net count} {
     $buffer setLocation {*}[[$trunk getInst] getLocation]
     $buffer setPlacementStatus PLACED
   }
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
 }
 
-# Each root's trunks are delayed up to the latest of them, the slices' registers counted from the
-# slices' pins: one buffer first to learn its delay, then the rest in at most three rounds.
+# Each root's groups are delayed up to the latest of them, the slices' registers counted from the
+# slices' pins: one buffer ahead of every group that is short first, to learn each group's step,
+# then the rest in at most three rounds. All of a root's groups move in each round, with one
+# parasitics estimate a round: a round a group, as for three trunks before, took about a minute a
+# group with the spine's forty-odd groups.
+proc trunk::add_delay {name group net count pin} {
+  if {$group eq "slices"} {
+    # the slices' pins hang on the spine's taps: each pin gets the buffers
+    set block [ord::get_db_block]
+    foreach slice_pin [get_pins u_slice*/$pin] {
+      lassign [split [get_full_name $slice_pin] /] instance mterm
+      trunk::pin_delay [[$block findInst $instance] findITerm $mterm] $count
+    }
+  } else {
+    trunk::delay $net $count 0
+  }
+}
+
 foreach {name pin} {core clk_core fab clk_fab link clk_link} {
+  set nets [dict get $trunk_nets $name]
   set arrivals {}
-  dict for {group net} [dict get $trunk_nets $name] {
+  dict for {group net} $nets {
     dict set arrivals $group [trunk::group_arrival $net $group $pin]
   }
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-  dict for {group arrival} $arrivals {
-    set net [dict get $trunk_nets $name $group]
-    set step 0.0
-    set count 0
-    for {set round 0} {$round < 4} {incr round} {
+  set steps [dict create]
+  set counts [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set added [dict create]
+    dict for {group arrival} $arrivals {
+      set count [expr {[dict exists $counts $group] ? [dict get $counts $group] : 0}]
       puts [format "trunk: %s %s %.1f ps against %.1f ps after %d delay buffers" \
         $name $group $arrival $target $count]
       set short [expr {$target - $arrival}]
       if {$short < 10.0} {
-        break
+        continue
       }
-      set add [expr {$step > 0.0 ? max(1, int(round($short / $step))) : 1}]
-      trunk::delay $net $add
-      incr count $add
-      set previous $arrival
-      set arrival [trunk::group_arrival $net $group $pin]
-      set step [expr {max(1.0, ($arrival - $previous) / $add)}]
+      set add [expr {[dict exists $steps $group] ? max(1, int(round($short / [dict get $steps $group]))) : 1}]
+      trunk::add_delay $name $group [dict get $nets $group] $add $pin
+      dict set added $group $add
+      dict set counts $group [expr {$count + $add}]
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    dict for {group add} $added {
+      set previous [dict get $arrivals $group]
+      dict set arrivals $group [trunk::group_arrival [dict get $nets $group] $group $pin]
+      dict set steps $group [expr {max(1.0, ([dict get $arrivals $group] - $previous) / $add)}]
     }
   }
 }
