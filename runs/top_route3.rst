@@ -76,3 +76,7 @@ Global route
 ------------
 
 Global routing (``flow/common/global_route.tcl``, 25.8 min on 6 threads) leaves 193 overflowing units, 191 of them on M6 (331 on top_route2, 289 on M6), and 2,740,140 um of wire. On the global routes' parasitics (``5_1_grt.log``) setup reads -597.9 ps with a TNS of -49.3 ns and hold -343.5 ps, against -1,051.4 ps, -640.5 ns and -1,166.2 ps on top_route2 at the same stage.
+
+On the same database with placement parasitics (an OpenSTA report on ``5_1_grt.odb`` made outside the flow, one session), the top's register and SRAM clock pins see ``clk_core`` at a mean of 983.9 ps (up to 1,086.0 ps; 14.9 ps at the clock generator's own root-clocked registers), ``clk_fab`` at 1,047.4 ps and ``clk_link`` at 1,030.4 ps (968.6 to 1,086.0 ps). The worst setup endpoints are the clock generator's root-clocked registers, which take their reset and the scan chain from registers on the trees (``u_clock_gen.u_link_mux.clk0`` -513.4 ps at its scan input, -314.2 ps at ``u_fab_mux.clk0``, -272.9 ps at ``reset_age[0]``), then a clone of a ``clk_link`` clock gate's enable in the framer (-426.6 ps), the ``scan_out`` ports behind the slices' ring chains (-379.5 ps at ``scan_out[47]``) and the AXI read queue (-226.5 ps). Hold misses by up to 335.9 ps on scan inputs between ``clk_core`` and ``clk_fab`` registers in the AXI master, 217.9 ps in the framer on ``clk_link``, 179.4 ps at ``fab_phase`` and 103.3 ps in the top's ring node.
+
+The clock generator's counter belongs at the root, since its outputs are the divided clocks, so every path between it and the trees spans a tree's insertion. At the architecture's 595 ps that fits in the 941 ps period; at about 1,000 ps it does not. The next pass needs a shorter slice tree (its own 370 to 480 ps) before the top's trunks can meet the budget.
