@@ -230,12 +230,12 @@ Each run that decided something, with its stage, figures and source. Slack is se
    * - top_route3
      - top, slices as views of slice_eco's routed database
      - frozen RTL, floorplan and scan of top_route2 (its ``3_2_place_iop.odb``); placement, trees and routing with the flow of this record's commit (clock generator at the spine's south end, trunks up the spine, hold chains, setup repair after the trees)
-     - placement (45 min on 4 threads), trees with their bounded repair (3,984 hold buffers), global route (25.8 min on 6 threads)
+     - placement (45 min on 4 threads), trees with their bounded repair (3,984 hold buffers), global route (25.8 min on 6 threads), one detailed routing pass (2 h 13 min on 6 threads, 25.6 GB), GDS
      - -279.7 at placement (``scan_out[47]``); -519.8 after the trees' repair; -597.9 at global route
      - -1,726 at placement; -49,298 at global route
      - -337.7 after the trees' repair; -343.5 at global route
      - 193 (M6 191)
-     - 
+     - 18,276 after the pass
      - 
      - die 373.4 x 746.7 um
 
@@ -252,6 +252,6 @@ Records
 - ``top_route.png``: the top of top_route after its routing pass (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick); M7 (vertical) and M6 (horizontal) over the slices carry the top's wires.
 - ``top_route.rst``: the top's trees, global and detailed routing of this pass, and the sign-off run of both levels.
 - ``top_route2.rst``: the cause of the top's M6 overflow and its fix, and the frozen RTL's placement through its trees, their bounded repair, routing and GDS; ``top_route2.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
-- ``top_route3.rst``: the clock generator fixed at the spine's south end, trunks up the spine with the loads grouped by place, hold chains on the phase registers and a setup repair after the trees, taken to global route.
+- ``top_route3.rst``: the clock generator fixed at the spine's south end, trunks up the spine with the loads grouped by place, hold chains on the phase registers and a setup repair after the trees, through routing to GDS; ``top_route3.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
 - ``top_signoff.rst``: the sign-off of top_route2's final database: the whole run (top_full_s6), how it was kept from the kernel, where it stopped, and the runs of the remaining checks.
 - ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s6 (written by the sign-off command, not by hand).

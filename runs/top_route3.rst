@@ -1,7 +1,7 @@
 Top clock trunks up the spine
 =============================
 
-Run top_route3 (working folder ``build/topH``) takes the frozen RTL's synthesis, floorplan, scan and the first placement steps of top_route2 (``3_2_place_iop.odb``) and places, builds the trees and routes the top again with three changes of the flow: the clock generator fixed at the spine's south end, a trunk up the spine for each clock root with its loads grouped by place, and delay chains on the phase registers' hold paths. The slices are the views of slice_eco's routed slice, as for top_route2.
+Run top_route3 takes the frozen RTL's synthesis, floorplan, scan and the first placement steps of top_route2 (``3_2_place_iop.odb``) and places, builds the trees and routes the top again with three changes of the flow: the clock generator fixed at the spine's south end, a trunk up the spine for each clock root with its loads grouped by place, and delay chains on the phase registers' hold paths. The slices are the views of slice_eco's routed slice, as for top_route2.
 
 The clock generator's place
 ---------------------------
@@ -80,3 +80,10 @@ Global routing (``flow/common/global_route.tcl``, 25.8 min on 6 threads) leaves 
 On the same database with placement parasitics (an OpenSTA report on ``5_1_grt.odb`` made outside the flow, one session), the top's register and SRAM clock pins see ``clk_core`` at a mean of 983.9 ps (up to 1,086.0 ps; 14.9 ps at the clock generator's own root-clocked registers), ``clk_fab`` at 1,047.4 ps and ``clk_link`` at 1,030.4 ps (968.6 to 1,086.0 ps). The worst setup endpoints are the clock generator's root-clocked registers, which take their reset and the scan chain from registers on the trees (``u_clock_gen.u_link_mux.clk0`` -513.4 ps at its scan input, -314.2 ps at ``u_fab_mux.clk0``, -272.9 ps at ``reset_age[0]``), then a clone of a ``clk_link`` clock gate's enable in the framer (-426.6 ps), the ``scan_out`` ports behind the slices' ring chains (-379.5 ps at ``scan_out[47]``) and the AXI read queue (-226.5 ps). Hold misses by up to 335.9 ps on scan inputs between ``clk_core`` and ``clk_fab`` registers in the AXI master, 217.9 ps in the framer on ``clk_link``, 179.4 ps at ``fab_phase`` and 103.3 ps in the top's ring node.
 
 The clock generator's counter belongs at the root, since its outputs are the divided clocks, so every path between it and the trees spans a tree's insertion. At the architecture's 595 ps that fits in the 941 ps period; at about 1,000 ps it does not. The next pass needs a shorter slice tree (its own 370 to 480 ps) before the top's trunks can meet the budget.
+
+Detailed route and GDS
+----------------------
+
+The one detailed routing pass ran beside the slice's complete route (slice_route3), on 6 threads and with 24 GB of swap added under ``/var/cache`` for the two routers together; it took 2 h 13 min and 25.6 GB at its peak, and left 18,276 violations (17,755 on top_route2 after its pass on 12 threads). Fill, the final steps and the GDS followed (``make ... do-6_1_fill ... do-gds``). The flow's own supply analysis in ``6_report.log``, which feeds the grid from its default sources rather than the bumps that sign-off reads, gives 8.58% on VDD and 8.07% on VSS, against 7.23% and 6.92% for top_route2 in the same report.
+
+``top_route3.png`` is the routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).

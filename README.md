@@ -4,7 +4,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route2.png)
 
-The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. Every miss found is in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. A second routed top, top_route3 (clock generator at the spine's south end, trunks up the spine, `runs/top_route3.rst`), reached GDS from the same frozen RTL at b05dc4c; `signoff run` has not been run on it yet, so the sign-off figures below are top_route2's. A complete route of the slice with up to 20 router passes (slice_route3) was still running when these figures were written. Every miss found is in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routing | no overflow, no DRC violation | not met: 238 overflowing units at global route; 40,898 violations after the final route's one pass, 27,744 in sign-off's count, with none of 68,342 signal nets open | `slice_eco`, slice_full_s5 |
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163) |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
-| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it: its trace passed 86 GB (pending row with 'tool:') | `top_route`, `top_route2` (1e1c6d6), top_full_s6 |
+| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it: its trace passed 86 GB (pending row with 'tool:'); with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route) | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c) |
 | top DRC and LVS | no marker; no open, short or missing label | not met: 2,714 markers of 18 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
 | top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing | top_full_s6 on `top_route2` |
