@@ -87,3 +87,35 @@ Detailed route and GDS
 The one detailed routing pass ran beside the slice's complete route (slice_route3), on 6 threads and with 24 GB of swap added under ``/var/cache`` for the two routers together; it took 2 h 13 min and 25.6 GB at its peak, and left 18,276 violations (17,755 on top_route2 after its pass on 12 threads). Fill, the final steps and the GDS followed (``make ... do-6_1_fill ... do-gds``). The flow's own supply analysis in ``6_report.log``, which feeds the grid from its default sources rather than the bumps that sign-off reads, gives 8.58% on VDD and 8.07% on VSS, against 7.23% and 6.92% for top_route2 in the same report.
 
 ``top_route3.png`` is the routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
+
+Clock trees measured flat
+-------------------------
+
+``make clock-trees TOP_WORK=build/topH`` (``tests/clock_tree.tcl``, OpenSTA on the final netlists and SPEF of top_route3 and slice_eco, SS, 22 min, 11.8 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route2
+     - top_route3
+   * - ``clk_core``, latest sink and mean
+     - 1,656.7 ps, 1,241.0 ps
+     - 1,286.3 ps, 965.5 ps
+   * - ``clk_core`` slice means
+     - 1,201.4 to 1,299.7 ps
+     - 906.5 to 1,023.1 ps
+   * - ``clk_core`` spread
+     - 1,464.9 ps (191.8 ps at ``u_clock_gen.reset_age``)
+     - 1,273.6 ps (12.7 ps at ``scan_lockup_98_57``, the lockup latch that the ``clk_core`` pin clocks)
+   * - ``clk_fab``, ``clk_link``, latest sink
+     - 1,346.6 ps, 1,206.1 ps
+     - 1,144.0 ps, 1,194.6 ps
+   * - ``clk_fab``, ``clk_link``, ``clk_ring`` spread
+     - 510.8, 230.7, 303.5 ps
+     - 620.8, 237.6, 337.7 ps
+   * - ``clk_core`` against ``clk_fab`` and ``clk_link`` at crossing pairs
+     - 483.6 ps, 595.2 ps
+     - 446.3 ps, 283.8 ps
+
+The insertion fell by 370 ps at the latest ``clk_core`` sink and by 276 ps on the mean, and still misses 595 ps by 691 ps. The spreads are set by single registers: the clock generator's root-clocked cells at one end, and at the other the scan lockup latches (``scan_lockup_96_81`` latest for ``clk_core``) and, for ``clk_fab``, ``u_axi_master.grant_count`` at 523.2 ps.
