@@ -32,7 +32,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
 | scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,959 flip-flops pass on the final databases (`make scan-flush`; 166,954 on `top_route`); slice alone: 12 chains, 19,568 flip-flops | `top_route2`, `slice_eco` |
 | four-state reset | no control output unknown after reset | 0 of 15,932 samples unknown (`tests/four_state_reset.sh`) | 39900b6 |
-| clk_core insertion delay | at most 595 ps | not met: 1,656.7 ps at the latest sink, 1,241.0 ps mean, flat at SS (`make clock-trees`); clk_fab 1,346.6 ps and clk_link 1,206.1 ps against 714 ps (on `top_route`: 1,947.6, 1,435.7 and 1,397.9 ps) ; on `top_route3` (trunks up the spine) 1,286.3 ps at the latest sink, 965.5 ps mean, clk_fab 1,144.0 ps, clk_link 1,194.6 ps | `top_route2` with `slice_eco`; `top_route3` (b05dc4c) with `slice_eco` |
+| clk_core insertion delay | at most 595 ps | not met: 1,656.7 ps at the latest sink, 1,241.0 ps mean, flat at SS (`make clock-trees`); clk_fab 1,346.6 ps and clk_link 1,206.1 ps against 714 ps (on `top_route`: 1,947.6, 1,435.7 and 1,397.9 ps); on `top_route3` (trunks up the spine) 1,286.3 ps at the latest sink, 965.5 ps mean, clk_fab 1,144.0 ps, clk_link 1,194.6 ps | `top_route2` with `slice_eco`; `top_route3` (b05dc4c) with `slice_eco` |
 | skew within each clock and at crossings | at most 100 ps (30 ps design target) | not met: clk_core 1,464.9 ps (each slice about 200 ps), clk_fab 510.8 ps, clk_link 230.7 ps, clk_ring 303.5 ps; up to 595.2 ps between clk_core and clk_link at crossing pairs (on `top_route`: 1,726.4 ps and 769.3 ps); on `top_route3` clk_core 1,273.6 ps (from the clock generator's own lockup latch at 12.7 ps; each slice about 160 ps), clk_fab 620.8 ps, clk_link 237.6 ps, clk_ring 337.7 ps, up to 446.3 ps between clk_core and clk_fab at crossing pairs | same runs |
 | IR drop | 3% of each rail, 2.5% of it for the top | not met at the top: VDD 4.79% (33.6 mV) and VSS 4.69% (32.8 mV) at the project's 1,288 feed points, 4,080 cell supply pins beyond 2.5% in the top's own logic; the slice passes in sign-off | top_full_s6 on `top_route2`; slice_full_s5 |
 | idle against full-load standard-cell power | at most 15% | not met: 16.6% on the final netlists with their SPEF (idle 21.945 mW, full 132.445 mW; the top's own cells 15.044 mW idle, 53.8% of their full load); 12.4% on the placed netlists without parasitics or trees | `make check-idle-power TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `tests/idle_power.sh` (5ea1e71) |
