@@ -119,3 +119,41 @@ Clock trees measured flat
      - 446.3 ps, 283.8 ps
 
 The insertion fell by 370 ps at the latest ``clk_core`` sink and by 276 ps on the mean, and still misses 595 ps by 691 ps. The spreads are set by single registers: the clock generator's root-clocked cells at one end, and at the other the scan lockup latches (``scan_lockup_96_81`` latest for ``clk_core``) and, for ``clk_fab``, ``u_axi_master.grant_count`` at 523.2 ps.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/rab_top.toml -D top=build/topH/results/asap7/rab_top/base --only slack,electrical -j 6 --out build/signoff/top_timing_s7`` (9 min; the slices by their slice_eco views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top_route2 (top_full_s6)
+     - top_route3 (top_timing_s7)
+   * - setup, func, SS
+     - -1,269.6 ps, 3,792 endpoints, -832.3 ns
+     - -779.5 ps, 1,618 endpoints, -123.5 ns
+   * - hold, func, SS
+     - -1,186.0 ps, 3,668 endpoints, -354.2 ns
+     - -330.1 ps, 1,105 endpoints, -69.5 ns
+   * - output setup, func, SS
+     - -576.7 ps
+     - -270.0 ps (``scan_out[47]``)
+   * - recovery and removal, func, SS
+     - recovery -196.6 ps
+     - removal -31.6 ps (``u_reset_gen.fab_open``)
+   * - pulse width, func, SS
+     - -203.8 ps
+     - -43.4 ps (16 clock pins)
+   * - setup and hold, func, FF
+     - setup -370.6 ps
+     - setup -330.6 ps, hold -225.2 ps
+   * - shift, SS
+     - hold -1,183.3 ps; setup met
+     - setup -194.0 ps (``scan_en`` at the scan flip-flops' SE), hold -330.1 ps, output hold -190.5 ps (``scan_out[103]``)
+   * - pins over the slew limit, SS
+     - 1,508 (worst 4.68 ns)
+     - 1,070 (worst 3.797 ns at ``_37898_/B``)
+
+The worst setup path is a scan input port into a slice's chain, which the func constraints time at one core cycle (``scan_in[95]`` to ``u_slice7/scan_in[11]``). Among registers the worst are the clock generator's counter (-478.6 ps from a lockup latch on the trees; -319.7 ps from the core reset synchronizer), ``channel_north`` into the slices (-299.1 ps) and ``u_slice3`` into the AXI write queue (-275.3 ps). Hold misses are scan inputs between the ``clk_core`` and ``clk_fab`` registers of the AXI master (``w_ready``) and paths into the PRDT refill address at FF, which the bounded hold repair after the trees (capped at 5% of the instances) did not reach. Nothing was repaired after routing.

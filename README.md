@@ -4,7 +4,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route2.png)
 
-The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. A second routed top, top_route3 (clock generator at the spine's south end, trunks up the spine, `runs/top_route3.rst`), reached GDS from the same frozen RTL at b05dc4c; `signoff run` has not been run on it yet, so the sign-off figures below are top_route2's. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations, since the remaining passes would have outlasted the session; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. A second routed top, top_route3 (clock generator at the spine's south end, trunks up the spine, `runs/top_route3.rst`), reached GDS from the same frozen RTL at b05dc4c; Of the sign-off checks only slack and electrical have run on it (top_timing_s7); the other sign-off figures below are top_route2's. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations, since the remaining passes would have outlasted the session; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,8 +27,8 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
 | top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it: its trace passed 86 GB (pending row with 'tool:'); with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route) | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c) |
 | top DRC and LVS | no marker; no open, short or missing label | not met: 2,714 markers of 18 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
-| top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5) |
-| top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing | top_full_s6 on `top_route2` |
+| top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c) |
+| top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing; top_route3: 1,070 pins over the slew limit at SS (worst 3.797 ns), 5 over capacitance (worst 57.4 fF) | top_full_s6 on `top_route2`; top_timing_s7 on `top_route3` |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
 | scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,959 flip-flops pass on the final databases (`make scan-flush`; 166,954 on `top_route`); slice alone: 12 chains, 19,568 flip-flops | `top_route2`, `slice_eco` |
 | four-state reset | no control output unknown after reset | 0 of 15,932 samples unknown (`tests/four_state_reset.sh`) | 39900b6 |
