@@ -157,3 +157,8 @@ Sign-off timing
      - 1,070 (worst 3.797 ns at ``_37898_/B``)
 
 The worst setup path is a scan input port into a slice's chain, which the func constraints time at one core cycle (``scan_in[95]`` to ``u_slice7/scan_in[11]``). Among registers the worst are the clock generator's counter (-478.6 ps from a lockup latch on the trees; -319.7 ps from the core reset synchronizer), ``channel_north`` into the slices (-299.1 ps) and ``u_slice3`` into the AXI write queue (-275.3 ps). Hold misses are scan inputs between the ``clk_core`` and ``clk_fab`` registers of the AXI master (``w_ready``) and paths into the PRDT refill address at FF, which the bounded hold repair after the trees (capped at 5% of the instances) did not reach. Nothing was repaired after routing.
+
+Flat timing
+-----------
+
+``make flat-func-SS TOP_WORK=build/topH`` (``tests/flat_timing.tcl`` with slice_eco's netlist and SPEF in all eight slices, 19 min, 11.6 GB): setup -1,143.4 ps, TNS -237.1 ns (top_route2: -1,291.7 ps, -1,017.1 ns), hold -330.1 ps (-1,186.0 ps). By where the worst path of each endpoint starts and ends: top to slice -1,143.4 ps (``scan_in[95]`` into ``u_slice7``'s ring chain, a path that the func constraints bound to one core cycle), within the top -478.6 ps, slice to top -278.3 ps, and inside a slice -125.2 ps (-272.6 ps on top_route2, against -109.8 ps in the slice's own sign-off).

@@ -38,7 +38,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | idle against full-load standard-cell power | at most 15% | not met: 16.6% on the final netlists with their SPEF (idle 21.945 mW, full 132.445 mW; the top's own cells 15.044 mW idle, 53.8% of their full load); 12.4% on the placed netlists without parasitics or trees | `make check-idle-power TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `tests/idle_power.sh` (5ea1e71) |
 | SLVT share | at most 32% | 11.82% of 618,483 functional cells, the top with eight slices (`make check-slvt`; 11.91% on `top_route`); 12.41% in the slice | `top_route2`, `slice_eco` |
 | top utilization and channels | channels at most 12 um | 11.34% utilization of the free core, widest channel 11.892 um (`make check-utilization`) | `top_route2` |
-| flat timing across the hierarchy | no negative slack | not met: func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -2,064.7 ps (`scan_en`'s daisy chains), hold -1,183.3 ps; shift FF hold -752.5 ps, with every register timed (the clock gates' SE pins kept free of `test_mode`'s case analysis) | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118) |
+| flat timing across the hierarchy | no negative slack | not met: func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -2,064.7 ps (`scan_en`'s daisy chains), hold -1,183.3 ps; shift FF hold -752.5 ps, with every register timed (the clock gates' SE pins kept free of `test_mode`'s case analysis); on `top_route3` func SS setup -1,143.4 ps (scan_in[95] into a slice's ring chain; within the top -478.6 ps, inside a slice -125.2 ps), hold -330.1 ps | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `make flat-func-SS TOP_WORK=build/topH` on `top_route3` (b05dc4c) |
 
 ## Status
 
