@@ -43,4 +43,4 @@ Complete route
      - 29 min
      - 
 
-The run was stopped at the start of pass 5, since at about 20% fewer violations a pass the remaining passes would have outlasted the session; the router writes nothing before its last pass, so no routed database, sign-off run or view came of it, and the slice's figures stay slice_eco's. Pass 0 left more violations than slice_eco's first route (38,300), with the 909 cells that the setup repair had upsized. The five passes took 4 h 55 min, two of them beside the top's router. A complete route at this congestion needs a session of its own from its start; a placement with more room (the slice is at 64% after routing) would shorten it.
+The run was stopped at the start of pass 5, since at about 20% fewer violations a pass the remaining passes would have run for many more hours; the router writes nothing before its last pass, so no routed database, sign-off run or view came of it, and the slice's figures stay slice_eco's. Pass 0 left more violations than slice_eco's first route (38,300), with the 909 cells that the setup repair had upsized. The five passes took 4 h 55 min, two of them beside the top's router. A complete route at this congestion needs a run of its own of more than five hours; a placement with more room (the slice is at 64% after routing) would shorten it.

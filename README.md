@@ -4,7 +4,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route2.png)
 
-The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. A second routed top, top_route3 (clock generator at the spine's south end, trunks up the spine, `runs/top_route3.rst`), reached GDS from the same frozen RTL at b05dc4c; Of the sign-off checks only slack and electrical have run on it (top_timing_s7); the other sign-off figures below are top_route2's. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations, since the remaining passes would have outlasted the session; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (40,898 routing violations left), the top on the frozen RTL after its trees, a bounded repair and one routing pass (17,755 violations left; top_route2). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run on top_route2 (top_full_s6) reported 24 checks and was then stopped in its routing check, whose trace of the top's wires had grown past 86 GB on this machine of 47 GB; its other checks were run in groups of their own (`runs/top_signoff.rst`). The top's routing check and the metal trace of its LVS check have no verdict, and are listed as such. A second routed top, top_route3 (clock generator at the spine's south end, trunks up the spine, `runs/top_route3.rst`), reached GDS from the same frozen RTL at b05dc4c; Of the sign-off checks only slack and electrical have run on it (top_timing_s7); the other sign-off figures below are top_route2's. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations, since at about 20% fewer violations a pass the remaining passes would have run for many more hours; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
 
 ## Targets and results
 
