@@ -137,10 +137,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # After the repair on the routed database (eco-top in flow/top/top.mk) the top is routed again
 # from its guides, as the slice is: with the first route's wires kept, the router's pass had
 # counted 414,682 violations at 10% of the die after 20 minutes, against 1,393 in the first
-# route's pass (run top_eco). One pass, as the first route, since a pass of the whole top took
-# over two hours (top_route3); passes on the violations that are left wait for a run of their own.
+# route's pass (run top_eco). Two passes: the first pass from the guides took 1 h 26 min on 8
+# threads and left 27,443 violations (top_eco), more than the first route's single pass
+# (18,276); the second pass works only where the first left violations.
 export ECO_REROUTE_ALL = 1
-export ECO_ROUTE_PASSES = 1
+export ECO_ROUTE_PASSES = 2
 
 # final report: M8 and M9 get the extraction rules' resistance, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = flow/top/final_report.tcl
