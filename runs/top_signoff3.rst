@@ -49,3 +49,50 @@ LVS on its own (top_lvs_s8)
 ---------------------------
 
 On top_route2 (top_lvs_s6) the trace of the metal to the pins had stopped with ``MemoryError`` at 18.8 GB under a cap of 22 GB. ``--only lvs`` on top_route3 without a cap (configuration of e001035, from 16:35) wrote the layout's DEF and netlists and the wires' shapes (44.6 MB) in its first minute; the trace inside the sign-off process then grew by about 1 GB a minute, held 61 GB after 68 minutes (29 GB in memory, 32 GB in swap) and had reported nothing. It was stopped then, since the top's repair run beside it needed the memory, and LVS of the top has no verdict.
+
+DRC on its own (top_drc_s9)
+---------------------------
+
+``signoff run signoff/rab_top.toml -D top=build/topH/results/asap7/rab_top/base -j 6 --only drc`` (configuration of 447fb48) ran for 2 h 48 min beside the top's route of top_eco on 8 threads, with 8.1 GB at most in one process. The GDS holds the database's wires and cells (``gds/wires``, ``gds/cells`` pass), and the deck ran its 258 rules on 570 of the die's 2,850 windows, with the slices' GDS inside (``fakeram_256x128`` taken as its LEF pins). It found 2,742 markers of 19 rules that stock blocks keep, where top_route2 had 2,714 of 18 (top_drc_s6), and 230,881 markers of 18 rules that stock blocks break too, which are not judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - first place named (um)
+   * - M4.S.2 (horizontal spacing, 40 nm)
+     - 1,144
+     - (24.11, 360.20)
+   * - V4.S.1-2-3 (V4 spacing, 33 nm)
+     - 717
+     - (24.83, 367.09)
+   * - M4.S.1 (vertical spacing, 24 nm)
+     - 302
+     - (24.79, 360.48)
+   * - M4.AUX.3 (M4 may not bend)
+     - 232
+     - (24.55, 365.04)
+   * - M5.S.2 (vertical spacing, 40 nm)
+     - 186
+     - (171.04, 255.48)
+   * - V6.S.1-2-3 (V6 spacing, 45 nm)
+     - 43
+     - (167.50, 279.28)
+   * - V5.S.1-2-3 (V5 spacing, 33 nm)
+     - 31
+     - (167.56, 281.68)
+   * - M3.S.6 (corner to corner, 20 nm)
+     - 19
+     - (35.67, 365.21)
+   * - M5.S.1
+     - 14
+     - (24.86, 379.05)
+   * - V3.S.2, M5.AUX.3, M6.AUX.3
+     - 10 each
+     - 
+   * - V4.W.1, V3.S.1, M6.S.2, M2.S.6, M6.S.1, M7.S.2, V3.W.1
+     - 7, 4, 4, 3, 2, 2, 2
+     - 
+
+The judged markers are spread over the die: counted in squares of 20 um from the check's list of markers (``drc/violations.txt``), none holds more than 103 (x 180 to 200 um, y 600 to 620 um, on the spine), the next 93 (x 100 to 120, y 480 to 500, inside a slice). The markers were not mapped to the router's own violations.

@@ -8,7 +8,7 @@ The design is **not signed off**. Both levels have been taken to GDS: the slice 
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC and LVS from the runs on top_route2's database (top_drc_s6, top_lvs_s6, 2ad6f18; `runs/top_signoff.rst`); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable).
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -26,7 +26,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair; the same with the func constraints' exceptions on SI (5c48758) | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163); `--only slack,constrained,exceptions` slice_timing_s8d |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
 | top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it in the whole run, whose trace passed 86 GB; with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route), and in sign-off's routing check 11,987 violations in 36 rule and layer pairs (4,575 Lef58EolKeepOut on M2, 1,465 shorts on M2) and 2,080 shorts in the trace, with none of 69,506 signal nets open | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c), top_routing_s8 (506e87f) |
-| top DRC and LVS | no marker; no open, short or missing label | not met: 2,714 markers of 18 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
+| top DRC and LVS | no marker; no open, short or missing label | not met: on `top_route3` 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,144 of M4.S.2, 717 of V4.S.1-2-3; top_drc_s9, 447fb48); on `top_route2` 2,714 of 18 (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
 | top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps; with `scan_in` at 0 and the paths into SI bounded to a core cycle in func (e001035): setup -319.7 ps (1,599 endpoints, -119.5 ns; the core reset synchronizer into the clk_fab divider), hold -299.7 ps (1,051), outputs -270.0 ps, TT setup -74.4 ps, FF setup met, FF hold -225.2 ps, shift hold -330.1 ps | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c); whole run top_full_s8 on `top_route3` (e001035) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing; top_route3: 1,070 pins over the slew limit at SS (worst 3.797 ns, the inverter of `test_mode`), 5 over capacitance (worst 57.4 fF) | top_full_s6 on `top_route2`; top_timing_s7 and top_full_s8 on `top_route3` |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
@@ -44,7 +44,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 
 Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss. Its second whole run with `--record` on the same database (slice_full_s6, configuration of ecb1118) ended in SIGNOFF OPEN: 21 checks pass, mutants now among them with the bench's new tests, routing, DRC, LVS, slack and electrical stay open with the same figures, and it wrote the slice's 19 figures to `runs/signoff.csv`. The top has no row there. The top's whole run on top_route2's final database (top_full_s6, configuration of ecb1118) passed lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv, power, macros, gate-level simulation, parasitics, corners, mutants and RTL, and missed electrical, slack and IR drop; its four timing audits (clocks, constrained, exceptions, sdc) ended at their 60-minute time-out, and it was stopped after 110 minutes in its routing check, whose trace held 86.3 GB (39.7 GB in memory, 46.6 GB in swap), with DRC at 402 of its 570 windows. Runs of their own then gave DRC (2,714 markers, top_drc_s6), LVS up to its metal trace (top_lvs_s6), levels (open, since the slice's run fails), goals (pass) and faults (none listed), and, with `patience = 10`, the timing audits (top_audit_s6, 2 hours 48 minutes): exceptions, constrained and sdc pass, and clocks misses on the port registers' skew (clk_core 199.0 ps against 47.1 ps, clk_fab 282.8 ps against 94.1 ps) and on clock slew at TT (515.3 ps). In that whole run the top's routing check reached no verdict; run on its own on top_route3 it did (below). The top's whole run needs more than 47 GB; these runs kept the kernel from ending the sign-off process by giving it an `oom_score_adj` of 0 and every tool that it starts 1000, and the machine had 54 GB of swap added (`runs/top_signoff.rst`).
 
-Sign-off of top_route3 (`runs/top_signoff3.rst`). The routing check on its own (top_routing_s8, 49 minutes, 18.3 GB at most) gives 11,987 violations in 36 rule and layer pairs and 2,080 shorts, with no open net and no wire outside the die. The whole run top_full_s8 (configuration of e001035) passed lock, size, design, structure, placement, grid, bench, crossings, coverage, equiv, parasitics, power, corners, macros, exceptions, constrained and sdc, and missed electrical (1,070 slew pins at SS), slack (func SS setup -319.7 ps, hold -299.7 ps), IR drop (3.97% on VDD) and clocks (6 of 19 items); it was stopped after 93 minutes with memory and 87 GB of swap nearly full, two of the mutant check's proofs in Yosys holding 36.7 and 25.7 GB, before mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals had reported. For that run the func constraints hold `scan_in` at 0, as the interface states, and bound the paths from registers into the scan flip-flops' SI pins to one core cycle without clock latency and without hold check, which `tests/scan_enable.tcl` proves safe (every SE pin is `scan_en` through buffers); before that change func setup had read -779.5 ps from `scan_in[95]` into a slice's ring chain.
+Sign-off of top_route3 (`runs/top_signoff3.rst`). The routing check on its own (top_routing_s8, 49 minutes, 18.3 GB at most) gives 11,987 violations in 36 rule and layer pairs and 2,080 shorts, with no open net and no wire outside the die. The whole run top_full_s8 (configuration of e001035) passed lock, size, design, structure, placement, grid, bench, crossings, coverage, equiv, parasitics, power, corners, macros, exceptions, constrained and sdc, and missed electrical (1,070 slew pins at SS), slack (func SS setup -319.7 ps, hold -299.7 ps), IR drop (3.97% on VDD) and clocks (6 of 19 items); it was stopped after 93 minutes with memory and 87 GB of swap nearly full, two of the mutant check's proofs in Yosys holding 36.7 and 25.7 GB, before mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals had reported. DRC on its own (top_drc_s9, 2 h 48 min, 8.1 GB at most) gives 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, spread over the die (no 20 um square holds more than 103). For that run the func constraints hold `scan_in` at 0, as the interface states, and bound the paths from registers into the scan flip-flops' SI pins to one core cycle without clock latency and without hold check, which `tests/scan_enable.tcl` proves safe (every SE pin is `scan_en` through buffers); before that change func setup had read -779.5 ps from `scan_in[95]` into a slice's ring chain.
 
 Repair on the routed top (`make eco-top`, run top_eco, `runs/top_eco.rst`). The stage puts back two trunk buffers that the tree step's repair had cloned (their registers took `clk_fab` up to 630 ps early, sign-off's worst hold path), then repairs hold in `shift` and slew, setup and hold in `func` on the extracted wires. On top_route3 it took the flow's func setup from -815.2 ps to -296.6 ps and shift hold from -330.1 ps to -64.9 ps before routing; func hold stays at -263.3 ps. Its route, which kept the first route's wires, counted 414,682 violations at 10% of its pass and was stopped; routed again from its guides, its first pass left 27,443 violations (top_route3's: 18,276), and the run, which went on into a second pass, was stopped before writing a database. No sign-off figure comes from it yet.
 
