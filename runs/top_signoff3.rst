@@ -96,3 +96,8 @@ DRC on its own (top_drc_s9)
      - 
 
 The judged markers are spread over the die: counted in squares of 20 um from the check's list of markers (``drc/violations.txt``), none holds more than 103 (x 180 to 200 um, y 600 to 620 um, on the spine), the next 93 (x 100 to 120, y 480 to 500, inside a slice). The markers were not mapped to the router's own violations.
+
+Bench, goals and levels on their own (top_bg_s9)
+------------------------------------------------
+
+``--only bench,goals,levels`` on top_route3 (configuration of d502e3b, ``-j 4``): the bench's 16 items pass in 81 s (4 core cycles a beat in both directions, also over 4 KB data units), both goals pass on those figures, and ``levels`` stays open, since the slice's whole run that it reads (slice_full_s6) says OPEN. A first try with ``--only levels,goals`` failed goals (``this run measured no figure bench_rx_core_cycles_per_beat``), since the goals' figures come from the bench.
