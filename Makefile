@@ -107,7 +107,7 @@ signoff: top
 
 # the project's own checks of what signoff does not measure (tests/README.rst); each runs
 # on its own, so that one miss does not hide the others
-OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush check-scan-enable flat-timing \
+OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush check-scan-enable check-eco-cells flat-timing \
              clock-trees check-idle-power
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -129,6 +129,17 @@ scan-flush:
 # the structure behind the functional mode's false paths into the scan inputs
 check-scan-enable:
 	ODB="$(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb" openroad -no_init -exit tests/scan_enable.tcl
+
+# cells of the list not to use (DONT_USE_CELLS of both configurations) that the repairs on the
+# routed databases brought in, one
+# repair session a check (flow/common/eco.tcl makes the same check as it runs)
+ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ECO_CELLS = DONT_USE="$(ECO_DONT_USE)" ALLOW="hold*:HB*" openroad -no_init -exit tests/eco_cells.tcl
+check-eco-cells:
+	BEFORE=$(SLICE_RESULTS)/5_route.odb AFTER=$(SLICE_RESULTS)/5_4_eco_shift.odb $(ECO_CELLS)
+	BEFORE=$(SLICE_RESULTS)/5_4_eco_shift.odb AFTER=$(SLICE_RESULTS)/5_4_eco.odb $(ECO_CELLS)
+	BEFORE=$(TOP_RESULTS)/5_route.odb AFTER=$(TOP_RESULTS)/5_4_eco_shift.odb $(ECO_CELLS)
+	BEFORE=$(TOP_RESULTS)/5_4_eco_shift.odb AFTER=$(TOP_RESULTS)/5_4_eco.odb $(ECO_CELLS)
 
 # standard-cell power of the idle and workload runs on the final netlists
 check-idle-power:

@@ -38,7 +38,7 @@ The route
 
 ``flow/common/eco_route.tcl`` then ran with the first route's wires kept (``ECO_REROUTE_ALL = 0``) and one router pass, on 8 threads from 17:55. Its pass worked over the whole die and, at 10% of it after 20 minutes, counted 414,682 violations (``Completing 10% with 414682 violations``), where top_route3's first pass had counted 1,393 at 10% after 10 minutes. At that rate the pass would have taken about three hours, so it was stopped at 18:16; ``build/topI`` keeps the repaired and globally routed database (``5_4_eco.odb``). The top's configuration now routes the repaired top again from its guides (``ECO_REROUTE_ALL = 1``), as the slice does.
 
-That route (8 threads, from 18:16) ended its first pass after 1 h 26 min with 27,443 violations (16,265 at the pass's end and 11,178 to recheck; 24.7 GB, 2,708,069 um of wire), where top_route3's first pass had left 18,276 (12,209 and 6,067; 2,572,418 um): with 5% more wire after the repair's 933 slew buffers, its setup moves and the shift session's hold cells; where the new violations lie was not analysed. With ``ECO_ROUTE_PASSES = 1`` the router then went on into a second pass (``-droute_end_iter 1``: it counts from 0), which the time at hand could not hold; it was stopped at 19:56 and wrote nothing. ``flow/common/eco_route.tcl`` now passes ``ECO_ROUTE_PASSES - 1``. No sign-off figure comes from this run; ``build/topI`` keeps the repaired database (``5_4_eco.odb``) for the route.
+That route (8 threads, from 18:16) ended its first pass after 1 h 26 min with 27,443 violations (16,265 at the pass's end and 11,178 to recheck; 24.7 GB, 2,708,069 um of wire), where top_route3's first pass had left 18,276 (12,209 and 6,067; 2,572,418 um): with 5% more wire after the repair's 933 slew buffers, its setup moves and the shift session's hold cells; where the new violations lie was not analysed. With ``ECO_ROUTE_PASSES = 1`` the router then went on into a second pass (``-droute_end_iter 1``: it counts from 0), which the time at hand could not hold; it was stopped at 19:56 and wrote nothing. ``flow/common/eco_route.tcl`` now passes ``ECO_ROUTE_PASSES - 1``. The route in two passes that followed, and the sign-off of its final database, are below.
 
 Figures (flow's own reports, slow corner, extracted wires of the first route for nets that the repairs left, none for new nets):
 

@@ -26,6 +26,19 @@ load_design $::env(ECO_INPUT).odb eco_empty.sdc
 
 set block [ord::get_db_block]
 
+# The platform's list of cells not to use holds here as in the flow's own steps, which each set
+# it in their session. Without it the repairs of top_eco and slice_eco used HB1xp67 and HB4xp67
+# hold cells as slew and setup buffers, and resized scan flip-flops (tests/eco_cells.tcl);
+# wire66243, an HB1xp67, drove 168 fF at 3.28 ns of slew in sign-off (top_timing_s9).
+# ECO_HOLD_CELLS names cells of that list that the hold repair alone may insert: the delay
+# cells, which the platform's *xp* bars.
+source [file join $::eco_dir eco_cells.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::eco_hold_cells {}
+if {[info exists ::env(ECO_HOLD_CELLS)]} {
+  set ::eco_hold_cells $::env(ECO_HOLD_CELLS)
+}
+
 proc eco_read_constraints {sdc} {
   set ::clock_tree_built 1
   source $sdc
@@ -126,7 +139,20 @@ foreach repair $::env(ECO_REPAIRS) {
         repair_timing_helper -setup
       }
     }
-    hold { repair_timing_helper -hold }
+    hold {
+      # the repairs before this one may not have brought in a cell of the list at all
+      set forbidden [eco_forbidden_cells $insts_before $block $::env(DONT_USE_CELLS) {}]
+      if {[llength $forbidden]} {
+        error "eco: [llength $forbidden] new or resized cells on the list not to use before the hold repair: [eco_forbidden_summary $forbidden]"
+      }
+      if {[llength $::eco_hold_cells]} {
+        unset_dont_use $::eco_hold_cells
+      }
+      repair_timing_helper -hold
+      if {[llength $::eco_hold_cells]} {
+        set_dont_use $::eco_hold_cells
+      }
+    }
     default { error "eco: unknown repair $repair" }
   }
 }
@@ -148,6 +174,13 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# no repair brought in a cell of the list not to use, but for the hold repair's own cells
+set forbidden [eco_forbidden_cells $insts_before $block $::env(DONT_USE_CELLS) \
+  [eco_hold_pairs $::eco_hold_cells]]
+if {[llength $forbidden]} {
+  error "eco: [llength $forbidden] new or resized cells on the list not to use: [eco_forbidden_summary $forbidden]"
+}
 
 # nets whose pins changed, or whose cells were resized or moved, are routed again
 lassign [eco_snapshot $block] insts_after nets_after

@@ -6,6 +6,7 @@
 # (DRT-1231), and the first routing of the slice left violations all over the block, so a
 # complete route from the guides is the simpler way to a clean result. Fill and the supply
 # connections of new cells follow. Reads ECO_OUTPUT and writes 6_1_fill.odb and its SDC.
+source [file join [file dirname [file normalize [info script]]] eco_connect.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_OUTPUT).odb $::env(ECO_OUTPUT).sdc
 set block [ord::get_db_block]
@@ -40,7 +41,8 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -verbose 1 -drc_report_iter_step 5
 
 filler_placement $::env(FILL_CELLS)
-global_connect
+# global_connect with the dont_touch cells included (flow/common/eco_connect.tcl)
+eco_supply_connect $block
 check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 report_design_area

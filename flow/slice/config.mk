@@ -96,6 +96,9 @@ export MAX_ROUTING_LAYER = M5
 # follows routing.
 export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# the hold repair on the routed database may insert the delay cells, which the platform's *xp*
+# bars; the slew and setup repairs may not (flow/common/eco.tcl, tests/eco_cells.tcl)
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export ECO_REROUTE_ALL = 1
 # the complete route after the repair runs the router's passes until no violation is left or
 # 20 are done; one pass (slice_eco) left 40,898 violations

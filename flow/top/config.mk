@@ -140,6 +140,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # route's pass (run top_eco). Two passes: the first pass from the guides took 1 h 26 min on 8
 # threads and left 27,443 violations (top_eco), more than the first route's single pass
 # (18,276); the second pass works only where the first left violations.
+# the hold repair on the routed database may insert the delay cells, which the platform's *xp*
+# bars; the slew and setup repairs may not (flow/common/eco.tcl, tests/eco_cells.tcl)
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export ECO_REROUTE_ALL = 1
 export ECO_ROUTE_PASSES = 2
 
