@@ -63,3 +63,95 @@ Figures (flow's own reports, slow corner, extracted wires of the first route for
    * - worst slew (func)
      - 3,797 ps (``_37898_/B``, behind ``test_mode``'s inverter)
      - 742 ps (the ``test_mode`` port's own net); 501 ps at clock pins of ``u_prdt_cache`` behind ``clone_1__68983_``, a clock gate's clone, which the repair leaves alone
+
+The route in two passes
+-----------------------
+
+With ``ECO_ROUTE_PASSES = 2`` (447fb48), ``flow/common/eco_route.tcl`` routed the repaired top again from its guides on 8 threads, from 20:50, beside the top's DRC run on 6 threads. The first pass repeated the earlier one exactly (27,443 violations after 1 h 33 min), and the second worked where the first had left violations: 2,867 after 1 h 42 min more (3 h 15 min in all, 29.5 GB at most), against 18,276 after top_route3's one pass. Wire: 2,703,822 um and 924,091 vias. The router's count after the second pass, by kind and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - cuts (V2 to V6)
+   * - end-of-line keep-out
+     - 0
+     - 582
+     - 172
+     - 110
+     - 12
+     - 0
+     - 3
+     - 
+   * - metal spacing
+     - 5
+     - 34
+     - 692
+     - 23
+     - 1
+     - 1
+     - 1
+     - 
+   * - recheck
+     - 9
+     - 273
+     - 204
+     - 27
+     - 1
+     - 0
+     - 0
+     - 
+   * - short
+     - 0
+     - 70
+     - 142
+     - 22
+     - 2
+     - 5
+     - 1
+     - V2 5, V3 1, V6 1
+   * - end of line
+     - 0
+     - 128
+     - 57
+     - 26
+     - 2
+     - 1
+     - 1
+     - 
+   * - cut spacing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - V3 92, V4 91, V5 3, V6 67
+
+Fill, the stock final report (13 min) and the GDS followed (``make do-6_final.sdc do-6_report do-gds``; ``build/topI``).
+
+Sign-off of the final database
+------------------------------
+
+Runs of their own on ``build/topI/results/asap7/rab_top/base`` (configuration of 447fb48 to d502e3b, beside each other):
+
+- ``--only slack,electrical`` (top_timing_s9, 8 minutes): both open, and worse than top_route3's in setup and slew. Func at SS: setup -2,393.6 ps (3,506 of 26,898 endpoints, -1,125 ns; ``reply_entry[21]`` into ``u_slice3``), outputs -643.7 ps (``u_slice3/scan_out[7]`` to ``scan_out[43]``), hold -430.7 ps (302 of 16,479 endpoints, -45.6 ns; ``slot_base[56]`` to ``u_stage_out.address_odd[2]``), pulse width -84.5 ps (16 clock pins of ``u_prdt_cache``); at TT setup -1,808.2 ps and hold -264.2 ps; at FF setup -1,478.7 ps and hold -176.7 ps (``u_axi_master.w_credit[1]`` to ``w_ready[1]``). Shift: setup -201.4 ps at SS (``scan_en``), hold -319.5 ps at SS (66 endpoints, -7.5 ns), -247.8 ps at TT, -208.9 ps at FF. Recovery, removal and the output hold checks, which top_route3 missed (removal -31.6 ps, func FF output hold -24.2 ps, shift output hold -190.5 ps), pass. Electrical: 1,945 pins over the slew limit at SS (worst 5.516 ns at ``place46464/A``; 1,535 at TT, 1,236 at FF) and 627 outputs over the capacitance limit (worst 168.1 fF at ``wire66243/Y``), of which 607 are the slew repair's own ``wire<N>`` buffers.
+- ``--only placement,grid,macros,parasitics,corners,structure,size,crossings,equiv`` (top_layout_s9, 16 minutes): all pass but ``grid``, which found 5,024 supply pins on no net (``clk_fab_gates_2_east_net_delay_651/VDD`` and the others of 2,512 clock buffers and inverters). ``equiv`` proves the repaired netlist equal to the synthesized one.
+- ``--only power,ir`` (top_power_s9, 6 minutes): power passes (211.04 mW); the drop could not be computed (``the current of clk_fab_gates_2_east_net_delay_651 ... and 2509 more cannot be counted, since their supply pins are on no supply net``).
+
+Diagnosis
+---------
+
+The setup and slew misses sit on the repair's own buffers. The worst path goes ``place46465`` (BUFx5) into ``wire66243``, an ``HB1xp67``, which drives 168.1 fF with 3.28 ns of slew into ``place46464`` (2.03 ns there). ``HB1xp67`` is a hold cell that the platform's list of cells not to use bars (``*xp*``), and ``flow/common/eco.tcl`` never set that list: each of the flow's own steps sets it in its session (``set_dont_use $::env(DONT_USE_CELLS)``), and the repair, a session of its own, did not. Compared cell by cell (``tests/eco_cells.tcl``), top_eco's func session brought in 848 ``HB1xp67`` cells through its slew repair (``wire<N>``, ``load_slew<N>``), and resized 241 scan flip-flops, 13 gates and a clock gate to cells of the list; the database also holds 1,139 more ``HB`` cells under the hold repair's names (``hold<N>``) after the session than before, although the hold repair's log reports 3 hold buffers inserted. The shift session brought in only hold cells. Before the route the repair saw those nets without wire, as its description says of new nets (``flow/common/eco.tcl``), so the weak buffers showed 742 ps of slew at most in its own report; on the routed wires they show 5.5 ns. slice_eco's func session did the same on a smaller scale (27 ``HB1xp67``, 4 scan flip-flops; 12 outputs over the capacitance limit in slice_full_s6, worst 38.6 fF at ``wire14932/Y``).
+
+The supply pins: eco_clock.tcl marks the clock network's buffers and inverters ``dont_touch``, and ``global_connect`` passes over such cells; the 2,512 that the tree step had added after the last connection kept their supply pins on no net.
+
+Fixes (7d94fa5): ``flow/common/eco.tcl`` sets the list, frees the delay cells ``HB1xp67`` to ``HB4xp67`` for the hold repair alone (``ECO_HOLD_CELLS`` in both configurations), and stops with an error if a repair brought in a cell of the list (strictly before the hold repair, with the hold repair's ``hold<N>`` cells admitted after it); ``flow/common/eco_route.tcl`` connects the supply pins with the ``dont_touch`` marks lifted for the connection and fails if a pin is left on no net (``flow/common/eco_connect.tcl``). The slice's two repair sessions, run again with the fix on slice_eco's routed database in a scratch folder (run slice_eco2, ``build/sliceT``, 4 threads, without the route), pass ``tests/eco_cells.tcl``; in the flow's view before the route its func session took setup from -144.7 ps to +9.7 ps (6,829 cells new, resized or moved, +4.9% of cell area, 313 hold buffers) and left hold at -7.5 ps (``queue_data[230]``'s SI) and slew up to 443 ps. The top's repair and route with the fix have not been run: they took 3 h 10 min and 3 h 15 min here.

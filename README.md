@@ -27,7 +27,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
 | top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it in the whole run, whose trace passed 86 GB; with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route), and in sign-off's routing check 11,987 violations in 36 rule and layer pairs (4,575 Lef58EolKeepOut on M2, 1,465 shorts on M2) and 2,080 shorts in the trace, with none of 69,506 signal nets open | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c), top_routing_s8 (506e87f) |
 | top DRC and LVS | no marker; no open, short or missing label | not met: on `top_route3` 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,144 of M4.S.2, 717 of V4.S.1-2-3; top_drc_s9, 447fb48); on `top_route2` 2,714 of 18 (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
-| top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps; with `scan_in` at 0 and the paths into SI bounded to a core cycle in func (e001035): setup -319.7 ps (1,599 endpoints, -119.5 ns; the core reset synchronizer into the clk_fab divider), hold -299.7 ps (1,051), outputs -270.0 ps, TT setup -74.4 ps, FF setup met, FF hold -225.2 ps, shift hold -330.1 ps | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c); whole run top_full_s8 on `top_route3` (e001035) |
+| top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps; with `scan_in` at 0 and the paths into SI bounded to a core cycle in func (e001035): setup -319.7 ps (1,599 endpoints, -119.5 ns; the core reset synchronizer into the clk_fab divider), hold -299.7 ps (1,051), outputs -270.0 ps, TT setup -74.4 ps, FF setup met, FF hold -225.2 ps, shift hold -330.1 ps; top_eco (top_route3 repaired on its routed wires without the list of cells not to use, routed again): setup -2,393.6 ps (3,506 endpoints), hold -430.7 ps (302), shift hold -319.5 ps (66), removal and output hold met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c); whole run top_full_s8 on `top_route3` (e001035); top_timing_s9 on `top_eco` (447fb48) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing; top_route3: 1,070 pins over the slew limit at SS (worst 3.797 ns, the inverter of `test_mode`), 5 over capacitance (worst 57.4 fF) | top_full_s6 on `top_route2`; top_timing_s7 and top_full_s8 on `top_route3` |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
 | scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,959 flip-flops pass on the final databases (`make scan-flush`; 166,954 on `top_route`); slice alone: 12 chains, 19,568 flip-flops | `top_route2`, `slice_eco` |
@@ -46,7 +46,7 @@ Sign-off runs of this pass. The slice's whole run on its final database (slice_f
 
 Sign-off of top_route3 (`runs/top_signoff3.rst`). The routing check on its own (top_routing_s8, 49 minutes, 18.3 GB at most) gives 11,987 violations in 36 rule and layer pairs and 2,080 shorts, with no open net and no wire outside the die. The whole run top_full_s8 (configuration of e001035) passed lock, size, design, structure, placement, grid, bench, crossings, coverage, equiv, parasitics, power, corners, macros, exceptions, constrained and sdc, and missed electrical (1,070 slew pins at SS), slack (func SS setup -319.7 ps, hold -299.7 ps), IR drop (3.97% on VDD) and clocks (6 of 19 items); it was stopped after 93 minutes with memory and 87 GB of swap nearly full, two of the mutant check's proofs in Yosys holding 36.7 and 25.7 GB, before mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals had reported. DRC on its own (top_drc_s9, 2 h 48 min, 8.1 GB at most) gives 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, spread over the die (no 20 um square holds more than 103). For that run the func constraints hold `scan_in` at 0, as the interface states, and bound the paths from registers into the scan flip-flops' SI pins to one core cycle without clock latency and without hold check, which `tests/scan_enable.tcl` proves safe (every SE pin is `scan_en` through buffers); before that change func setup had read -779.5 ps from `scan_in[95]` into a slice's ring chain.
 
-Repair on the routed top (`make eco-top`, run top_eco, `runs/top_eco.rst`). The stage puts back two trunk buffers that the tree step's repair had cloned (their registers took `clk_fab` up to 630 ps early, sign-off's worst hold path), then repairs hold in `shift` and slew, setup and hold in `func` on the extracted wires. On top_route3 it took the flow's func setup from -815.2 ps to -296.6 ps and shift hold from -330.1 ps to -64.9 ps before routing; func hold stays at -263.3 ps. Its route, which kept the first route's wires, counted 414,682 violations at 10% of its pass and was stopped; routed again from its guides, its first pass left 27,443 violations (top_route3's: 18,276), and the run, which went on into a second pass, was stopped before writing a database. No sign-off figure comes from it yet.
+Repair on the routed top (`make eco-top`, run top_eco, `runs/top_eco.rst`). The stage puts back two trunk buffers that the tree step's repair had cloned (their registers took `clk_fab` up to 630 ps early, sign-off's worst hold path), then repairs hold in `shift` and slew, setup and hold in `func` on the extracted wires. On top_route3 it took the flow's func setup from -815.2 ps to -296.6 ps and shift hold from -330.1 ps to -64.9 ps before routing; func hold stays at -263.3 ps. Its route, which kept the first route's wires, counted 414,682 violations at 10% of its pass and was stopped; routed again from its guides in two passes (3 h 15 min on 8 threads), it left 2,867 violations in the router's count, against 18,276 after top_route3's one pass. Sign-off of its final database (top_timing_s9, top_layout_s9, top_power_s9; configuration of 447fb48 to d502e3b) found it worse than top_route3 in setup and slew: func SS setup -2,393.6 ps, hold -430.7 ps, 1,945 slew pins up to 5.516 ns and 627 capacitance misses, with recovery, removal and the output hold checks met and shift hold at -319.5 ps (66 endpoints). The cause is in the repair: it never set the platform's list of cells not to use, and its slew repair buffered long nets with 848 `HB1xp67` hold cells (`wire66243` drives 168.1 fF with 3.28 ns of slew), which it saw without wire before the route. The grid check also found 5,024 supply pins of 2,512 clock cells on no net, since `global_connect` passes over the cells that `flow/top/eco_clock.tcl` marks `dont_touch`. Both are fixed in the flow (7d94fa5; `tests/eco_cells.tcl`, `make check-eco-cells`), and the slice's repair sessions run again with the fix pass the new check (run slice_eco2); the top's repair and route with the fix have not been run. top_route3 stays the top's database of record for its sign-off figures.
 
 RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
 
