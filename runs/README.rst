@@ -241,14 +241,25 @@ Each run that decided something, with its stage, figures and source. Slack is se
    * - top_eco
      - top, slices as views of slice_eco's routed database
      - top_route3's routed ``5_route.odb``; ``make eco-top`` of 0230e32 to 6dc92d7 (clones of clock buffers put back, hold in shift, then slew, setup and hold in func, on extracted wires), in ``build/topI``
-     - both repair sessions (shift about 27 min, func 2 h 43 min, of which its closing global route took about 90 min); the route with the first route's wires kept stopped at 10% of its pass (414,682 violations counted); the route from the guides, one pass (1 h 26 min on 8 threads, 24.7 GB), then stopped in its second
-     - func: -815.2 before, -296.6 after the repair (flow's view, before the route)
-     - -247.6 ns before, -88.0 ns after
-     - shift -330.1 before, -64.9 after; func -263.3 after
+     - both repair sessions (shift about 27 min, func 2 h 43 min, of which its closing global route took about 90 min); the route with the first route's wires kept stopped at 10% of its pass (414,682 violations counted); the route from the guides, one pass (1 h 26 min on 8 threads, 24.7 GB), then stopped in its second; again from the guides in two passes (447fb48; 3 h 15 min on 8 threads, 29.5 GB), fill, final report and GDS
+     - func: -815.2 before, -296.6 after the repair (flow's view, before the route); sign-off of the final database -2,393.6 (top_timing_s9; the repair's HB1xp67 slew buffers)
+     - -247.6 ns before, -88.0 ns after; sign-off -1,125 ns
+     - shift -330.1 before, -64.9 after; func -263.3 after; sign-off func -430.7, shift -319.5
      - not routed globally again in full
-     - 27,443 after the first pass from the guides (no database written)
+     - 27,443 after the first pass from the guides, 2,867 after the second
      - 
      - die 373.4 x 746.7 um
+   * - slice_eco2
+     - slice
+     - slice_eco's routed ``5_route.odb``; the slice's two repair sessions of 7d94fa5 (the list of cells not to use set, hold cells freed for the hold repair alone), in ``build/sliceT``, without the route
+     - shift 2.5 min, func 15 min on 4 threads
+     - func: -144.7 before, +9.7 after the repair (flow's view, before the route)
+     - 
+     - func -7.5 after (``queue_data[230]``'s SI)
+     - 
+     - not routed
+     - 6,829 new, resized or moved in func
+     - +4.9% cell area in func
 
 Records
 -------
