@@ -276,7 +276,7 @@ Records
 - ``top_route2.rst``: the cause of the top's M6 overflow and its fix, and the frozen RTL's placement through its trees, their bounded repair, routing and GDS; ``top_route2.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
 - ``top_route3.rst``: the clock generator fixed at the spine's south end, trunks up the spine with the loads grouped by place, hold chains on the phase registers and a setup repair after the trees, through routing to GDS; ``top_route3.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
 - ``slice_route3.rst``: the slice's repair with margins for the complete route and a complete route with up to 20 passes, stopped after pass 4 (4,514 violations).
-- ``top_eco.rst``: the repair stage on top_route3's routed database (``make eco-top``): the cloned clock buffers put back, the shift and func repairs and their figures, and the route that was stopped.
+- ``top_eco.rst``: the repair stage on top_route3's routed database (``make eco-top``): the cloned clock buffers put back, the shift and func repairs and their figures, the routes, the sign-off of the final database and the cause of its setup and slew misses; ``top_eco.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on the final database with its supply pins connected, variant ``conn``, reduced to 64 colours with ImageMagick).
 - ``top_signoff3.rst``: the sign-off of top_route3's final database: the routing check on its own, which reaches its verdict, the whole run top_full_s8 stopped for memory, LVS without a cap, and the func constraints' change on the scan inputs.
 - ``top_signoff.rst``: the sign-off of top_route2's final database: the whole run (top_full_s6), how it was kept from the kernel, where it stopped, and the runs of the remaining checks.
 - ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s6 (written by the sign-off command, not by hand).
