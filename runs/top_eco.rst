@@ -147,6 +147,8 @@ Runs of their own on ``build/topI/results/asap7/rab_top/base`` (configuration of
 - ``--only placement,grid,macros,parasitics,corners,structure,size,crossings,equiv`` (top_layout_s9, 16 minutes): all pass but ``grid``, which found 5,024 supply pins on no net (``clk_fab_gates_2_east_net_delay_651/VDD`` and the others of 2,512 clock buffers and inverters). ``equiv`` proves the repaired netlist equal to the synthesized one.
 - ``--only power,ir`` (top_power_s9, 6 minutes): power passes (211.04 mW); the drop could not be computed (``the current of clk_fab_gates_2_east_net_delay_651 ... and 2509 more cannot be counted, since their supply pins are on no supply net``).
 
+The supply pins of the final database were then connected by a stage of their own (``flow/common/eco_connect.tcl`` as ``RUN_SCRIPT`` on ``6_1_fill.odb``, in the variant ``conn`` of ``build/topI``, with its own final report and GDS: ``eco: supply pins connected (2514 dont_touch cells included)``; its counting part was then moved into a procedure of its own unchanged, which finds 5,024 supply pins on no net in the base variant's final database and none in the conn variant's). The GDS and the wires are the same. ``--only grid,ir`` on the conn variant (top_grid_s9, 20 minutes, 3.7 GB at most): ``grid`` passes 7 of 7, and the drop is 3.97% on VDD (27.8 mV at ``u_slice2``, (106.98, 471.73) um) and 3.68% on VSS, as on top_route3.
+
 Diagnosis
 ---------
 
