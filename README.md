@@ -25,7 +25,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routing | no overflow, no DRC violation | not met: 238 overflowing units at global route; 40,898 violations after the final route's one pass, 27,744 in sign-off's count, with none of 68,342 signal nets open | `slice_eco`, slice_full_s5 |
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair; the same with the func constraints' exceptions on SI (5c48758) | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163); `--only slack,constrained,exceptions` slice_timing_s8d |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
-| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it in the whole run, whose trace passed 86 GB; with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route), and in sign-off's routing check 11,987 violations in 36 rule and layer pairs (4,575 Lef58EolKeepOut on M2, 1,465 shorts on M2) and 2,080 shorts in the trace, with none of 69,506 signal nets open | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c), top_routing_s8 (506e87f) |
+| top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it in the whole run, whose trace passed 86 GB; with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route), and in sign-off's routing check 11,987 violations in 36 rule and layer pairs (4,575 Lef58EolKeepOut on M2, 1,465 shorts on M2) and 2,080 shorts in the trace, with none of 69,506 signal nets open; after the repair on the routed wires and a route from the guides in two passes (`top_eco`), 2,867 in the router's count and in sign-off's check 2,353 violations in 31 rule and layer pairs (692 Metal_Spacing on M3, 582 Lef58EolKeepOut on M2) and 206 shorts, with none of 76,510 signal nets open | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c), top_routing_s8 (506e87f); `top_eco` (447fb48), top_routing_s9 |
 | top DRC and LVS | no marker; no open, short or missing label | not met: on `top_route3` 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,144 of M4.S.2, 717 of V4.S.1-2-3; top_drc_s9, 447fb48); on `top_route2` 2,714 of 18 (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
 | top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps; with `scan_in` at 0 and the paths into SI bounded to a core cycle in func (e001035): setup -319.7 ps (1,599 endpoints, -119.5 ns; the core reset synchronizer into the clk_fab divider), hold -299.7 ps (1,051), outputs -270.0 ps, TT setup -74.4 ps, FF setup met, FF hold -225.2 ps, shift hold -330.1 ps; top_eco (top_route3 repaired on its routed wires without the list of cells not to use, routed again): setup -2,393.6 ps (3,506 endpoints), hold -430.7 ps (302), shift hold -319.5 ps (66), removal and output hold met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c); whole run top_full_s8 on `top_route3` (e001035); top_timing_s9 on `top_eco` (447fb48) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing; top_route3: 1,070 pins over the slew limit at SS (worst 3.797 ns, the inverter of `test_mode`), 5 over capacitance (worst 57.4 fF) | top_full_s6 on `top_route2`; top_timing_s7 and top_full_s8 on `top_route3` |
