@@ -101,3 +101,8 @@ Bench, goals and levels on their own (top_bg_s9)
 ------------------------------------------------
 
 ``--only bench,goals,levels`` on top_route3 (configuration of d502e3b, ``-j 4``): the bench's 16 items pass in 81 s (4 core cycles a beat in both directions, also over 4 KB data units), both goals pass on those figures, and ``levels`` stays open, since the slice's whole run that it reads (slice_full_s6) says OPEN. A first try with ``--only levels,goals`` failed goals (``this run measured no figure bench_rx_core_cycles_per_beat``), since the goals' figures come from the bench.
+
+Gate-level simulation and RTL on their own (top_sim_s9)
+-------------------------------------------------------
+
+``--only gatesim,rtl`` on top_route3 (configuration of 0bc76ec, ``-j 4``, 10 minutes): both pass, gatesim 24 of 24 items (the bench on the synthesized and the final netlist, from three random starts and from all ones) and rtl 6 of 6 (the final netlist against the RTL). With these, and bench, goals and levels (top_bg_s9), DRC (top_drc_s9) and routing (top_routing_s8), every check of the top has reported on top_route3's database but mutants, which ran on the frozen RTL (39900b6 and top_full_s6), and LVS, whose metal trace has not reached a verdict.

@@ -44,7 +44,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 
 Sign-off runs of this pass. The slice's whole run on its final database (slice_full_s5, slice_eco) reached its end: lock, placement, size, structure, grid, design, crossings, equiv, coverage, parasitics, corners, bench, power, IR drop, gate-level simulation, exceptions, constrained, clocks, sdc, RTL and levels pass; LVS, DRC, routing, slack, electrical and mutants miss. Its second whole run with `--record` on the same database (slice_full_s6, configuration of ecb1118) ended in SIGNOFF OPEN: 21 checks pass, mutants now among them with the bench's new tests, routing, DRC, LVS, slack and electrical stay open with the same figures, and it wrote the slice's 19 figures to `runs/signoff.csv`. The top has no row there. The top's whole run on top_route2's final database (top_full_s6, configuration of ecb1118) passed lock, size, design, structure, bench, placement, coverage, grid, crossings, equiv, power, macros, gate-level simulation, parasitics, corners, mutants and RTL, and missed electrical, slack and IR drop; its four timing audits (clocks, constrained, exceptions, sdc) ended at their 60-minute time-out, and it was stopped after 110 minutes in its routing check, whose trace held 86.3 GB (39.7 GB in memory, 46.6 GB in swap), with DRC at 402 of its 570 windows. Runs of their own then gave DRC (2,714 markers, top_drc_s6), LVS up to its metal trace (top_lvs_s6), levels (open, since the slice's run fails), goals (pass) and faults (none listed), and, with `patience = 10`, the timing audits (top_audit_s6, 2 hours 48 minutes): exceptions, constrained and sdc pass, and clocks misses on the port registers' skew (clk_core 199.0 ps against 47.1 ps, clk_fab 282.8 ps against 94.1 ps) and on clock slew at TT (515.3 ps). In that whole run the top's routing check reached no verdict; run on its own on top_route3 it did (below). The top's whole run needs more than 47 GB; these runs kept the kernel from ending the sign-off process by giving it an `oom_score_adj` of 0 and every tool that it starts 1000, and the machine had 54 GB of swap added (`runs/top_signoff.rst`).
 
-Sign-off of top_route3 (`runs/top_signoff3.rst`). The routing check on its own (top_routing_s8, 49 minutes, 18.3 GB at most) gives 11,987 violations in 36 rule and layer pairs and 2,080 shorts, with no open net and no wire outside the die. The whole run top_full_s8 (configuration of e001035) passed lock, size, design, structure, placement, grid, bench, crossings, coverage, equiv, parasitics, power, corners, macros, exceptions, constrained and sdc, and missed electrical (1,070 slew pins at SS), slack (func SS setup -319.7 ps, hold -299.7 ps), IR drop (3.97% on VDD) and clocks (6 of 19 items); it was stopped after 93 minutes with memory and 87 GB of swap nearly full, two of the mutant check's proofs in Yosys holding 36.7 and 25.7 GB, before mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals had reported. DRC on its own (top_drc_s9, 2 h 48 min, 8.1 GB at most) gives 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, spread over the die (no 20 um square holds more than 103). For that run the func constraints hold `scan_in` at 0, as the interface states, and bound the paths from registers into the scan flip-flops' SI pins to one core cycle without clock latency and without hold check, which `tests/scan_enable.tcl` proves safe (every SE pin is `scan_en` through buffers); before that change func setup had read -779.5 ps from `scan_in[95]` into a slice's ring chain.
+Sign-off of top_route3 (`runs/top_signoff3.rst`). The routing check on its own (top_routing_s8, 49 minutes, 18.3 GB at most) gives 11,987 violations in 36 rule and layer pairs and 2,080 shorts, with no open net and no wire outside the die. The whole run top_full_s8 (configuration of e001035) passed lock, size, design, structure, placement, grid, bench, crossings, coverage, equiv, parasitics, power, corners, macros, exceptions, constrained and sdc, and missed electrical (1,070 slew pins at SS), slack (func SS setup -319.7 ps, hold -299.7 ps), IR drop (3.97% on VDD) and clocks (6 of 19 items); it was stopped after 93 minutes with memory and 87 GB of swap nearly full, two of the mutant check's proofs in Yosys holding 36.7 and 25.7 GB, before mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals had reported. Gate-level simulation and RTL pass on their own (top_sim_s9), as do the bench and goals (top_bg_s9); levels stays open, since the slice's whole run is OPEN. DRC on its own (top_drc_s9, 2 h 48 min, 8.1 GB at most) gives 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, spread over the die (no 20 um square holds more than 103). For that run the func constraints hold `scan_in` at 0, as the interface states, and bound the paths from registers into the scan flip-flops' SI pins to one core cycle without clock latency and without hold check, which `tests/scan_enable.tcl` proves safe (every SE pin is `scan_en` through buffers); before that change func setup had read -779.5 ps from `scan_in[95]` into a slice's ring chain.
 
 Repair on the routed top (`make eco-top`, run top_eco, `runs/top_eco.rst`). The stage puts back two trunk buffers that the tree step's repair had cloned (their registers took `clk_fab` up to 630 ps early, sign-off's worst hold path), then repairs hold in `shift` and slew, setup and hold in `func` on the extracted wires. On top_route3 it took the flow's func setup from -815.2 ps to -296.6 ps and shift hold from -330.1 ps to -64.9 ps before routing; func hold stays at -263.3 ps. Its route, which kept the first route's wires, counted 414,682 violations at 10% of its pass and was stopped; routed again from its guides in two passes (3 h 15 min on 8 threads), it left 2,867 violations in the router's count, against 18,276 after top_route3's one pass. Sign-off of its final database (top_timing_s9, top_layout_s9, top_power_s9; configuration of 447fb48 to d502e3b) found it worse than top_route3 in setup and slew: func SS setup -2,393.6 ps, hold -430.7 ps, 1,945 slew pins up to 5.516 ns and 627 capacitance misses, with recovery, removal and the output hold checks met and shift hold at -319.5 ps (66 endpoints). The cause is in the repair: it never set the platform's list of cells not to use, and its slew repair buffered long nets with 848 `HB1xp67` hold cells (`wire66243` drives 168.1 fF with 3.28 ns of slew), which it saw without wire before the route. The grid check also found 5,024 supply pins of 2,512 clock cells on no net, since `global_connect` passes over the cells that `flow/top/eco_clock.tcl` marks `dont_touch`. Both are fixed in the flow (7d94fa5; `tests/eco_cells.tcl`, `make check-eco-cells`), and the slice's repair sessions run again with the fix pass the new check (run slice_eco2); the top's repair and route with the fix have not been run. top_route3 stays the top's database of record for its sign-off figures.
 
