@@ -105,4 +105,4 @@ Bench, goals and levels on their own (top_bg_s9)
 Gate-level simulation and RTL on their own (top_sim_s9)
 -------------------------------------------------------
 
-``--only gatesim,rtl`` on top_route3 (configuration of 0bc76ec, ``-j 4``, 10 minutes): both pass, gatesim 24 of 24 items (the bench on the synthesized and the final netlist, from three random starts and from all ones) and rtl 6 of 6 (the final netlist against the RTL). With these, and bench, goals and levels (top_bg_s9), DRC (top_drc_s9) and routing (top_routing_s8), every check of the top has reported on top_route3's database but mutants, which ran on the frozen RTL (39900b6 and top_full_s6), and LVS, whose metal trace has not reached a verdict.
+``--only gatesim,rtl`` on top_route3 (configuration and constraints of 5c48758, ``-j 4``, 10 minutes): both pass, gatesim 24 of 24 items (the bench on the synthesized and the final netlist, from three random starts and from all ones) and rtl 6 of 6 (the final netlist against the RTL). With these, and bench, goals and levels (top_bg_s9), DRC (top_drc_s9) and routing (top_routing_s8), every check of the top has reported on top_route3's database but mutants, which ran on the frozen RTL (39900b6 and top_full_s6), and LVS, whose metal trace has not reached a verdict.
