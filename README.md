@@ -4,7 +4,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_route3.png)
 
-The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). The top's DRC and LVS figures are still top_route2's (`runs/top_signoff.rst`), and LVS there has no verdict on its metal trace. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). Run on their own since, DRC (top_drc_s9: 2,742 markers), gate-level simulation and RTL (top_sim_s9: pass), bench and goals (top_bg_s9: pass) and levels (open, as the slice's run is) have reported on top_route3 too; LVS has no verdict on its metal trace on any database of the top. The top repaired on its routed wires and routed again in two passes (top_eco, `runs/top_eco.rst`, `runs/top_eco.png`) has a much cleaner route (2,353 violations and 206 shorts in sign-off's count) but worse setup and slew, from weak buffers that the repair inserted; the repair is fixed in the flow and has not been run again at the top. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
 
 ## Targets and results
 
