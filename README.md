@@ -8,7 +8,7 @@ The design is **not signed off**. Both levels have been taken to GDS: the slice 
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to a233511, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5).
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
