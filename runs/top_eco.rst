@@ -146,6 +146,7 @@ Runs of their own on ``build/topI/results/asap7/rab_top/base`` (configuration of
 - ``--only slack,electrical`` (top_timing_s9, 8 minutes): both open, and worse than top_route3's in setup and slew. Func at SS: setup -2,393.6 ps (3,506 of 26,898 endpoints, -1,125 ns; ``reply_entry[21]`` into ``u_slice3``), outputs -643.7 ps (``u_slice3/scan_out[7]`` to ``scan_out[43]``), hold -430.7 ps (302 of 16,479 endpoints, -45.6 ns; ``slot_base[56]`` to ``u_stage_out.address_odd[2]``), pulse width -84.5 ps (16 clock pins of ``u_prdt_cache``); at TT setup -1,808.2 ps and hold -264.2 ps; at FF setup -1,478.7 ps and hold -176.7 ps (``u_axi_master.w_credit[1]`` to ``w_ready[1]``). Shift: setup -201.4 ps at SS (``scan_en``), hold -319.5 ps at SS (66 endpoints, -7.5 ns), -247.8 ps at TT, -208.9 ps at FF. Recovery, removal and the output hold checks, which top_route3 missed (removal -31.6 ps, func FF output hold -24.2 ps, shift output hold -190.5 ps), pass. Electrical: 1,945 pins over the slew limit at SS (worst 5.516 ns at ``place46464/A``; 1,535 at TT, 1,236 at FF) and 627 outputs over the capacitance limit (worst 168.1 fF at ``wire66243/Y``), of which 607 are the slew repair's own ``wire<N>`` buffers.
 - ``--only placement,grid,macros,parasitics,corners,structure,size,crossings,equiv`` (top_layout_s9, 16 minutes): all pass but ``grid``, which found 5,024 supply pins on no net (``clk_fab_gates_2_east_net_delay_651/VDD`` and the others of 2,512 clock buffers and inverters). ``equiv`` proves the repaired netlist equal to the synthesized one.
 - ``--only routing`` (top_routing_s9, 64 minutes, 18.5 GB at most): 2,353 violations in 31 rule and layer pairs (692 Metal_Spacing on M3, 582 Lef58EolKeepOut on M2, 172 on M3, 142 shorts on M3, 128 Lef58SpacingEndOfLine on M2, 110 Lef58EolKeepOut on M4, 92 and 91 cut spacing on V3 and V4, 70 shorts on M2, 67 cut spacing on V6, and 21 more pairs with 57 or fewer), 206 shorts in the trace of the wires, none of 76,510 signal nets open and no wire outside the die or above M7; on top_route3 (top_routing_s8) 11,987 violations in 36 pairs and 2,080 shorts.
+- ``--only clocks,sdc,constrained,exceptions`` (top_clocks_s9, 84 minutes): ``sdc``, ``constrained`` and ``exceptions`` pass; ``clocks`` passes 7 of 19 items (top_route3: 6). With the cloned trunk buffers put back, ``clk_fab``'s port registers spread by 288.6 ps at SS against 94.1 ps (top_route3: 512.4 ps), now with ``aw_ready[4]`` late (1.745 ns against a mean of 1.456 ns, 20 of 437 over); ``clk_core``'s pass at SS (33.3 ps against 47.1 ps) and miss at TT and FF by less than 9 ps (``u_stage_in.held_lo[2][89]``); the clock generator's six registers still take ``clk_core`` with no tree; 97 clock pins exceed 60 ps of slew at TT (worst 328.2 ps at ``u_prdt_cache.request_entry[2][12]``, behind the clock gate's clone that the repair leaves alone); in shift the spread is 878.1 ps at SS against 500 ps (``u_clock_gen.reset_age[2]``).
 - ``--only gatesim,rtl`` on the conn variant (top_simI_s9, 9 minutes): both pass; the bench passes on the repaired final netlist, and the netlist matches the RTL.
 - ``--only power,ir`` (top_power_s9, 6 minutes): power passes (211.04 mW); the drop could not be computed (``the current of clk_fab_gates_2_east_net_delay_651 ... and 2509 more cannot be counted, since their supply pins are on no supply net``).
 
