@@ -157,6 +157,8 @@ Diagnosis
 
 The setup and slew misses sit on the repair's own buffers. The worst path goes ``place46465`` (BUFx5) into ``wire66243``, an ``HB1xp67``, which drives 168.1 fF with 3.28 ns of slew into ``place46464`` (2.03 ns there). ``HB1xp67`` is a hold cell that the platform's list of cells not to use bars (``*xp*``), and ``flow/common/eco.tcl`` never set that list: each of the flow's own steps sets it in its session (``set_dont_use $::env(DONT_USE_CELLS)``), and the repair, a session of its own, did not. Compared cell by cell (``tests/eco_cells.tcl``), top_eco's func session brought in 848 ``HB1xp67`` cells through its slew repair (``wire<N>``, ``load_slew<N>``), and resized 241 scan flip-flops, 13 gates and a clock gate to cells of the list; the database also holds 1,139 more ``HB`` cells under the hold repair's names (``hold<N>``) after the session than before, although the hold repair's log reports 3 hold buffers inserted. The shift session brought in only hold cells. Before the route the repair saw those nets without wire, as its description says of new nets (``flow/common/eco.tcl``), so the weak buffers showed 742 ps of slew at most in its own report; on the routed wires they show 5.5 ns. slice_eco's func session did the same on a smaller scale (27 ``HB1xp67``, 4 scan flip-flops; 12 outputs over the capacitance limit in slice_full_s6, worst 38.6 fF at ``wire14932/Y``).
 
+The divided clock's source: flat at SS on the conn variant's netlist and SPEF with slice_eco's (``make clock-trees TOP_WORK=build/topI TOP_VARIANT=conn``, scripts of 5c48758, 17 minutes, 11.8 GB), ``clk_fab`` reaches its registers at 1,403.9 to 1,744.5 ps (mean 1,450.1 ps), against 523.2 to 1,144.0 ps (mean 1,031.0 ps) on top_route3, while ``clk_core`` is about as before (mean 957.3 ps, latest 1,412.6 ps; top_route3: 965.5 and 1,286.3 ps). Every crossing pair from ``clk_core`` to ``clk_fab`` now differs by 348.2 to 648.9 ps, and from ``clk_fab`` to ``clk_core`` by -799.3 to -402.2 ps. The cause is on the divider's output: in top_route3 the divider register ``u_clock_gen.u_fab_mux.clk0`` reached the clock multiplexer through one hold buffer (``hold57170``, BUFx2) and an inverter; in top_eco four ``HB4xp67`` hold cells (``hold62381``, ``hold62382`` of the shift session, ``hold68410``, ``hold68411`` of the func session) stand on that net too. The hold repair took the divider's output for data, since registers of ``clk_core`` read it, and delayed the source of every ``clk_fab`` register. The fixed repair inserts the same cells (its shift session repeats the earlier one), so the divider's output net has to be kept out of the hold repair, with the registers that read it as data on a branch of their own, before the top is repaired again; this is not done yet.
+
 The supply pins: eco_clock.tcl marks the clock network's buffers and inverters ``dont_touch``, and ``global_connect`` passes over such cells; the 2,512 that the tree step had added after the last connection kept their supply pins on no net.
 
 Fixes (7d94fa5): ``flow/common/eco.tcl`` sets the list, frees the delay cells ``HB1xp67`` to ``HB4xp67`` for the hold repair alone (``ECO_HOLD_CELLS`` in both configurations), and stops with an error if a repair brought in a cell of the list (strictly before the hold repair, with the hold repair's ``hold<N>`` cells admitted after it); ``flow/common/eco_route.tcl`` connects the supply pins with the ``dont_touch`` marks lifted for the connection and fails if a pin is left on no net (``flow/common/eco_connect.tcl``). The slice's two repair sessions, run again with the fix on slice_eco's routed database in a scratch folder (run slice_eco2, ``build/sliceT``, 4 threads, without the route), pass ``tests/eco_cells.tcl``; in the flow's view before the route its func session took setup from -144.7 ps to +9.7 ps (6,829 cells new, resized or moved, +4.9% of cell area, 313 hold buffers) and left hold at -7.5 ps (``queue_data[230]``'s SI) and slew up to 443 ps. The top's repair and route with the fix have not been run: they took 3 h 10 min and 3 h 15 min here.
