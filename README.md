@@ -57,6 +57,7 @@ Open, each listed in `signoff/pending` with its figure:
 - routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and top_route 30,562 over 44,393 units of M6 overflow beside the spine. The global router had halved M6 over the slices (VIA67 is wider than 0.8 of the M6 pitch, and the slices obstruct M5); `flow/top/fastroute.tcl` takes M6 out of that rule, and top_route2 leaves 331 overflowing units at global route and 17,755 violations after its one detailed pass;
 - the slice's routed timing (-109.8 ps setup, slew up to 823.7 ps), which needs a second repair round and a cleaner route;
 - the clock trees: the top's trunks give about 1,160 ps of mean insertion against 595 ps (top_route2); with the clock generator fixed at the spine's south end and trunks up the spine (top_route3, `runs/top_route3.rst`, routed to GDS) 965.5 ps flat at SS (1,286.3 ps at the latest sink), with sign-off setup -779.5 ps in place of -1,269.6 ps and hold -330.1 ps in place of -1,186.0 ps (top_timing_s7), and -319.7 ps and -299.7 ps with the func constraints' present exceptions on the scan inputs (top_full_s8), where the worst path is the core reset synchronizer, clocked at the end of the tree, into the `clk_fab` divider, clocked at the pin; the slice's tree alone takes 452 ps, of which the tree step's settings remove at most 6 ps and a trunk by script about 50 ps (`runs/slice_cts.rst`); hold at the clock generator's phase registers (-1,057.5 ps) and the setup left by skew between trunks wait for that work;
+- the top's repair on its routed wires (`make eco-top`): with the list of cells not to use now kept, its hold repair still puts delay cells on the `clk_fab` divider's output, which registers of `clk_core` read as data (four `HB4xp67` in top_eco, every `clk_fab` register about 420 ps later, crossing pairs up to 799.3 ps apart; `runs/top_eco.rst`); that net has to be kept out of the hold repair before the top is repaired and routed again;
 - the top's IR drop: 4.79% against 2.5% on top_route2 and 3.97% on top_route3, spread over the top's own logic; the grid below M7 is the first suspect, not yet analysed by layer;
 - idle power at 16.6% against 15% on the final netlists, where the top's own cells draw 15.0 mW idle; flat timing misses in both modes and at both corners (on top_route3 func SS setup -319.8 ps, hold -299.7 ps, shift SS setup -3,371.7 ps from `scan_en`'s daisy chains), and the clock trees measured flat miss by far (clk_core 1,656.7 ps at the latest sink, 1,464.9 ps of skew).
 
