@@ -15,7 +15,8 @@
 # repairs see them without wire.
 #
 # Reads ECO_INPUT (a routed database in RESULTS_DIR, fill included) and writes ECO_OUTPUT,
-# with the nets that lost their wires listed in REPORTS_DIR/eco_nets.txt.
+# with the nets that lost their wires listed in REPORTS_DIR/eco_nets.txt (new guides for them
+# unless ECO_GLOBAL_ROUTE = full, below).
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 # The database is loaded without constraints, and the mode's SDC is read once: read over the
@@ -106,7 +107,16 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
   eco_report "after $::env(ECO_PRE_REPAIR_TCL)"
 }
 
-global_route -start_incremental
+# ECO_GLOBAL_ROUTE = full leaves the global routing to flow/common/eco_route.tcl, which routes
+# every net again from new guides; otherwise the incremental global router gives new guides to
+# the nets that lose their wires here. On the top, whose route is complete (ECO_REROUTE_ALL),
+# the closing incremental global route took about 90 minutes of top_eco's func session, and a
+# full global route of the top about 26 (top_route3).
+set ::eco_incremental_route [expr {![info exists ::env(ECO_GLOBAL_ROUTE)]
+                                   || $::env(ECO_GLOBAL_ROUTE) ne "full"}]
+if {$::eco_incremental_route} {
+  global_route -start_incremental
+}
 
 foreach repair $::env(ECO_REPAIRS) {
   switch $repair {
@@ -222,7 +232,9 @@ foreach name [lsort [dict keys $touched]] {
 close $nets_file
 puts "eco: [llength $changed_insts] cells new, resized or moved; [dict size $touched] nets to route again ($destroyed wires removed)"
 
-global_route -end_incremental -allow_congestion
+if {$::eco_incremental_route} {
+  global_route -end_incremental -allow_congestion
+}
 
 eco_report "after the repair, before routing"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

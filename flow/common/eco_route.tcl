@@ -5,13 +5,18 @@
 # finds routed alone for its first three passes and then cannot reach some pins beside them
 # (DRT-1231), and the first routing of the slice left violations all over the block, so a
 # complete route from the guides is the simpler way to a clean result. Fill and the supply
-# connections of new cells follow. Reads ECO_OUTPUT and writes 6_1_fill.odb and its SDC.
+# connections of new cells follow. With ECO_GLOBAL_ROUTE = full the guides are made here, by a
+# global route of every net. Reads ECO_OUTPUT and writes 6_1_fill.odb and its SDC.
 source [file join [file dirname [file normalize [info script]]] eco_connect.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_OUTPUT).odb $::env(ECO_OUTPUT).sdc
 set block [ord::get_db_block]
 
-if {![grt::have_routes]} {
+set full_global_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "full"}]
+if {$full_global_route && !$::env(ECO_REROUTE_ALL)} {
+  error "eco_route: ECO_GLOBAL_ROUTE = full needs ECO_REROUTE_ALL = 1"
+}
+if {!$full_global_route && ![grt::have_routes]} {
   error "eco_route: the database has no global routes"
 }
 
@@ -28,6 +33,26 @@ if {$::env(ECO_REROUTE_ALL)} {
     }
   }
   puts "eco_route: wires of $removed nets removed"
+}
+
+# ECO_GLOBAL_ROUTE = full: the repair session left the global routing here (flow/common/eco.tcl),
+# and every net gets new guides with the settings of the flow's own global route
+# (flow/common/global_route.tcl)
+if {$full_global_route} {
+  source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(GRT_CLEAR_NDR)] && $::env(GRT_CLEAR_NDR)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+      }
+    }
+    puts "eco_route: non-default rule taken off $cleared nets"
+  }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  write_guides $::env(RESULTS_DIR)/eco_route.guide
 }
 
 set_propagated_clock [all_clocks]

@@ -145,6 +145,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export ECO_REROUTE_ALL = 1
 export ECO_ROUTE_PASSES = 2
+# the route after the repair makes its own guides by a global route of every net, in place of
+# the repair session's incremental one (flow/common/eco.tcl)
+export ECO_GLOBAL_ROUTE = full
 
 # final report: M8 and M9 get the extraction rules' resistance, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = flow/top/final_report.tcl
