@@ -107,8 +107,8 @@ signoff: top
 
 # the project's own checks of what signoff does not measure (tests/README.rst); each runs
 # on its own, so that one miss does not hide the others
-OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush check-scan-enable check-eco-cells flat-timing \
-             clock-trees check-idle-power
+OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush check-scan-enable check-eco-cells check-clock-source \
+             flat-timing clock-trees check-idle-power
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -140,6 +140,11 @@ check-eco-cells:
 	BEFORE=$(SLICE_RESULTS)/5_4_eco_shift.odb AFTER=$(SLICE_RESULTS)/5_4_eco.odb $(ECO_CELLS)
 	BEFORE=$(TOP_RESULTS)/5_route.odb AFTER=$(TOP_RESULTS)/5_4_eco_shift.odb $(ECO_CELLS)
 	BEFORE=$(TOP_RESULTS)/5_4_eco_shift.odb AFTER=$(TOP_RESULTS)/5_4_eco.odb $(ECO_CELLS)
+
+# the divided clocks' source chains in the top's clock generator, ahead of the repairs on the
+# routed database and in the final database (flow/top/clock_source.tcl)
+check-clock-source:
+	BEFORE=$(TOP_RESULTS)/5_route.odb AFTER=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit tests/clock_source.tcl
 
 # standard-cell power of the idle and workload runs on the final netlists
 check-idle-power:
