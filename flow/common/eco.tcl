@@ -158,7 +158,29 @@ foreach repair $::env(ECO_REPAIRS) {
       if {[llength $::eco_hold_cells]} {
         unset_dont_use $::eco_hold_cells
       }
+      # ECO_HOLD_SKIP_PINS names input pins (by pin name, such as D) whose hold this session's
+      # repair leaves to another: their hold checks are cut for the repair alone and set again
+      # after it, so the session's output and its SDC keep them. In shift the scan flip-flops
+      # capture SI; top_eco2's shift repair delayed the D paths too, at the fast corner and
+      # without the func setup that it cannot see, and 7 to 8 of its HB4xp67 cells then sat on
+      # each of func's worst setup paths (-903.7 ps in sign-off, top_timing_s10). The func
+      # session repairs the D paths' hold with func setup in view.
+      set skipped {}
+      if {[info exists ::env(ECO_HOLD_SKIP_PINS)]} {
+        foreach pin_name $::env(ECO_HOLD_SKIP_PINS) {
+          set pins [get_pins -quiet */$pin_name]
+          if {[llength $pins] == 0} {
+            error "eco: ECO_HOLD_SKIP_PINS names $pin_name, which no cell's pin has"
+          }
+          set_false_path -hold -to $pins
+          lappend skipped $pins
+          puts "eco: hold of [llength $pins] $pin_name pins left out of this session's repair"
+        }
+      }
       repair_timing_helper -hold
+      foreach pins $skipped {
+        unset_path_exceptions -hold -to $pins
+      }
       if {[llength $::eco_hold_cells]} {
         set_dont_use $::eco_hold_cells
       }

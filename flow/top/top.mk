@@ -46,7 +46,7 @@ cts-top: place-top
 # -296.6 ps in the flow's view (run top_eco).
 eco-top:
 	$(TOP_FLOW) $(ECO) ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_shift ECO_SDC=constraints/rab_top_shift.sdc \
-	  ECO_REPAIRS=hold ECO_PRE_REPAIR_TCL=flow/top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run
+	  ECO_REPAIRS=hold ECO_HOLD_SKIP_PINS=D ECO_PRE_REPAIR_TCL=flow/top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run
 	$(TOP_FLOW) $(ECO) ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_4_eco ECO_SDC=constraints/rab_top_func.sdc \
 	  "ECO_REPAIRS=design setup hold" ECO_PRE_REPAIR_TCL=flow/top/eco_clock.tcl $(TOP_ECO_MARGINS) \
 	  ECO_DESIGN_FREE_CASE=test_mode=0 "ECO_SETUP_ARGS=-max_iterations 300" \
