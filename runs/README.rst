@@ -260,6 +260,17 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - not routed
      - 6,829 new, resized or moved in func
      - +4.9% cell area in func
+   * - top_eco2
+     - top, slices as views of slice_eco's routed database
+     - top_route3's routed ``5_route.odb``; ``make eco-top`` of 7a61d11 (the divided clocks' source chains kept out of the repairs, no incremental global route in the repair sessions), in ``build/topI`` variant ``clk``
+     - shift 4 min 42 s and func 23 min 23 s on 6 threads; global route of every net (24 min 30 s) and two detailed passes from its guides (47 and 60 min on 14 threads, 34.1 GB), fill, final report and GDS
+     - func: -870.6 before, -281.5 after the repair (flow's view); sign-off -903.7 (top_timing_s10; the shift session's HB4xp67 cells on D paths)
+     - -238.5 ns before, -51.0 ns after; sign-off -282.9 ns
+     - shift -330.1 before, +10.0 after; func -191.4 after; sign-off func -182.4 (50 endpoints), FF -200.8, shift -230.0
+     - 323 (M6 298) at the route's global route
+     - 18,541 after the first pass, 2,214 after the second; sign-off 1,769 and 124 shorts (top_routing_s10)
+     - 91,099 instances without fill
+     - 191,571 um\ :sup:`2` of cells; die 373.4 x 746.7 um
 
 Records
 -------
@@ -277,6 +288,7 @@ Records
 - ``top_route3.rst``: the clock generator fixed at the spine's south end, trunks up the spine with the loads grouped by place, hold chains on the phase registers and a setup repair after the trees, through routing to GDS; ``top_route3.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
 - ``slice_route3.rst``: the slice's repair with margins for the complete route and a complete route with up to 20 passes, stopped after pass 4 (4,514 violations).
 - ``top_eco.rst``: the repair stage on top_route3's routed database (``make eco-top``): the cloned clock buffers put back, the shift and func repairs and their figures, the routes, the sign-off of the final database and the cause of its setup and slew misses; ``top_eco.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on the final database with its supply pins connected, variant ``conn``, reduced to 64 colours with ImageMagick).
+- ``top_eco2.rst``: the repair stage again with the divided clocks' source chains kept out of the repairs and the route's own global route, its route in two passes, the sign-off of its final database, the flat clock trees and timing, and the cause of its setup miss (the shift session's hold cells on D paths) with the fix and its repair sessions (variant ``si``); ``top_eco2.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
 - ``top_signoff3.rst``: the sign-off of top_route3's final database: the routing check on its own, which reaches its verdict, the whole run top_full_s8 stopped for memory, LVS without a cap, and the func constraints' change on the scan inputs.
 - ``top_signoff.rst``: the sign-off of top_route2's final database: the whole run (top_full_s6), how it was kept from the kernel, where it stopped, and the runs of the remaining checks.
 - ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s6 (written by the sign-off command, not by hand).
