@@ -72,6 +72,7 @@ The project's own checks on the same database (scripts of 7a61d11 and c0390d2):
 - ``make check-clock-source``: ``PASS clock_source 0`` (top_route3's ``5_route.odb`` against the final database: ``clk_fab``'s chain ``_38929_``, ``hold57170``; ``clk_link``'s ``_37893_``); ``tests/eco_cells.tcl`` on both sessions: ``PASS eco_cells 0`` each.
 - ``make clock-trees`` (18 minutes, 11.6 GB), flat at SS with slice_eco's netlist and SPEF: ``clk_core`` latest 1,346.5 ps (mean 952.9 ps; the top's registers from 12.5 ps, the clock generator's lockup latch, to 1,346.5 ps; each slice over 148 to 177 ps), ``clk_fab`` latest 1,217.0 ps (mean 1,007.2 ps, against 1,450.1 ps on top_eco: the divider's output is free of hold cells), ``clk_link`` 1,124.9 ps; skew ``clk_core`` 1,334.0 ps, ``clk_fab`` 244.9 ps, ``clk_link`` 218.6 ps, ``clk_ring`` 293.7 ps; at crossing pairs ``clk_core`` and ``clk_fab`` differ by up to 290.7 ps (top_eco 799.3 ps) and ``clk_core`` and ``clk_link`` by up to 233.5 ps. Both ``FAIL insertion_delay`` and ``FAIL skew_across_hierarchy``.
 - ``make flat-func-SS`` and ``flat-func-FF`` (17 minutes each, 11 GB each): func SS setup -903.7 ps (TNS -392.8 ns), hold -187.8 ps (TNS -38.5 ns); func FF setup -52.3 ps (TNS -0.27 ns), hold -200.8 ps (TNS -29.0 ns).
+- ``make flat-shift-SS`` and ``flat-shift-FF`` (14 minutes each): shift SS setup -3,251.8 ps (``scan_en`` into the slices, as on top_route3), hold -230.0 ps; shift FF setup -41.6 ps, hold -200.8 ps.
 
 Diagnosis: func setup
 ---------------------

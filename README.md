@@ -8,7 +8,7 @@ The design is **not signed off**. Both levels have been taken to GDS: the slice 
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees`, `flat-func-SS` and `flat-func-FF` with the scripts of c0390d2.
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | idle against full-load standard-cell power | at most 15% | not met: 16.6% on the final netlists with their SPEF (idle 21.945 mW, full 132.445 mW; the top's own cells 15.044 mW idle, 53.8% of their full load); 12.4% on the placed netlists without parasitics or trees | `make check-idle-power TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `tests/idle_power.sh` (5ea1e71) |
 | SLVT share | at most 32% | 11.82% of 618,483 functional cells, the top with eight slices (`make check-slvt`; 11.91% on `top_route`); 12.41% in the slice | `top_route2`, `slice_eco` |
 | top utilization and channels | channels at most 12 um | 11.34% utilization of the free core, widest channel 11.892 um (`make check-utilization`) | `top_route2` |
-| flat timing across the hierarchy | no negative slack | not met: func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -2,064.7 ps (`scan_en`'s daisy chains), hold -1,183.3 ps; shift FF hold -752.5 ps, with every register timed (the clock gates' SE pins kept free of `test_mode`'s case analysis); on `top_route3` with the func constraints of 5c48758: func SS setup -319.8 ps (within the top and into the slices; inside a slice -125.2 ps), hold -299.7 ps; func FF setup +35.3 ps, hold -225.2 ps; shift SS setup -3,371.7 ps (`scan_en` into the slices), hold -330.1 ps; shift FF setup -103.5 ps, hold -225.2 ps (before the change func SS setup read -1,143.4 ps from `scan_in[95]`); on `top_eco2`: func SS setup -903.7 ps, hold -187.8 ps; func FF setup -52.3 ps, hold -200.8 ps | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `make flat-timing TOP_WORK=build/topH` on `top_route3` (5c48758); `make flat-func-SS flat-func-FF TOP_WORK=build/topI TOP_VARIANT=clk` on `top_eco2` (c0390d2) |
+| flat timing across the hierarchy | no negative slack | not met: func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -2,064.7 ps (`scan_en`'s daisy chains), hold -1,183.3 ps; shift FF hold -752.5 ps, with every register timed (the clock gates' SE pins kept free of `test_mode`'s case analysis); on `top_route3` with the func constraints of 5c48758: func SS setup -319.8 ps (within the top and into the slices; inside a slice -125.2 ps), hold -299.7 ps; func FF setup +35.3 ps, hold -225.2 ps; shift SS setup -3,371.7 ps (`scan_en` into the slices), hold -330.1 ps; shift FF setup -103.5 ps, hold -225.2 ps (before the change func SS setup read -1,143.4 ps from `scan_in[95]`); on `top_eco2`: func SS setup -903.7 ps, hold -187.8 ps; func FF setup -52.3 ps, hold -200.8 ps; shift SS setup -3,251.8 ps, hold -230.0 ps; shift FF setup -41.6 ps, hold -200.8 ps | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `make flat-timing TOP_WORK=build/topH` on `top_route3` (5c48758); `make flat-timing TOP_WORK=build/topI TOP_VARIANT=clk` on `top_eco2` (c0390d2) |
 
 ## Status
 
