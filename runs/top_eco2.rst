@@ -65,7 +65,7 @@ Runs of their own on ``build/topI/results/asap7/rab_top/clk`` (configuration and
 - ``power,ir`` (top_power_s10, 25 minutes): power passes (210.8 mW, workload at TT); the drop is 3.97% on VDD (27.8 mV at ``u_slice2``) and 3.68% on VSS, as on top_route3.
 - ``clocks,sdc,constrained,exceptions`` (top_clocks_s10, 67 minutes): ``sdc``, ``constrained`` and ``exceptions`` pass; ``clocks`` passes 9 of 19 items (top_route3 6, top_eco 7). It misses the clock generator's 6 registers without a tree (func and shift), ``clk_fab``'s port registers' spread at every corner (209.6 ps at SS against 94.1 ps, ``aw_ready[4]`` at 1.217 ns against a mean of 1.007 ns; 145.5 ps at TT, 113.0 ps at FF), the shift clock's (863.0 ps at SS against 500 ps, ``u_clock_gen.reset_age[2]`` at the pin), and clock slew at TT (111 pins over 60 ps, worst 377.5 ps at ``wake[3]``).
 - ``gatesim,rtl`` (top_sim_s10, 19 minutes): both pass.
-- ``drc`` (top_drc_s10, 6 threads): had not ended when this record was written (304 of 570 windows after 1 h 40 min).
+- ``drc`` (top_drc_s10, 6 threads, 2 h 52 min): open, 2,274 markers of 13 judged rules in the checked windows, the slices' GDS included (1,138 of M4.S.2, 585 of V4.S.1-2-3, 204 of M4.S.1, 174 of M5.S.2, 130 of M4.AUX.3, 12 of V3.S.2, 11 of M3.S.6, 9 of V6.S.1-2-3, 5 of V3.S.1, and 2 or fewer of M2.S.6, M5.AUX.3, V3.W.1 and V5.S.1-2-3), with 233,716 markers of rules that stock blocks break too not judged; top_route3 had 2,742 of 19 rules (top_drc_s9).
 
 The project's own checks on the same database (scripts of 7a61d11 and c0390d2):
 

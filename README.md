@@ -26,7 +26,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair; the same with the func constraints' exceptions on SI (5c48758) | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163); `--only slack,constrained,exceptions` slice_timing_s8d |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit | same run |
 | top routing | no overflow, no DRC violation | not met: 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it in the whole run, whose trace passed 86 GB; with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route), and in sign-off's routing check 11,987 violations in 36 rule and layer pairs (4,575 Lef58EolKeepOut on M2, 1,465 shorts on M2) and 2,080 shorts in the trace, with none of 69,506 signal nets open; after the repair on the routed wires and a route from the guides in two passes (`top_eco`), 2,867 in the router's count and in sign-off's check 2,353 violations in 31 rule and layer pairs (692 Metal_Spacing on M3, 582 Lef58EolKeepOut on M2) and 206 shorts, with none of 76,510 signal nets open; `top_eco2` (repair with the clocks' sources kept, global route of every net with 323 overflowing units, two passes): 2,214 in the router's count, 1,769 in sign-off's in 28 rule and layer pairs (549 Lef58EolKeepOut on M2, 424 Metal_Spacing on M3) and 124 shorts, none of 76,951 signal nets open | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c), top_routing_s8 (506e87f); `top_eco` (447fb48), top_routing_s9; `top_eco2` (7a61d11), top_routing_s10 |
-| top DRC and LVS | no marker; no open, short or missing label | not met: on `top_route3` 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,144 of M4.S.2, 717 of V4.S.1-2-3; top_drc_s9, 447fb48); on `top_route2` 2,714 of 18 (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
+| top DRC and LVS | no marker; no open, short or missing label | not met: on `top_route3` 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,144 of M4.S.2, 717 of V4.S.1-2-3; top_drc_s9, 447fb48); on `top_eco2` 2,274 of 13 (1,138 of M4.S.2, 585 of V4.S.1-2-3; top_drc_s10, 7a61d11); on `top_route2` 2,714 of 18 (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
 | top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps; with `scan_in` at 0 and the paths into SI bounded to a core cycle in func (e001035): setup -319.7 ps (1,599 endpoints, -119.5 ns; the core reset synchronizer into the clk_fab divider), hold -299.7 ps (1,051), outputs -270.0 ps, TT setup -74.4 ps, FF setup met, FF hold -225.2 ps, shift hold -330.1 ps; top_eco (top_route3 repaired on its routed wires without the list of cells not to use, routed again): setup -2,393.6 ps (3,506 endpoints), hold -430.7 ps (302), shift hold -319.5 ps (66), removal and output hold met; top_eco2 (repaired with the clocks' sources kept): setup -903.7 ps (2,022 endpoints, -282.9 ns; the shift session's hold cells on D paths), hold -182.4 ps (50), outputs -296.8 ps, recovery -56.7 ps, TT setup -189.0 ps, FF setup met, FF hold -200.8 ps (252), shift setup -84.3 ps, shift hold -230.0 ps (55), removal and output hold met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c); whole run top_full_s8 on `top_route3` (e001035); top_timing_s9 on `top_eco` (447fb48); top_timing_s10 on `top_eco2` (7a61d11) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing; top_route3: 1,070 pins over the slew limit at SS (worst 3.797 ns, the inverter of `test_mode`), 5 over capacitance (worst 57.4 fF); top_eco2: 479 over the slew limit at SS (worst 891.6 ps at a hold cell), 4 over capacitance (worst 37.9 fF) | top_full_s6 on `top_route2`; top_timing_s7 and top_full_s8 on `top_route3`; top_timing_s10 on `top_eco2` |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
@@ -48,7 +48,7 @@ Sign-off of top_route3 (`runs/top_signoff3.rst`). The routing check on its own (
 
 Repair on the routed top (`make eco-top`, run top_eco, `runs/top_eco.rst`). The stage puts back two trunk buffers that the tree step's repair had cloned (their registers took `clk_fab` up to 630 ps early, sign-off's worst hold path), then repairs hold in `shift` and slew, setup and hold in `func` on the extracted wires. On top_route3 it took the flow's func setup from -815.2 ps to -296.6 ps and shift hold from -330.1 ps to -64.9 ps before routing; func hold stays at -263.3 ps. Its route, which kept the first route's wires, counted 414,682 violations at 10% of its pass and was stopped; routed again from its guides in two passes (3 h 15 min on 8 threads), it left 2,867 violations in the router's count, against 18,276 after top_route3's one pass. Sign-off of its final database (top_timing_s9, top_layout_s9, top_power_s9; configuration of 447fb48 to d502e3b) found it worse than top_route3 in setup and slew: func SS setup -2,393.6 ps, hold -430.7 ps, 1,945 slew pins up to 5.516 ns and 627 capacitance misses, with recovery, removal and the output hold checks met and shift hold at -319.5 ps (66 endpoints). The cause is in the repair: it never set the platform's list of cells not to use, and its slew repair buffered long nets with 848 `HB1xp67` hold cells (`wire66243` drives 168.1 fF with 3.28 ns of slew), which it saw without wire before the route. The grid check also found 5,024 supply pins of 2,512 clock cells on no net, since `global_connect` passes over the cells that `flow/top/eco_clock.tcl` marks `dont_touch`. Both are fixed in the flow (7d94fa5; `tests/eco_cells.tcl`, `make check-eco-cells`), and the slice's repair sessions run again with the fix pass the new check (run slice_eco2); the top's repair and route with the fix followed as top_eco2 (below).
 
-Repair with the clocks' sources kept (run top_eco2, `runs/top_eco2.rst`). The repair with the list kept had put hold cells on the `clk_fab` divider's output, which registers of `clk_core` read as data, ahead of the clock multiplexer (four `HB4xp67` in top_eco, every `clk_fab` register about 420 ps late). `flow/top/eco_clock.tcl` now moves those readers onto a branch of their own and marks the chain from each divider register to its multiplexer `dont_touch` (`flow/top/clock_source.tcl`; own check `make check-clock-source`, which fails on top_eco and passes on top_eco2), and the repair sessions leave the global routing to the route, which routes every net globally first (`ECO_GLOBAL_ROUTE = full`). On top_route3's routed database the shift session took 5 minutes and met its hold margin, the func session 23 minutes (setup -870.6 to -281.5 ps, hold to -191.4 ps in its view), and the route 2 h 21 min on 14 threads (2,214 violations after two passes). Sign-off of the final database (configuration of 7a61d11): routing 1,769 violations and 124 shorts, none open; placement, grid, macros, parasitics, corners, structure, size, crossings, equiv, power, gate-level simulation, RTL, sdc, constrained and exceptions pass; clocks 9 of 19; IR drop 3.97%; slack misses func SS setup by 903.7 ps, hold by 182.4 ps (50 endpoints) and shift hold by 230.0 ps; 479 slew pins. Flat, `clk_fab` reaches its registers at a mean of 1,007.2 ps (top_eco 1,450.1 ps). The setup miss comes from the shift session: its hold repair, which sees no func setup, delayed D paths with `HB4xp67` cells whose routed wires cost 200 to 270 ps each at SS. The shift session now leaves the D pins' hold to the func session (b8f38e6); run up to the route in variant `si`, it starts func at -352.8 ps in place of -870.6 ps. That database has not been routed, and DRC on top_eco2 had not ended when these figures were written. top_route3 stays the database of the top's whole runs (top_full_s8) and of its DRC (top_drc_s9); top_eco2 is the latest routed top.
+Repair with the clocks' sources kept (run top_eco2, `runs/top_eco2.rst`). The repair with the list kept had put hold cells on the `clk_fab` divider's output, which registers of `clk_core` read as data, ahead of the clock multiplexer (four `HB4xp67` in top_eco, every `clk_fab` register about 420 ps late). `flow/top/eco_clock.tcl` now moves those readers onto a branch of their own and marks the chain from each divider register to its multiplexer `dont_touch` (`flow/top/clock_source.tcl`; own check `make check-clock-source`, which fails on top_eco and passes on top_eco2), and the repair sessions leave the global routing to the route, which routes every net globally first (`ECO_GLOBAL_ROUTE = full`). On top_route3's routed database the shift session took 5 minutes and met its hold margin, the func session 23 minutes (setup -870.6 to -281.5 ps, hold to -191.4 ps in its view), and the route 2 h 21 min on 14 threads (2,214 violations after two passes). Sign-off of the final database (configuration of 7a61d11): routing 1,769 violations and 124 shorts, none open; placement, grid, macros, parasitics, corners, structure, size, crossings, equiv, power, gate-level simulation, RTL, sdc, constrained and exceptions pass; clocks 9 of 19; IR drop 3.97%; slack misses func SS setup by 903.7 ps, hold by 182.4 ps (50 endpoints) and shift hold by 230.0 ps; 479 slew pins. Flat, `clk_fab` reaches its registers at a mean of 1,007.2 ps (top_eco 1,450.1 ps). The setup miss comes from the shift session: its hold repair, which sees no func setup, delayed D paths with `HB4xp67` cells whose routed wires cost 200 to 270 ps each at SS. The shift session now leaves the D pins' hold to the func session (b8f38e6); run up to the route in variant `si`, it starts func at -352.8 ps in place of -870.6 ps. That database has not been routed. DRC on top_eco2 gives 2,274 markers of 13 judged rules (top_drc_s10). top_route3 stays the database of the top's whole runs (top_full_s8) and of its DRC (top_drc_s9); top_eco2 is the latest routed top.
 
 RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
 
