@@ -79,7 +79,7 @@ Diagnosis: func setup
 
 The worst setup paths carry the shift session's hold cells. On ``seen_window[4][10]`` to ``fill_window[10]`` (-903.7 ps) the data path holds 10 cells of the shift session's hold repair (``hold62747``, ``hold61560`` to ``hold61568``), 8 of them still ``HB4xp67`` and 2 resized to ``BUFx4`` by the func setup repair, and with their routed wires several take 200 to 270 ps each at SS (``hold61561`` drives 17.3 fF at 399.5 ps of slew). Counted over the 22 paths of sign-off's func SS setup report, the next three worst (-759.9, -574.6, -488.7 ps) carry 7, 6 and 6 of the shift session's cells. The shift session repaired the hold of every endpoint in its view, the D pins too, at the fast corner, with the shift mode's constraints, which hold no func setup, and it saw the new cells without wire; in ``shift`` the scan flip-flops capture SI, so the D pins' hold is the func session's, where setup is in view. The func hold left after the repair (-182.4 ps in sign-off) and the shift hold at the SI pins (-230.0 ps) are at registers whose capture clock comes late through a clock gate's subtree, as before the route.
 
-Fix (b8f38e6): the shift session leaves the D pins' hold out of its repair (``ECO_HOLD_SKIP_PINS = D`` in ``make eco-top``; ``flow/common/eco.tcl`` cuts those hold checks for the repair alone and sets them again after it). The two repair sessions with the fix, on the same input in variant ``si`` of ``build/topI`` (4 threads, 40 minutes), gave in the flow's view: shift 1,467 hold buffers in place of 4,823, hold -251.4 ps after the session (the D pins counted again); func setup before its repair -352.8 ps (TNS -139.8 ns) in place of -870.6 ps (-238.5 ns), after it -276.0 ps (-47.1 ns) in place of -281.5 ps (-51.0 ns); func hold after it -245.4 ps (``u_framer.frame_slice[0]``) in place of -191.4 ps; ``PASS eco_cells 0``. That database has not been routed: its route takes about 2 h 20 min, more than this record's session had left.
+Fix (b8f38e6): the shift session leaves the D pins' hold out of its repair (``ECO_HOLD_SKIP_PINS = D`` in ``make eco-top``; ``flow/common/eco.tcl`` cuts those hold checks for the repair alone and sets them again after it). The two repair sessions with the fix, on the same input in variant ``si`` of ``build/topI`` (4 threads, 40 minutes), gave in the flow's view: shift 1,467 hold buffers in place of 4,823, hold -251.4 ps after the session (the D pins counted again); func setup before its repair -352.8 ps (TNS -139.8 ns) in place of -870.6 ps (-238.5 ns), after it -276.0 ps (-47.1 ns) in place of -281.5 ps (-51.0 ns); func hold after it -245.4 ps (``u_framer.frame_slice[0]``) in place of -191.4 ps; ``PASS eco_cells 0``. That database was then routed by ``flow/common/eco_route.tcl`` on 12 threads (09:37 to 12:44; 2,297 violations after the second pass), finished (GDS) and timed by sign-off alone (``--only slack,electrical``, top_timing_si_s10, configuration of b8f38e6): func SS setup -616.4 ps (1,704 endpoints; ``aw_ready[3]`` into ``u_axi_master.u_aw_queue``) in place of -903.7 ps, hold -220.9 ps (208 endpoints, ``u_rtt_queue.entry_slice[1][0]`` to ``u_framer.frame_slice[0]``) in place of -182.4 ps (50), TT setup -92.3 ps, shift setup -93.8 ps, shift hold -278.3 ps at SS (237 endpoints, now at D pins, ``reg_write``), 469 slew pins and 5 capacitance outputs. Its routing, clocks and other checks have not been run; top_eco2 stays the latest top whose checks have all reported but LVS.
 
 Against top_route3 and top_eco (sign-off, func SS unless named):
 
