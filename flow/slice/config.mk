@@ -66,6 +66,16 @@ export POST_DETAIL_PLACE_TCL = flow/slice/post_place.tcl
 # clock tree: super-low Vt BUFx12 on wires estimated on M5 (flow/slice/parasitics.tcl), since
 # the slice's insertion delay counts against the clock's budget at the top
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Before the tree, flow/common/clock_gate_split.tcl splits each synthesized clock gate that
+# drives more than 128 clock pins into clones by place, and gives the two root gates of the RTL
+# a super-low-Vt ICGx5 in place of ICGx1: in trials of the tree step alone on the same
+# placement (runs/slice_cts_split.rst) the mean clk_core insertion fell from 458.7 ps to 397.2 ps
+# with the setup and hold misses before repair about as they were.
+export PRE_CTS_TCL = flow/common/clock_gate_split.tcl
+export CLOCK_GATE_SPLIT_MASTERS = ICG*
+export CLOCK_GATE_SPLIT_MAX = 128
+export CLOCK_GATE_SPLIT_SKIP = u_core_gate.* u_fab_gate.*
+export CLOCK_GATE_ROOT_CELL = ICGx5_ASAP7_75t_SL
 export CLOCK_BALANCE_SCRIPT = flow/common/clock_balance.tcl
 export CLOCK_BALANCE = clk_fab:port:clk_fab
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL

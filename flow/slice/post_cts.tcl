@@ -7,7 +7,19 @@ estimate_parasitics -placement
 source $::env(CLOCK_BALANCE_SCRIPT)
 clock_balance::run
 
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+# the tree's arrivals before the repair (flow/common/clock_report.tcl); with CTS_TREE_ONLY=1, a
+# trial of the tree step stops here
+source flow/common/clock_report.tcl
+if {[catch {clock_report::run tree} message]} {
+  puts "clock report: not made: $message"
+}
+
+if {![info exists ::env(CTS_TREE_ONLY)] || !$::env(CTS_TREE_ONLY)} {
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  if {[catch {clock_report::run repaired} message]} {
+    puts "clock report: not made: $message"
+  }
+}
