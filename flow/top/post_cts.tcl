@@ -58,6 +58,13 @@ if {[info exists ::env(TOP_HOLD_CHAIN_PINS)]} {
   }
 }
 
+# the trees' arrivals at the top's own register and SRAM clock pins before the repair, with the
+# slices' views for their insides (flow/common/clock_report.tcl)
+source flow/common/clock_report.tcl
+if {[catch {clock_report::run tree} message]} {
+  puts "clock report: not made: $message"
+}
+
 # TOP_CTS_REPAIR: 0 leaves setup and hold to the routed database, and 1 runs the stock repair.
 # bounded mends slew and capacitance, then setup with TOP_CTS_SETUP_REPAIR = 1, and then hold
 # with at most TOP_CTS_HOLD_BUFFER_PERCENT of the instances in new buffers, since repair_timing

@@ -1,0 +1,108 @@
+Rebuild on a new machine: the slice with its shorter tree, the top's placement and trees
+=========================================================================================
+
+The machine that held ``build/`` was replaced, and every database of the earlier runs went with
+it (slice_eco, top_route3, top_eco2 and the variant ``si`` among them). Their figures stay in the
+records that name them; the runs below rebuilt the slice and the top from the checkout, as
+``make`` gives them, with the pinned thread counts named. Nothing else ran beside them but the
+trials named and short queries.
+
+The slice (run slice_s11)
+-------------------------
+
+``make cts-slice NUM_CORES=8`` (flow of 07736bc) synthesized, floored, scanned and placed the
+slice as before: 9,908.1 um\ :sup:`2` of synthesized cells, a core of 114.156 x 171.180 um at
+58.0%, 11 chains on the ``clk_core`` family and one on ``clk_ring``, in 20 minutes. Its tree gave
+the figures of ``runs/slice_cts_split.rst`` (``clk_core`` mean 458.7 ps, 1,980 hold buffers after
+the tree), from which the tree step was changed (b6ea4db: the synthesized clock gates over 128
+clock pins split by place, the root gates ``ICGx5_ASAP7_75t_SL``). The first route of that tree
+was stopped in its detailed pass, and the slice was built again from its placement with
+``make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1`` (flow of b6ea4db): the committed
+``ECO_ROUTE_PASSES`` is 20, and one final pass is what fitted beside the other runs; slice_eco
+had one too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (flow's view, SS unless named)
+     - time
+   * - tree (``4_1_cts.log``)
+     - 224 gates, 20 split into 70 clones; ``clk_core`` mean 397.2 ps (366.8 to 422.0 ps),
+       ``clk_fab`` 411.9 ps, ``clk_ring`` 143.6 ps; before repair setup -56.8 ps, hold -111.2 ps;
+       after it setup -1.8 ps, hold +2.2 ps, where the repair stopped short of its 10 ps margin
+       (RSZ-0064) with 109 hold buffers and +1.8% of area
+     - 8 min 12 s
+   * - global route (``5_1_grt.log``)
+     - 40 overflowing units (304 on the first tree's route, 238 on slice_route); setup
+       -116.4 ps, TNS -14.5 ns; hold +1.9 ps
+     - 
+   * - first detailed pass (``5_2_route.log``)
+     - 38,667 violations (slice_route 38,300)
+     - 58 min 43 s on 12 threads, 26.3 GB
+   * - shift repair on the routed database
+     - hold -207.4 ps before (113 endpoints); 55 hold buffers; +10.0 ps after
+     - 
+   * - func repair (margins 40 ps setup, 15 ps hold, 20% slew and capacitance)
+     - before: setup -121.3 ps (TNS -65.4 ns), hold -16.2 ps; 96 buffers on 74 nets for slew
+       and capacitance, 763 cells resized (666 to a lower Vt), 6,605 hold buffers for 6,580
+       endpoints under the 15 ps margin; 7,379 cells new, resized or moved, 14,820 nets to route
+       again, +5.4% of area; after, before routing: setup +14.7 ps, hold -2.7 ps
+       (``u_fab_gate.u_icg/ENA``)
+     - 
+   * - final route, one pass
+     - (running when recorded)
+     - 
+
+The func repair's hold count is of the same order as slice_eco2's (6,829 cells new, resized or
+moved, +4.9%), the first run of the margins, so it comes from the 15 ps hold margin rather than
+from the tree.
+
+The top (run top_s11)
+---------------------
+
+``make slice-placed-views`` and ``make cts-top NUM_CORES=6`` with the placed slice's views
+(``TOP_SLICE_VIEWS``) synthesized and placed the top in 37 minutes of placement: setup -115.1 ps
+after the placement's repair, one endpoint (``u_top_regs.drop_events[0]``), against -279.7 ps on
+top_route3 and -41.4 ps on top_place_f.
+
+Its tree step with those views was stopped: the placed slice has no clock tree, so its timing
+view gives the clock pins the delay of one unbuffered net to every register, and the trunks'
+balance delayed the top's groups to 4,728 ps (``trunk: root of clk_link 4728.4 ps against
+4732.8 ps after 165 delay buffers``). The views of a slice after its tree are needed for the
+top's trees; the flow's ``top`` target uses the routed slice's. The tree step then ran
+(``flow/top/cts.tcl`` in its two sessions, 3 threads) with views written from the slice's tree
+database (``4_cts.odb`` of slice_s11, without the clock ports' driving cell, one corner a
+session, as ``make abstract-slice`` writes them):
+
+- the spine trunk reaches the slices' ``clk_core`` pins at 213.7 ps (south row) to 511.3 ps
+  (north row) before the balance;
+- ``flow/top/post_cts.tcl`` now prints the ``clock report`` of ``flow/common/clock_report.tcl``
+  after the balance and before the repair: ``clk_core`` at the top's own 10,570 register and SRAM
+  clock pins at a mean of 1,003.8 ps (from 14.8 ps at the clock generator's registers on the pin
+  to 1,203.6 ps), ``clk_fab`` 1,001.8 ps over 3,197 pins, ``clk_link`` 994.2 ps over 754; setup
+  -703.5 ps and hold -295.2 ps before repair.
+
+Where the top's insertion goes: the roots are balanced against each other, and ``clk_core``
+took 6 delay buffers after its multiplexer to meet ``clk_fab``'s mean (912.8 ps to 1,012.8 ps
+against 1,017.3 ps on the first views; ``clk_link`` 12 buffers from 700.7 ps). ``clk_fab`` is
+the latest because its slice pins see it at about 600 ps, after the divider and its own spine,
+and the slice's ``clk_fab`` tree is delayed inside the slice to meet the slice's ``clk_core``
+mean. Against the 595 ps budget the spine to the north row alone takes 511 ps and the slice's
+tree 397 ps.
+
+Trial: a spine of ``BUFx24_ASAP7_75t_SL`` in place of ``BUFx16f`` (``TRUNK_SPINE_CELL``, both
+sessions without the repair, variant ``t24``) reached the slices' pins later, at 221.4 ps to
+550.2 ps: the node's delay on 92.6 um of M5 is in the wire, not in the driver, so the next
+trial is the spine on M7 (35% less resistance a micron than M5 in the platform's figures) or a
+wider wire, which needs the spine's nets routed on that layer. Not tried yet.
+
+Trial: a repair session that sees both modes. OpenSTA's modes (``read_sdc -mode shift`` of the
+shift constraints after the func constraints, and ``define_scene`` for the shift mode at each
+corner) loaded in an ORFS session on the slice's tree database, and the next
+``estimate_parasitics -placement`` ended the session with an assertion in the parasitics
+estimator (``est::ParasiticsCapacitance``, index out of range). The repair on the routed
+database stays in one session a mode.
+
+The top's tree step was still in its setup repair (-531 ps at
+``u_axi_master.u_ar_queue.entries[0][35]``, 360 steps) when this was recorded.
