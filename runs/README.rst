@@ -271,6 +271,28 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - 18,541 after the first pass, 2,214 after the second; sign-off 1,769 and 124 shorts (top_routing_s10)
      - 91,099 instances without fill
      - 191,571 um\ :sup:`2` of cells; die 373.4 x 746.7 um
+   * - slice_s11
+     - slice, clock gates split by place, root gates ``ICGx5``
+     - rebuilt from the checkout on a new machine: placement of 07736bc, tree and route of b6ea4db (``make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1``)
+     - tree, global route, one detailed pass, the repair with margins, one final pass, GDS and views (``runs/rebuild_s11.rst``)
+     - +14.7 after the repair (flow's view, before routing); sign-off -368.5 (slice_timing_s11)
+     - -65.4 ns before the repair; sign-off -59.1 ns
+     - +2.2 after the tree; sign-off func FF -4.9, shift SS -20.2
+     - 40
+     - 38,667 after the first pass, 46,765 after the final pass; sign-off LVS 1,643 shorts
+     - not counted
+     - 13,087 (67%) after the repair
+   * - top_s11
+     - top, slices as views of slice_s11's tree
+     - rebuilt from the checkout: placement of 07736bc with the placed slice's views, trees of c78f94a with views of slice_s11's ``4_cts.odb``
+     - placement; trees with their bounded repair (still in its setup repair when recorded)
+     - -115.1 placed (ideal clocks); -703.5 after the trees before repair
+     - -1,916 placed
+     - -295.2 after the trees before repair
+     - not routed
+     - not routed
+     - 
+     - die 373.4 x 746.7 um
 
 Records
 -------
@@ -291,4 +313,6 @@ Records
 - ``top_eco2.rst``: the repair stage again with the divided clocks' source chains kept out of the repairs and the route's own global route, its route in two passes, the sign-off of its final database, the flat clock trees and timing, and the cause of its setup miss (the shift session's hold cells on D paths) with the fix and its repair sessions (variant ``si``); ``top_eco2.png`` is its routed top (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
 - ``top_signoff3.rst``: the sign-off of top_route3's final database: the routing check on its own, which reaches its verdict, the whole run top_full_s8 stopped for memory, LVS without a cap, and the func constraints' change on the scan inputs.
 - ``top_signoff.rst``: the sign-off of top_route2's final database: the whole run (top_full_s6), how it was kept from the kernel, where it stopped, and the runs of the remaining checks.
+- ``slice_cts_split.rst``: where the slice's tree puts its insertion, and trials of the tree step with the clock gates split by place and stronger root gates, from which the flow takes the split at 128 pins and ``ICGx5`` root gates.
+- ``rebuild_s11.rst``: the slice and the top built again from the checkout on a new machine (slice_s11, top_s11), the top's trees with views of the slice's tree, trials of the spine's buffer and layer, and a repair session with both modes; ``slice_s11.png`` is slice_s11's final database (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
 - ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s6 (written by the sign-off command, not by hand).

@@ -50,9 +50,16 @@ had one too.
        again, +5.4% of area; after, before routing: setup +14.7 ps, hold -2.7 ps
        (``u_fab_gate.u_icg/ENA``)
      - 
-   * - final route, one pass
-     - (running when recorded)
-     - 
+   * - final route, one pass (``flow/common/eco_route.tcl``)
+     - wires of 58,313 nets removed and every net routed again; 46,765 violations after the pass
+       (slice_eco 40,898): 9,336 end-of-line keep-outs, 3,010 shorts and 5,766 rechecks on M2,
+       2,430 keep-outs and 1,624 shorts on M3, 3,392 keep-outs and 1,662 shorts on M4, 1,119 and
+       1,204 cut spacings on V3 and V4; 609,005 um of wire; 13,087 um\ :sup:`2` of cells, 67%
+     - 46 min 35 s on 12 threads, 27.2 GB
+
+Fill, the stock final report, the GDS and the three timing views followed (``make
+abstract-slice``); the flow's own drop analysis in ``6_report.log`` gives 13.9 mV at worst on
+VDD. ``runs/slice_s11.png`` is the final database.
 
 The func repair's hold count is of the same order as slice_eco2's (6,829 cells new, resized or
 moved, +4.9%), the first run of the margins, so it comes from the 15 ps hold margin rather than
@@ -93,9 +100,16 @@ tree 397 ps.
 
 Trial: a spine of ``BUFx24_ASAP7_75t_SL`` in place of ``BUFx16f`` (``TRUNK_SPINE_CELL``, both
 sessions without the repair, variant ``t24``) reached the slices' pins later, at 221.4 ps to
-550.2 ps: the node's delay on 92.6 um of M5 is in the wire, not in the driver, so the next
-trial is the spine on M7 (35% less resistance a micron than M5 in the platform's figures) or a
-wider wire, which needs the spine's nets routed on that layer. Not tried yet.
+550.2 ps, probably since its larger input loads the node before it; the node's delay on 92.6 um of wire
+is not in its drive. A second trial estimated every clock wire on M7 in place of M5
+(``set_wire_rc -clock -layer M7``; M7 has 35% less resistance a micron than M5 in the
+platform's figures; variant ``t7``, otherwise as the flow): the slices' pins then see
+``clk_core`` at 208.9 ps to 462.4 ps, 49 ps earlier at the north row. That bounds what a spine
+routed on M7 could gain, since the estimate also puts the groups' trees on M7; the router would
+need the spine's nets held to that layer, which the flow does not do. Neither change was made.
+The 209 to 214 ps that the south row's pins see before any spine node counts the clock
+generator's path from the ``clk_core`` pin (two ``BUFx2`` and the multiplexer on the ``clk_core``
+root) and the first node and tap; it was not broken down further.
 
 Trial: a repair session that sees both modes. OpenSTA's modes (``read_sdc -mode shift`` of the
 shift constraints after the func constraints, and ``define_scene`` for the shift mode at each
