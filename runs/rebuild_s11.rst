@@ -61,6 +61,26 @@ Fill, the stock final report, the GDS and the three timing views followed (``mak
 abstract-slice``); the flow's own drop analysis in ``6_report.log`` gives 13.9 mV at worst on
 VDD. ``runs/slice_s11.png`` is the final database.
 
+Sign-off of the final database (signoff 1.6d, configuration of c78f94a; ``--only`` runs side by
+side, 3 or 4 cores each):
+
+- ``slack,electrical,clocks,sdc,constrained,exceptions`` (slice_timing_s11): slack open, func SS
+  setup -368.5 ps (757 of 39,658 endpoints, -59.1 ns; ``u_combiner.pick_valid`` to
+  ``queue_data[150]``, whose last stage ``wire14400``, a ``BUFx2`` of the repair, drives 52.9 fF of
+  routed wire at 759 ps of slew), TT setup -106.0 ps (132), func FF hold -4.9 ps (``wake`` into
+  ``u_fab_gate.u_icg/ENA``), shift hold -20.2 ps at SS (``fab_rst_n``), -16.5 ps at TT and
+  -18.5 ps at FF (16 endpoints); slice_eco had -109.8 ps setup and -12.5 ps func hold. Electrical
+  open: 270 pins over the slew limit at SS (worst 1.235 ns), 2 over capacitance (worst 50.37 fF).
+- ``routing,placement,grid,macros,parasitics,corners,structure,size,crossings,equiv``
+  (slice_layout_s11): routing open, 30,326 violations in 27 rule and layer pairs (9,255
+  end-of-line keep-outs on M2) and 5,744 shorts in the trace, none of 73,604 signal nets open;
+  the other checks pass (macros not applicable), equivalence with the clones and the root gates'
+  new master among them.
+- ``drc,lvs,antenna`` (slice_drc_s11): antenna not applicable; DRC open, 699 markers of 10 judged rules in 44 of 216
+  windows (332 of M4.S.2, 191 of V4.S.1-2-3), most at the east edge near (107 to 114, 49 to
+  60) um as before; the metal trace finds 1,643 shorts (slice_eco 1,815).
+- ``gatesim,rtl,power,ir`` (slice_sim_s11): power and IR drop pass.
+
 The func repair's hold count is of the same order as slice_eco2's (6,829 cells new, resized or
 moved, +4.9%), the first run of the margins, so it comes from the 15 ps hold margin rather than
 from the tree.
