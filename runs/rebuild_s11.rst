@@ -81,6 +81,11 @@ side, 3 or 4 cores each):
   60) um as before; the metal trace finds 1,643 shorts (slice_eco 1,815).
 - ``gatesim,rtl,power,ir`` (slice_sim_s11): power and IR drop pass.
 
+The project's own checks on the same database: ``tests/scan_flush.sh`` shifts all 12 chains,
+19,568 flip-flops (``PASS scan_flush``; the split gates' clones take ``scan_en`` on their test
+enable as their originals do), and ``tests/slvt_share.tcl`` counts 11.26% SLVT (8,391 of 74,505
+functional cells; slice_eco 12.41%).
+
 The func repair's hold count is of the same order as slice_eco2's (6,829 cells new, resized or
 moved, +4.9%), the first run of the margins, so it comes from the 15 ps hold margin rather than
 from the tree.

@@ -32,13 +32,13 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | top routed on the frozen RTL, sign-off timing | no negative slack | not met, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps; with `scan_in` at 0 and the paths into SI bounded to a core cycle in func (e001035): setup -319.7 ps (1,599 endpoints, -119.5 ns; the core reset synchronizer into the clk_fab divider), hold -299.7 ps (1,051), outputs -270.0 ps, TT setup -74.4 ps, FF setup met, FF hold -225.2 ps, shift hold -330.1 ps; top_eco (top_route3 repaired on its routed wires without the list of cells not to use, routed again): setup -2,393.6 ps (3,506 endpoints), hold -430.7 ps (302), shift hold -319.5 ps (66), removal and output hold met; top_eco2 (repaired with the clocks' sources kept): setup -903.7 ps (2,022 endpoints, -282.9 ns; the shift session's hold cells on D paths), hold -182.4 ps (50), outputs -296.8 ps, recovery -56.7 ps, TT setup -189.0 ps, FF setup met, FF hold -200.8 ps (252), shift setup -84.3 ps, shift hold -230.0 ps (55), removal and output hold met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c); whole run top_full_s8 on `top_route3` (e001035); top_timing_s9 on `top_eco` (447fb48); top_timing_s10 on `top_eco2` (7a61d11) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing; top_route3: 1,070 pins over the slew limit at SS (worst 3.797 ns, the inverter of `test_mode`), 5 over capacitance (worst 57.4 fF); top_eco2: 479 over the slew limit at SS (worst 891.6 ps at a hold cell), 4 over capacitance (worst 37.9 fF) | top_full_s6 on `top_route2`; top_timing_s7 and top_full_s8 on `top_route3`; top_timing_s10 on `top_eco2` |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
-| scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,959 flip-flops pass on the final databases (`make scan-flush`; 166,954 on `top_route`); slice alone: 12 chains, 19,568 flip-flops | `top_route2`, `slice_eco` |
+| scan flush through every chain | every chain shifts its length | top with the slices: 104 chains, 166,959 flip-flops pass on the final databases (`make scan-flush`; 166,954 on `top_route`); slice alone: 12 chains, 19,568 flip-flops; slice_s11 alone, with its split clock gates: 12 chains, 19,568 flip-flops | `top_route2`, `slice_eco`; `slice_s11` (`tests/scan_flush.sh`, ad3403b) |
 | four-state reset | no control output unknown after reset | 0 of 15,932 samples unknown (`tests/four_state_reset.sh`) | 39900b6 |
 | clk_core insertion delay | at most 595 ps | not met: 1,656.7 ps at the latest sink, 1,241.0 ps mean, flat at SS (`make clock-trees`); clk_fab 1,346.6 ps and clk_link 1,206.1 ps against 714 ps (on `top_route`: 1,947.6, 1,435.7 and 1,397.9 ps); on `top_route3` (trunks up the spine) 1,286.3 ps at the latest sink, 965.5 ps mean, clk_fab 1,144.0 ps, clk_link 1,194.6 ps; on `top_eco2` 1,346.5 ps at the latest sink, 952.9 ps mean, clk_fab 1,217.0 ps (mean 1,007.2 ps), clk_link 1,124.9 ps | `top_route2` with `slice_eco`; `top_route3` (b05dc4c) with `slice_eco`; `top_eco2` (c0390d2) with `slice_eco` |
 | skew within each clock and at crossings | at most 100 ps (30 ps design target) | not met: clk_core 1,464.9 ps (each slice about 200 ps), clk_fab 510.8 ps, clk_link 230.7 ps, clk_ring 303.5 ps; up to 595.2 ps between clk_core and clk_link at crossing pairs (on `top_route`: 1,726.4 ps and 769.3 ps); on `top_route3` clk_core 1,273.6 ps (from the clock generator's own lockup latch at 12.7 ps; each slice about 160 ps), clk_fab 620.8 ps, clk_link 237.6 ps, clk_ring 337.7 ps, up to 446.3 ps between clk_core and clk_fab at crossing pairs; on `top_eco2` clk_core 1,334.0 ps, clk_fab 244.9 ps, clk_link 218.6 ps, clk_ring 293.7 ps, up to 290.7 ps between clk_core and clk_fab and 233.5 ps between clk_core and clk_link at crossing pairs | same runs |
 | IR drop | 3% of each rail, 2.5% of it for the top | not met at the top: VDD 4.79% (33.6 mV) and VSS 4.69% (32.8 mV) at the project's 1,288 feed points, 4,080 cell supply pins beyond 2.5% in the top's own logic; on top_route3 VDD 3.97% (27.8 mV, at u_slice2) and VSS 3.68% (25.7 mV); the slice passes in sign-off | top_full_s6 on `top_route2`; top_full_s8 on `top_route3`; slice_full_s5 |
 | idle against full-load standard-cell power | at most 15% | not met: 16.6% on the final netlists with their SPEF (idle 21.945 mW, full 132.445 mW; the top's own cells 15.044 mW idle, 53.8% of their full load); 12.4% on the placed netlists without parasitics or trees | `make check-idle-power TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `tests/idle_power.sh` (5ea1e71) |
-| SLVT share | at most 32% | 11.82% of 618,483 functional cells, the top with eight slices (`make check-slvt`; 11.91% on `top_route`); 12.41% in the slice | `top_route2`, `slice_eco` |
+| SLVT share | at most 32% | 11.82% of 618,483 functional cells, the top with eight slices (`make check-slvt`; 11.91% on `top_route`); 12.41% in the slice; 11.26% in slice_s11 (8,391 of 74,505) | `top_route2`, `slice_eco`; `slice_s11` (`tests/slvt_share.tcl`, ad3403b) |
 | top utilization and channels | channels at most 12 um | 11.34% utilization of the free core, widest channel 11.892 um (`make check-utilization`) | `top_route2` |
 | flat timing across the hierarchy | no negative slack | not met: func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -2,064.7 ps (`scan_en`'s daisy chains), hold -1,183.3 ps; shift FF hold -752.5 ps, with every register timed (the clock gates' SE pins kept free of `test_mode`'s case analysis); on `top_route3` with the func constraints of 5c48758: func SS setup -319.8 ps (within the top and into the slices; inside a slice -125.2 ps), hold -299.7 ps; func FF setup +35.3 ps, hold -225.2 ps; shift SS setup -3,371.7 ps (`scan_en` into the slices), hold -330.1 ps; shift FF setup -103.5 ps, hold -225.2 ps (before the change func SS setup read -1,143.4 ps from `scan_in[95]`); on `top_eco2`: func SS setup -903.7 ps, hold -187.8 ps; func FF setup -52.3 ps, hold -200.8 ps; shift SS setup -3,251.8 ps, hold -230.0 ps; shift FF setup -41.6 ps, hold -200.8 ps | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `make flat-timing TOP_WORK=build/topH` on `top_route3` (5c48758); `make flat-timing TOP_WORK=build/topI TOP_VARIANT=clk` on `top_eco2` (c0390d2) |
 
