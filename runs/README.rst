@@ -285,10 +285,10 @@ Each run that decided something, with its stage, figures and source. Slack is se
    * - top_s11
      - top, slices as views of slice_s11's tree
      - rebuilt from the checkout: placement of 07736bc with the placed slice's views, trees of c78f94a with views of slice_s11's ``4_cts.odb``
-     - placement; trees with their bounded repair (still in its setup repair when recorded)
-     - -115.1 placed (ideal clocks); -703.5 after the trees before repair
+     - placement; trees with their bounded repair
+     - -115.1 placed (ideal clocks); -703.5 after the trees, -445.0 after the repair
      - -1,916 placed
-     - -295.2 after the trees before repair
+     - -295.2 after the trees, -280.9 after 3,969 hold buffers (the cap)
      - not routed
      - not routed
      - 

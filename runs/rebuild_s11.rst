@@ -84,7 +84,7 @@ side, 3 or 4 cores each):
 The project's own checks on the same database: ``tests/scan_flush.sh`` shifts all 12 chains,
 19,568 flip-flops (``PASS scan_flush``; the split gates' clones take ``scan_en`` on their test
 enable as their originals do), and ``tests/slvt_share.tcl`` counts 11.26% SLVT (8,391 of 74,505
-functional cells; slice_eco 12.41%).
+functional cells; slice_eco 12.41%), and ``tests/scan_enable.tcl`` finds all 19,568 scan flip-flops with SE from ``scan_en`` (``PASS scan_enable 19568``).
 
 The func repair's hold count is of the same order as slice_eco2's (6,829 cells new, resized or
 moved, +4.9%), the first run of the margins, so it comes from the 15 ps hold margin rather than
@@ -143,5 +143,10 @@ corner) loaded in an ORFS session on the slice's tree database, and the next
 estimator (``est::ParasiticsCapacitance``, index out of range). The repair on the routed
 database stays in one session a mode.
 
-The top's tree step was still in its setup repair (-531 ps at
-``u_axi_master.u_ar_queue.entries[0][35]``, 360 steps) when this was recorded.
+The bounded repair after the trees (``TOP_CTS_REPAIR = bounded``) then ran repair_design (65
+buffers in 47 nets), the setup repair, which stayed near -531 ps at
+``u_axi_master.u_ar_queue.entries[0][35]`` for more than 1,000 of its steps over about two hours
+and ended at -445.0 ps (19 buffers, 1,127 cells resized, 983 of them to a faster threshold
+voltage), and the hold repair, which found 4,179 endpoints, inserted 3,969 buffers and stopped at
+its cap (RSZ-0060) with hold at -280.9 ps. On top_route3 the same steps had ended at -519.8 ps
+and -337.7 ps with 3,984 hold buffers.
