@@ -71,6 +71,9 @@ side, 3 or 4 cores each):
   ``u_fab_gate.u_icg/ENA``), shift hold -20.2 ps at SS (``fab_rst_n``), -16.5 ps at TT and
   -18.5 ps at FF (16 endpoints); slice_eco had -109.8 ps setup and -12.5 ps func hold. Electrical
   open: 270 pins over the slew limit at SS (worst 1.235 ns), 2 over capacitance (worst 50.37 fF).
+  ``sdc``, ``constrained`` and ``exceptions`` pass; ``clocks`` fails 2 of 16 items, which pass on
+  slice_eco: one clock pin over the 60 ps clock slew limit at TT in both modes (61.59 ps at
+  ``u_combiner.line_enable[0][239]/CLK``, 1 of 19,798 pins), a miss of the new tree, now listed.
 - ``routing,placement,grid,macros,parasitics,corners,structure,size,crossings,equiv``
   (slice_layout_s11): routing open, 30,326 violations in 27 rule and layer pairs (9,255
   end-of-line keep-outs on M2) and 5,744 shorts in the trace, none of 73,604 signal nets open;
@@ -79,7 +82,8 @@ side, 3 or 4 cores each):
 - ``drc,lvs,antenna`` (slice_drc_s11): antenna not applicable; DRC open, 699 markers of 10 judged rules in 44 of 216
   windows (332 of M4.S.2, 191 of V4.S.1-2-3), most at the east edge near (107 to 114, 49 to
   60) um as before; the metal trace finds 1,643 shorts (slice_eco 1,815).
-- ``gatesim,rtl,power,ir`` (slice_sim_s11): power and IR drop pass.
+- ``gatesim,rtl,power,ir`` (slice_sim_s11): all four pass; the bench passes on the final
+  netlist with the split gates, and the netlist matches the RTL.
 
 The project's own checks on the same database: ``tests/scan_flush.sh`` shifts all 12 chains,
 19,568 flip-flops (``PASS scan_flush``; the split gates' clones take ``scan_en`` on their test

@@ -143,8 +143,10 @@ through a copy of ``signoff/rab_slice.toml`` whose ``odb`` names it; run equiv_t
 compared only with ``scan_en`` at 0 and left 12 ``scan_out`` outputs uncompared.
 
 The flow now splits at 128 and gives the root gates ``ICGx5_ASAP7_75t_SL``
-(``flow/slice/config.mk``). The repair after the tree, the routes and sign-off of a slice built
-so are in the run table once they have run; the hold cost after repair was not judged in the
-trials. The three other changes that the figures point at (a buffer at the port in place of the
+(``flow/slice/config.mk``). The slice built so (slice_s11, ``runs/rebuild_s11.rst``) keeps the
+trial's tree (mean 397.2 ps) through its repair, which ended at -1.8 ps setup and +2.2 ps hold,
+short of its 10 ps hold margin; on its final database sign-off's clocks check, which slice_eco
+passed, finds one clock pin over the 60 ps clock slew limit at TT (61.59 ps), and its
+equivalence, gate-level simulation, RTL and scan flush checks pass with the clones. The three other changes that the figures point at (a buffer at the port in place of the
 port's own two-level tree, fewer levels between the root gate and the synthesized gates, and
 the port-side gate's twelve delay buffers) were not tried.

@@ -6,7 +6,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). Run on their own since, DRC (top_drc_s9: 2,742 markers), gate-level simulation and RTL (top_sim_s9: pass), bench and goals (top_bg_s9: pass) and levels (open, as the slice's run is) have reported on top_route3 too; LVS has no verdict on its metal trace on any database of the top. The top repaired on its routed wires and routed again in two passes (top_eco, `runs/top_eco.rst`, `runs/top_eco.png`) has a much cleaner route (2,353 violations and 206 shorts in sign-off's count) but worse setup and slew, from weak buffers that the repair inserted. Repaired again with that fixed and with the divided clocks' source chains kept out of the repair (top_eco2, `runs/top_eco2.rst`, the picture above), the top has the cleanest route so far (1,769 violations and 124 shorts), hold misses at 50 endpoints (-182.4 ps) in place of 1,051, 479 slew pins, 9 of 19 clock items met, and `clk_fab` at a mean insertion of 1,007.2 ps in place of top_eco's 1,450.1 ps, but func setup at -903.7 ps, from hold cells that the shift session put on D paths; the flow now leaves those to the func session (b8f38e6), which has been run up to the route and not routed. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
 
-The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps). The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair; the top has not been routed again, so the top's layout and sign-off figures below come from top_eco2 and the earlier runs named, on databases that no longer exist and that `make signoff` builds anew with the present flow.
+The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps), and its clocks check, which slice_eco passed, misses on one clock pin at 61.59 ps against the 60 ps clock slew limit at TT. The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair; the top has not been routed again, so the top's layout and sign-off figures below come from top_eco2 and the earlier runs named, on databases that no longer exist and that `make signoff` builds anew with the present flow.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Closed: the specification and interface (`doc/`), the review table with its cove
 Open, each listed in `signoff/pending` with its figure:
 
 - routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and top_route 30,562 over 44,393 units of M6 overflow beside the spine. The global router had halved M6 over the slices (VIA67 is wider than 0.8 of the M6 pitch, and the slices obstruct M5); `flow/top/fastroute.tcl` takes M6 out of that rule, and top_route2 leaves 331 overflowing units at global route and 17,755 violations after its one detailed pass;
-- the slice's routed timing (-109.8 ps setup, slew up to 823.7 ps), which needs a second repair round and a cleaner route;
+- the slice's routed timing (-109.8 ps setup, slew up to 823.7 ps), which needs a second repair round and a cleaner route; slice_s11, repaired with the margins and routed in one final pass, misses setup by 368.5 ps at a repair buffer whose wire the route detoured (52.9 fF), with 270 slew pins;
 - the clock trees: the top's trunks give about 1,160 ps of mean insertion against 595 ps (top_route2); with the clock generator fixed at the spine's south end and trunks up the spine (top_route3, `runs/top_route3.rst`, routed to GDS) 965.5 ps flat at SS (1,286.3 ps at the latest sink), with sign-off setup -779.5 ps in place of -1,269.6 ps and hold -330.1 ps in place of -1,186.0 ps (top_timing_s7), and -319.7 ps and -299.7 ps with the func constraints' present exceptions on the scan inputs (top_full_s8), where the worst path is the core reset synchronizer, clocked at the end of the tree, into the `clk_fab` divider, clocked at the pin; the slice's tree alone takes 452 ps, of which the tree step's settings remove at most 6 ps and a trunk by script about 50 ps (`runs/slice_cts.rst`); hold at the clock generator's phase registers (-1,057.5 ps) and the setup left by skew between trunks wait for that work;
 - the top's repair on its routed wires (`make eco-top`): top_eco2's func setup (-903.7 ps) is lost to the shift session's hold cells on D paths; the fixed sessions (variant `si`, b8f38e6) wait for their route and sign-off, and func hold (-182.4 ps) and shift hold (-230.0 ps) stay at registers behind clock gates whose subtrees deliver the clock late (`runs/top_eco2.rst`);
 - the top's IR drop: 4.79% against 2.5% on top_route2 and 3.97% on top_route3, spread over the top's own logic; the grid below M7 is the first suspect, not yet analysed by layer;
