@@ -285,11 +285,11 @@ Each run that decided something, with its stage, figures and source. Slack is se
    * - top_s11
      - top, slices as views of slice_s11's tree
      - rebuilt from the checkout: placement of 07736bc with the placed slice's views, trees of c78f94a with views of slice_s11's ``4_cts.odb``
-     - placement; trees with their bounded repair
-     - -115.1 placed (ideal clocks); -703.5 after the trees, -445.0 after the repair
-     - -1,916 placed
-     - -295.2 after the trees, -280.9 after 3,969 hold buffers (the cap)
-     - not routed
+     - placement; trees with their bounded repair; global route
+     - -115.1 placed (ideal clocks); -703.5 after the trees, -445.0 after the repair; -409.3 at global route
+     - -1,916 placed; -138.3 ns at global route
+     - -295.2 after the trees, -280.9 after 3,969 hold buffers (the cap); -294.5 at global route
+     - 249 (M6 225)
      - not routed
      - 
      - die 373.4 x 746.7 um

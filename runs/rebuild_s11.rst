@@ -154,3 +154,9 @@ and ended at -445.0 ps (19 buffers, 1,127 cells resized, 983 of them to a faster
 voltage), and the hold repair, which found 4,179 endpoints, inserted 3,969 buffers and stopped at
 its cap (RSZ-0060) with hold at -280.9 ps. On top_route3 the same steps had ended at -519.8 ps
 and -337.7 ps with 3,984 hold buffers.
+
+Global routing of the result (``flow/common/global_route.tcl``, 8 threads, the tree views'
+LEF) leaves 249 overflowing units, 225 of them on M6 (top_route3 193 and 191), and 2,749,848 um
+of wire; on the global routes' parasitics setup reads -409.3 ps (TNS -138.3 ns) and hold
+-294.5 ps, against -597.9 ps and -343.5 ps on top_route3 at the same stage. The top was not
+routed in detail.

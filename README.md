@@ -6,7 +6,7 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 The design is **not signed off**. Both levels have been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). Run on their own since, DRC (top_drc_s9: 2,742 markers), gate-level simulation and RTL (top_sim_s9: pass), bench and goals (top_bg_s9: pass) and levels (open, as the slice's run is) have reported on top_route3 too; LVS has no verdict on its metal trace on any database of the top. The top repaired on its routed wires and routed again in two passes (top_eco, `runs/top_eco.rst`, `runs/top_eco.png`) has a much cleaner route (2,353 violations and 206 shorts in sign-off's count) but worse setup and slew, from weak buffers that the repair inserted. Repaired again with that fixed and with the divided clocks' source chains kept out of the repair (top_eco2, `runs/top_eco2.rst`, the picture above), the top has the cleanest route so far (1,769 violations and 124 shorts), hold misses at 50 endpoints (-182.4 ps) in place of 1,051, 479 slew pins, 9 of 19 clock items met, and `clk_fab` at a mean insertion of 1,007.2 ps in place of top_eco's 1,450.1 ps, but func setup at -903.7 ps, from hold cells that the shift session put on D paths; the flow now leaves those to the func session (b8f38e6), which has been run up to the route and not routed. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
 
-The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps), and its clocks check, which slice_eco passed, misses on one clock pin at 61.59 ps against the 60 ps clock slew limit at TT. The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair; the top has not been routed again, so the top's layout and sign-off figures below come from top_eco2 and the earlier runs named, on databases that no longer exist and that `make signoff` builds anew with the present flow.
+The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps), and its clocks check, which slice_eco passed, misses on one clock pin at 61.59 ps against the 60 ps clock slew limit at TT. The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair and 249 overflowing units at global route; the top has not been routed in detail again, so the top's layout and sign-off figures below come from top_eco2 and the earlier runs named, on databases that no longer exist and that `make signoff` builds anew with the present flow.
 
 ## Targets and results
 
