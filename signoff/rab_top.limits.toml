@@ -45,7 +45,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# transport streams, west edge
+# transport streams, west edge, timed at the pins to clk_link_out, the clock that the neighbor receives
 [[timing.port]]
 name = ["tl_*"]
 modes = ["func"]
@@ -53,8 +53,10 @@ input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+against = "pin"
 
-# AXI4 master, east edge, NoC register slice adjacent
+# AXI4 master, east edge, NoC register slice adjacent, timed at the pins to clk_fab_out, the clock that the
+# register slice receives
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
@@ -62,6 +64,7 @@ input_ns = [0.0, 0.85]
 output_ns = [0.0, 0.85]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+against = "pin"
 
 # register ring, south edge
 [[timing.port]]
