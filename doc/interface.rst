@@ -212,9 +212,9 @@ DATA IN and RTT are recognized by the transaction type in header byte 0 (bits 5:
      - ignored
      - 0
 
-A DATA IN frame's data is the bytes of its data beats: 32 bytes in each beat but the last, and ``tl_rx_bytes`` in the last. Its bytes go to frame offsets *offset*, *offset* + 1 and on. The data buffer offset of every frame must be a multiple of 4. The data transfer count of an RTT is 1 to 8,192 bytes, and an RTT with any other count is dropped. A DATA IN frame without data beats is taken and has no effect.
+A DATA IN frame's data is the bytes of its data beats: 32 bytes in each beat but the last, and ``tl_rx_bytes`` in the last. Its bytes go to frame offsets *offset*, *offset* + 1 and on. The data buffer offset of every frame must be a multiple of 4. A DATA IN frame may be longer than the data-in staging. The data transfer count of an RTT is 1 to 8,192 bytes, and an RTT with any other count is dropped. The data beats of an RTT are taken and ignored. A DATA IN frame without data beats is taken and has no effect, unless a condition below drops it.
 
-A DATA IN frame is dropped, with its beats taken and nothing written, when its tag is 8\ *T* or more, when the tag is not open, when the tag is open for DATA OUT, when the tag is failed or closing, or while drain is requested. An RTT is dropped under the same conditions, except that an RTT for a failed DATA OUT tag is served (with zeros, see Errors). An RTT is judged when it arrives and again when it is given data-out space, which happens in RTT order, and it is dropped if either judgement fails, so a close that comes while it waits for space drops it. Every dropped frame adds one to ``DROP_COUNT``.
+A DATA IN frame is dropped, with its beats taken and nothing written, when its tag is 8\ *T* or more, when the tag is not open, when the tag is open for DATA OUT, when the tag is failed or closing, or while drain is requested. An RTT is dropped under the same conditions, except that an RTT for a failed DATA OUT tag is served (with zeros, see Errors). A header that would be accepted but finds the block's queues full waits in the parser and is judged again when it leaves it, so a close or drain that takes effect meanwhile drops the frame. An RTT is judged when it leaves the parser and, on its tag alone, again when it is given data-out space, which happens in RTT order. It is dropped if either judgement fails, so a close that comes while it waits for space drops it. Every dropped frame adds one to ``DROP_COUNT``.
 
 For each RTT served the block sends one DATA OUT frame on ``tl_tx_``: a header beat, then ceil(count / 32) data beats carrying frame offsets *offset* to *offset* + *count* - 1 in order. DATA OUT frames leave in the order of their RTTs on ``tl_rx_``.
 

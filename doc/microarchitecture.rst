@@ -8,7 +8,7 @@ Clock generator (``rab_clock_gen``). A 2-bit counter on ``clk_core`` makes the d
 
 Reset synchronizers (``rab_reset_sync``). One for each of ``clk_core``, ``clk_fab``, ``clk_link`` and ``clk_ring``: asynchronous assertion, two-flop synchronous release. A core-domain counter, started when the core synchronizer releases, holds the core release for 16 cycles and keeps the port handshakes closed until it reaches 30, so that they open 32 cycles after ``rst_core_n`` rises, at an edge that is not a ``clk_fab`` edge. The fab synchronizer releases at its second edge after the core release and the link synchronizer at its second edge after the fab release, which gives the order core, fab, link, all within 30 cycles of ``rst_core_n`` rising. In ``test_mode`` the synchronizer outputs are held inactive. Every other register in the block uses a synchronous reset, because the kit's scan flip-flops have no asynchronous reset.
 
-Parser (``rab_parser``, ``clk_link``). Registers ``tl_rx_``, decodes the header beat, judges the frame against the registered accept bitmaps (``accept_in`` and ``accept_rtt`` of all slices, gathered and registered in the top), and then either drops it or accepts it. A DATA IN frame's descriptor goes to its slice through a fixed pipeline and its data beats are written to data-in staging. An RTT goes to the RTT queue with the header fields that its DATA OUT frame copies. A DATA IN frame without data beats is taken and has no effect. ``tl_rx_ready`` falls when staging, the frame side queue, the slice's descriptor credits or the RTT queue cannot take the next beat. Because it is registered, it is withdrawn as a header is taken whose slice or queues are short of room, judged from the beat itself, so the input register never holds a waiting header with another beat behind it.
+Parser (``rab_parser``, ``clk_link``). Registers ``tl_rx_``, decodes the header beat, judges the frame against the registered accept bitmaps (``accept_in`` and ``accept_rtt`` of all slices, gathered and registered in the top), and then either drops it or accepts it. A DATA IN frame's descriptor goes to its slice through a fixed pipeline and its data beats are written to data-in staging. An RTT goes to the RTT queue with the header fields that its DATA OUT frame copies. ``tl_rx_ready`` falls when staging, the frame side queue, the slice's descriptor credits or the RTT queue cannot take the next beat. Because it is registered, it is withdrawn as a header is taken whose slice or queues are short of room, judged from the beat itself, so the input register never holds a waiting header with another beat behind it.
 
 Data-in staging (``rab_stage_in``). A FIFO of 1,024 words of 256 bits over four bank pairs of ``fakeram_256x128`` (word *i* in pair *i* mod 4, row *i* / 4). Each bank takes its write in the core cycle marked by ``link_phase`` and its reads in the other three, never two in consecutive cycles, so a push and a pop never meet on one bank. The flags are registered and handle a push and a pop in one cycle one word from full or from empty, as worked through in the forum thread "Syncronous FIFO - flag generation", with the two pointers of the circular buffer in "Inferred FIFO" (Hamsterworks Wiki, the version using distributed RAM). A frame side queue of 32 entries holds each accepted frame's slice, beat count and last-beat byte count. Broadcast reads staging in FIFO order and sends each beat, with one cycle of valid for its slice, on a 256-bit bus registered in the channels, when that slice has a beat credit. One channel register serves the two south rows of slices and one the two north rows, and the descriptors share them.
 

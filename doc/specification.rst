@@ -39,7 +39,7 @@ Data flow
 
 A frame on ``tl_rx_`` is one header beat with the 32-byte UPIU header, followed by its data beats. Tag *t* belongs to slice *t* / *T*.
 
-DATA IN. The parser takes the header beat in ``clk_link`` and judges the frame against a copy of all slices' accept bits that is registered beside it. It writes the data beats of an accepted frame into data-in staging, a FIFO of 1,024 words of 256 bits (32 KB), and sends a descriptor with the tag and offset to the owning slice. The broadcast reads staging in FIFO order and drives each beat to every slice, with a valid for the owning slice only. The slice pairs the beat with its descriptor, cuts it into pieces at PRDT entry and 64-byte host-line edges, rotates each piece into line lanes and merges it into the tag's line buffer. A line leaves when it is full, when the tag's next bytes go to another line, when the tag reaches its expected length or when the tag is closed. It is held back only while one of the slice's writes in flight shares a byte with it, and is then issued in ``clk_fab`` as one AW request and the W beats that hold its bytes. The AXI master merges the eight slices and the PRDT refills onto one AXI4 port, and returns each B response to its slice by ID.
+DATA IN. The parser takes the header beat in ``clk_link``. A header that would be accepted waits there while the block's queues lack room for its frame, and the parser judges the frame as the header leaves, against a copy of all slices' accept bits that is registered beside it. It writes the data beats of an accepted frame into data-in staging, a FIFO of 1,024 words of 256 bits (32 KB), and sends a descriptor with the tag and offset to the owning slice. The broadcast reads staging in FIFO order and drives each beat to every slice, with a valid for the owning slice only. The slice pairs the beat with its descriptor, cuts it into pieces at PRDT entry and 64-byte host-line edges, rotates each piece into line lanes and merges it into the tag's line buffer. A line leaves when it is full, when the tag's next bytes go to another line, when the tag reaches its expected length or when the tag is closed. It is held back only while one of the slice's writes in flight shares a byte with it, and is then issued in ``clk_fab`` as one AW request and the W beats that hold its bytes. The AXI master merges the eight slices and the PRDT refills onto one AXI4 port, and returns each B response to its slice by ID.
 
 RTT and DATA OUT. The parser queues each RTT in arrival order and passes its header fields to the transmit framer. The oldest waiting RTT is given space for its beats and one of eight slots in data-out staging, a circular buffer of 1,024 words of 128 bits (16 KB), and only then is its descriptor sent to its slice. The slice walks the tag's PRDT to the RTT offset and issues AR requests of at most 64 bytes, split at entry and host-line edges, all with the slice's read ID, so they return in order. The data-out assembler realigns each slice's R data from host-address lanes to frame-offset lanes and writes 128-bit words, writing a partly filled word again as it fills. The framer sends the DATA OUT header beat and then each data beat once both its words are written.
 
