@@ -265,7 +265,7 @@ A write of ``CONTROL.CLOSE`` sets ``CLOSING``. The close is ordered behind every
 Errors
 ~~~~~~
 
-A tag fails when a PRDT refill, one of its writes or one of its reads returns an error, when its PRDT entry count is 0, or when a frame needs an entry past the last that the PRDT has. A failed tag sets ``FAILED`` and the error source in its status, issues no more AXI requests, still takes its beats from staging (DATA IN frames already accepted), and sends zeros for every data byte of its DATA OUT frames that was not already in staging. The tag stays failed until it is closed.
+A tag fails when a PRDT refill, one of its writes or one of its reads returns an error, or when a frame needs an entry past the last that the PRDT has. A tag opened with ``PRDT_ENTRIES`` 0 fails at the ``OPEN``, with source 0 and ``OVERRUN`` clear. A failed tag sets ``FAILED`` and the error source in its status, issues no more AXI requests, still takes its beats from staging (DATA IN frames already accepted), and sends zeros for every data byte of its DATA OUT frames that was not already in staging. The tag stays failed until it is closed. The status keeps the source of the first failure.
 
 Drain and idle
 ~~~~~~~~~~~~~~
