@@ -270,7 +270,7 @@ A tag fails when a PRDT refill, one of its writes or one of its reads returns an
 Drain and idle
 ~~~~~~~~~~~~~~
 
-While ``DRAIN.REQUEST`` is 1 the parser drops every new frame from the next frame boundary on. Frames already accepted are finished, with their writes, reads and DATA OUT frames. ``DRAIN.IDLE`` reads 1 when drain is requested and the staging, the slices' queues and partial lines, the framer and all AXI transactions are empty. ``rst_core_n`` may be asserted alone only after ``DRAIN.IDLE`` reads 1.
+While ``DRAIN.REQUEST`` is 1 the parser drops every new frame from the next frame boundary on. Frames already accepted are finished, with their writes, reads and DATA OUT frames. ``DRAIN.IDLE`` reads 1 when drain is requested and the staging, the slices' queues, partial lines and lines waiting to issue, the framer and all AXI transactions are empty. The host opens no tag while ``DRAIN.REQUEST`` is 1, and sets it only after the responses to its ``OPEN`` writes, because an ``OPEN`` fetches the tag's first PRDT window over AXI. ``rst_core_n`` may be asserted alone only after ``DRAIN.IDLE`` reads 1.
 
 Ring words and registers
 ------------------------

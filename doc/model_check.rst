@@ -109,8 +109,8 @@ Decisions
 These rules were needed for the models to pass. Those marked as new are not yet in the specification or the interface.
 
 #. A close takes its tag's accepted frames as known only when the top's copy of the accept bits has cleared and no descriptor of the tag is left in the pipeline to the slice. The slice's 32-cycle wait must cover both paths.
-#. The first window is fetched when the tag is opened, so an OPEN that takes effect after ``DRAIN.IDLE`` read 1 starts an AXI read before the reset. New: the host opens no tag while ``DRAIN.REQUEST`` is 1, and sets it only after the responses to its OPEN writes.
-#. New: ``DRAIN.IDLE`` is formed from the slices' ``busy`` outputs, the descriptor pipeline and the AXI master. The interface's list (Drain and idle) misses a line that has left its partial-line buffer and waits in the hazard table or the issue queue.
+#. The first window is fetched when the tag is opened, so an OPEN that takes effect after ``DRAIN.IDLE`` read 1 starts an AXI read before the reset. The host therefore opens no tag during drain (interface, Drain and idle).
+#. ``DRAIN.IDLE`` is formed from the slices' ``busy`` outputs, the descriptor pipeline and the AXI master, so it covers a line that has left its partial-line buffer and waits in the hazard table or the issue queue (interface, Drain and idle).
 #. A line of a failed tag that has not yet been sent on AW is dropped. Writes already sent complete, and the close waits for their B responses.
 #. A line is issued for the expected length when the bytes received are at least the expected length, so bytes sent twice by the device cannot hold a partial line.
 #. A tag whose entry ends before the next entry's lookup reply holds its following pieces (specification, Context update). With 16-byte entries this happens in the second cycle of a beat.
@@ -133,7 +133,7 @@ Each counterexample found while writing the models, including those of the bad v
      - A tag is opened, drain is requested and ``DRAIN.IDLE`` reads 1, then the OPEN takes effect and its refill reaches AXI.
      - ``drop_drain``: OPEN, then ``DRAIN.REQUEST`` after its response, with the refill's R held back. ``DRAIN.IDLE`` reads 0 until R returns.
    * - messages
-     - A frame's two lines leave the partial-line buffer. One holds a write entry without its AW and the other waits for the hazard table, and ``DRAIN.IDLE`` as the interface defines it reads 1.
+     - A frame's two lines leave the partial-line buffer. One holds a write entry without its AW and the other waits for the hazard table, and a ``DRAIN.IDLE`` that leaves out lines waiting to issue reads 1.
      - ``drop_drain``: a line held behind an overlapping write whose B is delayed, then drain. ``DRAIN.IDLE`` reads 0 until the held line's B returns.
    * - messages
      - The close is taken as known while a frame accepted with the old accept bit is still in the pipeline, so its descriptor reaches a closed tag.
