@@ -169,7 +169,7 @@ Register ring (``clk_ring``)
      - 64
      - ring word
 
-The ring has no back-pressure. Words enter at every ``clk_ring`` edge where ``ring_in_valid`` is 1 and leave at ``ring_out_`` in the order they pass the nodes.
+The ring has no back-pressure. Words enter at every ``clk_ring`` edge where ``ring_in_valid`` is 1 and leave at ``ring_out_`` in the order they pass the nodes. ``clk_ring`` may stop low while no ring request is on the ring or waiting for its response.
 
 Frames
 ------
@@ -293,7 +293,7 @@ Ring words and registers
    * - 31:0
      - write data in a write request, read data in a response (0 for a write)
 
-Each node passes every word that is not a request to it unchanged, one ``clk_ring`` cycle later. A node takes a request addressed to it when it has no access in progress, and forwards an empty slot (valid 0) in its place. It performs the access and puts the response (the request's node, address and sequence number, with kind 2 or 3) into the first empty slot that reaches it. A request that finds its node busy, or whose node's ``clk_core`` side is in reset, passes on unchanged and leaves ``ring_out_`` as a request. The host sees that as refused and retries. A request to an address that the node does not have gets kind 3. Responses leave in the order in which their accesses complete; a host that needs the order of two accesses sends the second after the first's response.
+Each node passes every word that is not a request to it unchanged, one ``clk_ring`` cycle later. A node takes a request addressed to it when it has no access in progress, and forwards an empty slot (valid 0) in its place. It performs the access and puts the response (the request's node, address and sequence number, with kind 2 or 3) into the first empty slot that reaches it. A request that finds its node busy, or whose node's ``clk_core`` side is in reset, passes on unchanged and leaves ``ring_out_`` as a request. The host sees that as refused and retries. A request to an address that the node does not have gets kind 3, and a write to a read-only register gets kind 3 and changes nothing. Bits that a register does not list read 0. Responses leave in the order in which their accesses complete; a host that needs the order of two accesses sends the second after the first's response.
 
 Slice registers (node 1 + *s*, address ``{local tag[4:0], register[4:0]}``):
 
@@ -307,7 +307,7 @@ Slice registers (node 1 + *s*, address ``{local tag[4:0], register[4:0]}``):
    * - 0
      - ``PRDT_LO``
      - read, write
-     - PRDT base address bits 31:6 in 31:6 (bits 5:0 read 0)
+     - PRDT base address bits 31:6 in 31:6
    * - 1
      - ``PRDT_HI``
      - read, write
@@ -333,7 +333,7 @@ Slice registers (node 1 + *s*, address ``{local tag[4:0], register[4:0]}``):
      - read
      - bytes received (DATA IN) or sent (DATA OUT) since the tag was opened
 
-Setup registers can be written only while the tag is closed; a write to them while the tag is open or closing gets kind 3. ``OPEN`` on an open or closing tag and ``CLOSE`` on a closed tag get kind 3 and change nothing. ``OPEN`` clears ``COMPLETE``, ``FAILED``, ``OVERRUN``, the error source and ``XFER_COUNT``. A tag index of *T* or more gets kind 3.
+Setup registers can be written only while the tag is closed; a write to them while the tag is open or closing gets kind 3. ``OPEN`` on an open or closing tag and ``CLOSE`` on a closed tag get kind 3 and change nothing. ``CLOSE`` on a closing tag gets kind 2 and changes nothing. A ``CONTROL`` write with both ``OPEN`` and ``CLOSE`` set gets kind 3 and one with neither gets kind 2, and neither write changes anything. ``OPEN`` clears ``COMPLETE``, ``FAILED``, ``OVERRUN``, the error source and ``XFER_COUNT``. A tag index of *T* or more gets kind 3.
 
 Top registers (node 0):
 
