@@ -116,7 +116,7 @@ These rules were needed for the models to pass. Those marked as new are not yet 
 #. A tag whose entry ends before the next entry's lookup reply holds its following pieces (specification, Context update). With 16-byte entries this happens in the second cycle of a beat.
 #. New: a miss reply for a tag whose refill completed after the lookup read the bank is retried as a lookup, without a refill. Otherwise the slice fetches the same window again and invalidates the copy that has just landed. In the model that lengthens the longest wait from 72 to 76 cycles, and in the block by a whole refill latency.
 #. The hit is decided in the SRAM read cycle from the row's own window number and the valid bit read in that cycle. Within one use of a tag either of the two is enough. The valid bit, cleared when a refill is accepted, is what separates one use of a tag from the next.
-#. New wording: the intake keeps one order for all DATA IN tags of a slice, so a tag waiting on a refill also holds the beats of the slice's other DATA IN tags behind it. A miss stalls only its own tag with respect to other slices and to the slice's RTT reads.
+#. The intake keeps one order for all DATA IN tags of a slice, so a tag waiting on a refill also holds the beats of the slice's other DATA IN tags behind it (specification, Data flow). A miss stalls only its own tag with respect to other slices and to the slice's RTT reads.
 
 Counterexamples
 ---------------

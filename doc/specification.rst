@@ -43,7 +43,7 @@ DATA IN. The parser takes the header beat in ``clk_link``. A header that would b
 
 RTT and DATA OUT. The parser queues each RTT in arrival order and passes its header fields to the transmit framer. The oldest waiting RTT is given space for its beats and one of eight slots in data-out staging, a circular buffer of 1,024 words of 128 bits (16 KB), and only then is its descriptor sent to its slice. The slice walks the tag's PRDT to the RTT offset and issues AR requests of at most 64 bytes, split at entry and host-line edges, all with the slice's read ID, so they return in order. The data-out assembler realigns each slice's R data from host-address lanes to frame-offset lanes and writes 128-bit words, writing a partly filled word again as it fills. The framer sends the DATA OUT header beat and then each data beat once both its words are written.
 
-PRDT. The PRDT cache holds a window of four 16-byte entries for each tag. The first window is fetched when the tag is opened and the next one when the tag enters the last entry of its window, each with one 64-byte AXI read. A slice looks up the next entry while it still uses the current one. A lookup that misses stalls only its tag, until the refill lands.
+PRDT. The PRDT cache holds a window of four 16-byte entries for each tag. The first window is fetched when the tag is opened and the next one when the tag enters the last entry of its window, each with one 64-byte AXI read. A slice looks up the next entry while it still uses the current one. A lookup that misses stalls its tag until the refill lands, and with it the DATA IN beats of the slice's other tags behind it.
 
 Control. Tags are set up, opened, closed and observed over the register ring, which passes a node in the top and then in slices 0 to 7. Each slice reports ``tags_open``, ``busy`` and ``ring_wake``, and the top turns them into the slice's ``wake``, which stops the slice's clocks while it has nothing to do.
 
@@ -415,7 +415,7 @@ Top ports. The budgets of the locked limits count from the mean clock arrival at
 
 Uncertainty and variation. Setup uncertainty is 3% of each period (28.3 ps for ``clk_core``, 56.5 ps for ``clk_fab``, 113 ps for ``clk_link``, 150 ps for ``clk_ring`` and 300 ps in ``shift``), and hold uncertainty is 8 ps. Cells and nets carry a 5% derate, early and late. The SRAMs carry 10%, since their Liberty is typical only, and the figures of paths through them are estimates. Setup is checked at SS, 0.63 V and 100 C in both modes, and hold at SS and FF.
 
-Slice ports. Every slice port is registered on both sides of the boundary. The slice's side is a port buffer and a register beside the pin whatever the clock, and it gets 376 ps (40% of the core period) at every functional port. The top's side, its channel wire and register, gets the rest of the port clock's period. For ``clk_core`` that is a register in the spine or a row channel and up to about 136 um of wire (the spine's width and a slice's height). For ``clk_fab`` the channel runs on to the AXI master in the east strip, and for ``clk_ring`` it is the hop from one slice to the next. In ``shift`` each side gets half the period, as the top's own ports do, because 376 ps would leave little beside the 300 ps of shift uncertainty.
+Slice ports. Every slice port is registered on both sides of the boundary. At the ``clk_core`` and ``clk_fab`` ports the slice's side is a port buffer and a register beside the pin, and it gets 376 ps (40% of the core period). The ring enters on the south edge and leaves on the north edge, so its path inside the slice crosses the slice's height, and the ``clk_ring`` ports get 2,000 ps (40% of the ring period). The top's side, its channel wire and register, gets the rest of the port clock's period. For ``clk_core`` that is a register in the spine or a row channel and up to about 136 um of wire (the spine's width and a slice's height). For ``clk_fab`` the channel runs on to the AXI master in the east strip, and for ``clk_ring`` it is the hop from one slice to the next. In ``shift`` each side gets half the period, as the top's own ports do, because 376 ps would leave little beside the 300 ps of shift uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +433,8 @@ Slice ports. Every slice port is registered on both sides of the boundary. The s
      - 376 ps
      - 0 ps
    * - ``clk_ring``
-     - 4,624 ps
-     - 376 ps
+     - 3,000 ps
+     - 2,000 ps
      - 0 ps
    * - shift clock
      - 5,000 ps
