@@ -103,6 +103,11 @@ export TRUNK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CLOCK_BALANCE_SCRIPT = flow/common/clock_balance.tcl
 export CLOCK_BALANCE = clk_fab:pin:u_clock_gen.u_fab_mux.u_mux/Y clk_link:pin:u_clock_gen.u_link_mux.u_mux/Y
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
+# each forwarded clock leaves from its tree at its port registers' arrival, the nets within
+# 60 um of its port buffer tried first
+export FORWARD_CLOCK_SCRIPT = flow/top/forward_clock.tcl
+export FORWARD_CLOCKS = clk_fab_out:clk_fab:axi_* clk_link_out:clk_link:tl_*
+export FORWARD_CLOCK_RADIUS = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = flow/top/post_cts.tcl

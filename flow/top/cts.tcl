@@ -135,7 +135,8 @@ if {$domain eq "core"} {
       }
       set cell [[[$iterm getInst] getMaster] getName]
       if {[string match {BUF*} $cell]} {
-        # the forwarded clock's port buffer stays on the root
+        # the forwarded clock's port buffer stays on the root until flow/top/forward_clock.tcl
+        # moves it onto the tree
         continue
       }
       # an SRAM gets a trunk of its own, delayed with the others to the latest group's

@@ -7,6 +7,9 @@ estimate_parasitics -placement
 source $::env(CLOCK_BALANCE_SCRIPT)
 clock_balance::run
 
+# forwarded clocks from their trees (flow/top/forward_clock.tcl)
+source $::env(FORWARD_CLOCK_SCRIPT)
+
 # Hold chains: the clock generator's counter runs on the clk_core pin's own edge, ahead of every
 # tree, and the phase registers that it feeds (TOP_HOLD_CHAIN_PINS, their D pins) sit on the
 # trees, so their hold misses by about the trees' insertion delay (-1,057.5 ps on top_route2,
