@@ -17,6 +17,8 @@ set_clock_uncertainty -setup 56.5 [get_clocks clk_fab]
 set_clock_uncertainty -setup 113.0 [get_clocks clk_link]
 
 # forwarded clocks
+# each leaves its port from its clock's tree at the port registers' arrival
+# (flow/top/forward_clock.tcl), and the neighbor's data count from that port
 create_generated_clock -name clk_fab_out -source [get_pins $fab_root] -combinational [get_ports clk_fab_out]
 create_generated_clock -name clk_link_out -source [get_pins $link_root] -combinational [get_ports clk_link_out]
 set_clock_uncertainty -setup 56.5 [get_clocks clk_fab_out]
@@ -87,23 +89,21 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# transport streams
-set link_clock [at_mean_arrival clk_link]
+# transport streams, at the pins against clk_link_out
 set tl_inputs [get_ports {tl_rx_valid tl_rx_data* tl_rx_first tl_rx_last tl_rx_bytes* tl_tx_ready}]
 set tl_outputs [get_ports {tl_rx_ready tl_tx_valid tl_tx_data* tl_tx_first tl_tx_last tl_tx_bytes*}]
-set_input_delay {*}$link_clock -max 1500 $tl_inputs
-set_input_delay {*}$link_clock -min 0 $tl_inputs
-set_output_delay {*}$link_clock -max 1500 $tl_outputs
-set_output_delay {*}$link_clock -min 0 $tl_outputs
+set_input_delay -clock clk_link_out -max 1500 $tl_inputs
+set_input_delay -clock clk_link_out -min 0 $tl_inputs
+set_output_delay -clock clk_link_out -max 1500 $tl_outputs
+set_output_delay -clock clk_link_out -min 0 $tl_outputs
 
-# AXI master
-set fab_clock [at_mean_arrival clk_fab]
+# AXI master, at the pins against clk_fab_out
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$fab_clock -max 850 $axi_inputs
-set_input_delay {*}$fab_clock -min 0 $axi_inputs
-set_output_delay {*}$fab_clock -max 850 $axi_outputs
-set_output_delay {*}$fab_clock -min 0 $axi_outputs
+set_input_delay -clock clk_fab_out -max 850 $axi_inputs
+set_input_delay -clock clk_fab_out -min 0 $axi_inputs
+set_output_delay -clock clk_fab_out -max 850 $axi_outputs
+set_output_delay -clock clk_fab_out -min 0 $axi_outputs
 
 # register ring
 set ring_clock [at_mean_arrival clk_ring]

@@ -208,7 +208,7 @@ Clocks and modes
      - pins ``clk_core`` and ``clk_ring``
      - every scan flip-flop
 
-Clock generator. A 2-bit counter on ``clk_core`` divides the core clock, and ``clk_fab`` and ``clk_link`` are its register outputs, so both rise at rising edges of ``clk_core``. The counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. Each of the three roots leaves the generator through the same clock mux cell, and the core root also passes a buffer chain matched to the counter register's clock-to-output, so the three roots start within about 20 ps of each other. In ``shift`` the muxes select ``clk_core`` for all three roots. The generator registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock. ``clk_fab_out`` and ``clk_link_out`` are driven from the divided roots, beside the ports that are timed to them.
+Clock generator. A 2-bit counter on ``clk_core`` divides the core clock, and ``clk_fab`` and ``clk_link`` are its register outputs, so both rise at rising edges of ``clk_core``. The counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. Each of the three roots leaves the generator through the same clock mux cell, and the core root also passes a buffer chain matched to the counter register's clock-to-output, so the three roots start within about 20 ps of each other. In ``shift`` the muxes select ``clk_core`` for all three roots. The generator registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock. ``clk_fab_out`` and ``clk_link_out`` are driven from the trees of ``clk_fab`` and ``clk_link`` beside their ports (Timing budgets).
 
 Crossings. Every crossing is between ``clk_core`` and one divided clock, and none is between ``clk_fab`` and ``clk_link``. Each is a register-to-register path timed in one core period. A core-domain sender changes only at core edges that are not edges of the divided clock, so the receiver sees stable data at its own edge, and the hold check at the shared edge is met by keeping the trees within 30 ps of each other at crossing registers. A hold multicycle on such a path needs a written reason and an assertion in the RTL that the sender never changes at a divided-clock edge. The ring crossings are asynchronous and use the synchronizer wrapper with a four-phase handshake.
 
@@ -382,7 +382,7 @@ Limits in flight. Each limit below covers a neighbor latency at full rate. The l
 Timing budgets
 --------------
 
-Top ports. The budgets of the locked limits count from the mean clock arrival at the port registers. The ``tl_`` ports are timed to ``clk_link_out`` and the ``axi_`` ports to ``clk_fab_out`` at their ports.
+Top ports. The ``tl_`` ports are timed to ``clk_link_out`` and the ``axi_`` ports to ``clk_fab_out`` in both modes, and their budgets count from the edge of that clock at its own port, as the neighbor receives it. Each forwarded clock is driven from its clock's tree near its port, delayed until it leaves when the clock reaches the port registers on average, so the time left inside is as the table gives it. The budgets of the other ports count from the mean clock arrival at their port registers.
 
 .. list-table::
    :header-rows: 1

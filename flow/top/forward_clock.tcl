@@ -91,7 +91,7 @@ foreach entry $::env(FORWARD_CLOCKS) {
   estimate_parasitics -placement
   set target [forward::mean $clock_pins]
 
-  # tree nets below the clock's root through buffers and inverters, with the clock upright
+  # clock nets below the clock's root through buffers and inverters, with the clock upright
   set root [[sta::sta_to_db_pin [lindex [get_property [get_clocks $clock] sources] 0]] getNet]
   set candidates {}
   set nets [list [list $root 0]]
@@ -100,7 +100,7 @@ foreach entry $::env(FORWARD_CLOCKS) {
     lassign $item net inverted
     set driver [forward::driver $net]
     set arrival [forward::arrival [forward::pin $driver]]
-    if {!$inverted && $arrival ne ""} {
+    if {!$inverted && $arrival ne "" && ($net eq $root || [$net getSigType] eq "CLOCK")} {
       lappend candidates [list $net $arrival [forward::distance $driver $port_driver]]
     }
     foreach iterm [$net getITerms] {
