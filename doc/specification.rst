@@ -214,7 +214,7 @@ Crossings. Every crossing is between ``clk_core`` and one divided clock, and non
 
 Clock gates. Each slice gates its ``clk_core`` and ``clk_fab`` at its root with one clock-gate cell each, enabled by ``wake``. The top registers ``wake`` as the OR of the slice's ``tags_open``, ``busy`` and ``ring_wake`` and of the top's core reset, so the slice's clocks run while it is in reset and while any work is in flight. ``busy`` covers the slice's queues, partial lines, writes, reads, refills and RTTs whose frames have not been sent, and the top also takes ``DRAIN.IDLE`` from it. ``ring_wake`` covers ring accesses, and ``tags_open`` covers open and closing tags. The ring node's core side and the ``ring_wake`` register run on the ungated ``clk_core``, so a ring access can wake a sleeping slice. Finer gates come from synthesis, which gates register groups that share an enable and includes each group's synchronous reset in its enable. The root gates must sit after the dividers for the idle power target, which is why the trees are built to matching latency.
 
-Scan shift. In ``shift`` the tester drives the 100 MHz shift clock on ``clk_core`` and ``clk_ring``. ``test_mode`` bypasses the dividers, holds the root clock gates on and holds the internal resets inactive. The fine-grained gates that synthesis adds take ``scan_en`` as their test enable, so they pass every shift edge and follow their enables in capture. The block has 104 chains, sized so that none is longer than about 2,000 flip-flops: a slice has about 19,600 flip-flops and the top's own logic about 9,200. Chains 12\ *s* to 12\ *s* + 11 are slice *s*'s chains 0 to 11, and chains 96 to 103 are the top's own. In a slice, chains 0 to 10 are on the ``clk_core`` family and chain 11 is on ``clk_ring``; at the top, chains 96 to 102 are on the ``clk_core`` family and chain 103 is on ``clk_ring``, because the two shift clocks arrive from different pins with unknown skew. A chain takes the flip-flops of one leaf clock net (the output of a clock gate, or an ungated root) together and passes to the next leaf net through a lockup latch, a latch that is transparent while the launching net's clock is low. Shift paths between subtrees, which the tree builder balances only to within about 90 ps, then need no hold buffers. A slice has 226 lockup latches. The first stage of each synchronizer stays out of the chains.
+Scan shift. In ``shift`` the tester drives the 100 MHz shift clock on ``clk_core`` and ``clk_ring``. ``test_mode`` bypasses the dividers, holds the root clock gates on and holds the internal resets inactive. The fine-grained gates that synthesis adds take ``scan_en`` as their test enable, so they pass every shift edge and follow their enables in capture. The block has 104 chains, sized so that none is longer than about 2,000 flip-flops: a slice has about 19,600 flip-flops and the top's own logic about 9,200. Chains 12\ *s* to 12\ *s* + 11 are slice *s*'s chains 0 to 11, and chains 96 to 103 are the top's own. In a slice, chains 0 to 10 are on the ``clk_core`` family and chain 11 is on ``clk_ring``; at the top, chains 96 to 102 are on the ``clk_core`` family and chain 103 is on ``clk_ring``, because the two shift clocks arrive from different pins with unknown skew. For the same reason the test patterns mask every capture from one family into the other (the ring nodes' crossings), and timing bounds those paths to one shift period without a hold check. A chain takes the flip-flops of one leaf clock net (the output of a clock gate, or an ungated root) together and passes to the next leaf net through a lockup latch, a latch that is transparent while the launching net's clock is low. Shift paths between subtrees, which the tree builder balances only to within about 90 ps, then need no hold buffers. A slice has 226 lockup latches. The first stage of each synchronizer stays out of the chains.
 
 Resets
 ------
