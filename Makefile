@@ -92,13 +92,24 @@ image-slice:
 	QT_QPA_PLATFORM=offscreen SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=runs/slice_place.png \
 	  openroad -no_init -exit flow/slice/image.tcl
 
-# the top's flow, which takes the slice's abstract
+# the top's flow, which takes the slice's abstract, and the top's own LEF and timing views, written
+# as the slice's are; the typical view reads the slice's typical view, which the top's
+# configuration does not list
+TOP_ABSTRACT_STEM = $(TOP_RESULTS)/6_abstract
+
 top: abstract-slice
 	$(MAKE) --no-print-directory cts-top
 	$(TOP_FLOW) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	$(TOP_FLOW) $(ROUTE_STEPS)
 	$(MAKE) --no-print-directory eco-top
 	$(TOP_FLOW) $(FINISH_STEPS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT_STEM).odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ABSTRACT_STEM).spef
+	grep -v 'set_driving_cell.*get_ports {clk_\(core\|ring\)}' $(TOP_RESULTS)/6_final.sdc > $(TOP_ABSTRACT_STEM).sdc
+	$(TOP_FLOW) ABSTRACT_SOURCE=6_abstract CORNERS=slow do-generate_abstract
+	$(TOP_FLOW) ABSTRACT_SOURCE=6_abstract CORNERS=fast do-generate_abstract
+	$(TOP_FLOW) ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=TC \
+	  'ADDITIONAL_LIBS=$$(SRAM_LIB) $$(SLICE_VIEWS)/rab_slice_typ.lib' do-generate_abstract
 
 signoff: top
 	signoff run signoff/rab_slice.toml

@@ -74,7 +74,7 @@ The tools are those installed on the machine: `signoff` (the project's sign-off 
 | `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` of `rab_top` and `lock,design,bench,coverage` of `rab_slice`, the four-state reset check, the slice through global placement with scan and `tests/check_floorplan.tcl`, the SLVT share, scan flush and scan enable structure of that placement, and `signoff run --early` of both levels |
 | `make place-slice`, `make place-top`, `make cts-top` | synthesis, floorplan, scan and placement of each level, with the slice's views for the top; the top's clock trees |
 | `make model` | both Murphi models (outside CI) |
-| `make signoff` | every level to GDS, the full `signoff run` of both levels and `make own-checks`, which include flat timing, the clock trees across the hierarchy and idle power; on a machine of 47 GB the top's whole run does not reach its end (top_full_s6 and top_full_s8 were stopped for memory; see Status) |
+| `make signoff` | every level to GDS with its LEF and Liberty views, the full `signoff run` of both levels and `make own-checks`, which include flat timing, the clock trees across the hierarchy and idle power; on a machine of 47 GB the top's whole run does not reach its end (top_full_s6 and top_full_s8 were stopped for memory; see Status) |
 
 `build/` holds every result and is not committed; one command rebuilds it from the checkout.
 
