@@ -208,13 +208,13 @@ Clocks and modes
      - pins ``clk_core`` and ``clk_ring``
      - every scan flip-flop
 
-Clock generator. A 2-bit counter on ``clk_core`` divides the core clock, and ``clk_fab`` and ``clk_link`` are its register outputs, so both rise at rising edges of ``clk_core``. The counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. Each of the three roots leaves the generator through the same clock mux cell, and the core root also passes a buffer chain matched to the counter register's clock-to-output, so the three roots start within about 20 ps of each other. In ``shift`` the muxes select ``clk_core`` for all three roots. The generator registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock. ``clk_fab_out`` and ``clk_link_out`` are driven from the divided roots, beside the ports that are timed to them.
+Clock generator. A 2-bit counter on ``clk_core`` divides the core clock, and ``clk_fab`` and ``clk_link`` are its register outputs, so both rise at rising edges of ``clk_core``. The counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. Each of the three roots leaves the generator through the same clock mux cell, and the core root also passes a buffer chain matched to the counter register's clock-to-output, so the three roots start within about 20 ps of each other. In ``shift`` the muxes select ``clk_core`` for all three roots. The generator registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock. ``clk_fab_out`` and ``clk_link_out`` are driven from the trees of ``clk_fab`` and ``clk_link`` beside their ports (Timing budgets).
 
 Crossings. Every crossing is between ``clk_core`` and one divided clock, and none is between ``clk_fab`` and ``clk_link``. Each is a register-to-register path timed in one core period. A core-domain sender changes only at core edges that are not edges of the divided clock, so the receiver sees stable data at its own edge, and the hold check at the shared edge is met by keeping the trees within 30 ps of each other at crossing registers. A hold multicycle on such a path needs a written reason and an assertion in the RTL that the sender never changes at a divided-clock edge. The ring crossings are asynchronous and use the synchronizer wrapper with a four-phase handshake.
 
 Clock gates. Each slice gates its ``clk_core`` and ``clk_fab`` at its root with one clock-gate cell each, enabled by ``wake``. The top registers ``wake`` as the OR of the slice's ``tags_open``, ``busy`` and ``ring_wake`` and of the top's core reset, so the slice's clocks run while it is in reset and while any work is in flight. ``busy`` covers the slice's queues, partial lines, writes, reads, refills and RTTs whose frames have not been sent, and the top also takes ``DRAIN.IDLE`` from it. ``ring_wake`` covers ring accesses, and ``tags_open`` covers open and closing tags. The ring node's core side and the ``ring_wake`` register run on the ungated ``clk_core``, so a ring access can wake a sleeping slice. Finer gates come from synthesis, which gates register groups that share an enable and includes each group's synchronous reset in its enable. The root gates must sit after the dividers for the idle power target, which is why the trees are built to matching latency.
 
-Scan shift. In ``shift`` the tester drives the 100 MHz shift clock on ``clk_core`` and ``clk_ring``. ``test_mode`` bypasses the dividers, holds the root clock gates on and holds the internal resets inactive. The fine-grained gates that synthesis adds take ``scan_en`` as their test enable, so they pass every shift edge and follow their enables in capture. The block has 104 chains, sized so that none is longer than about 2,000 flip-flops: a slice has about 19,600 flip-flops and the top's own logic about 9,200. Chains 12\ *s* to 12\ *s* + 11 are slice *s*'s chains 0 to 11, and chains 96 to 103 are the top's own. In a slice, chains 0 to 10 are on the ``clk_core`` family and chain 11 is on ``clk_ring``; at the top, chains 96 to 102 are on the ``clk_core`` family and chain 103 is on ``clk_ring``, because the two shift clocks arrive from different pins with unknown skew. A chain takes the flip-flops of one leaf clock net (the output of a clock gate, or an ungated root) together and passes to the next leaf net through a lockup latch, a latch that is transparent while the launching net's clock is low. Shift paths between subtrees, which the tree builder balances only to within about 90 ps, then need no hold buffers. A slice has 226 lockup latches. The first stage of each synchronizer stays out of the chains.
+Scan shift. In ``shift`` the tester drives the 100 MHz shift clock on ``clk_core`` and ``clk_ring``. ``test_mode`` bypasses the dividers, holds the root clock gates on and holds the internal resets inactive. The fine-grained gates that synthesis adds take ``scan_en`` as their test enable, so they pass every shift edge and follow their enables in capture. The block has 104 chains, sized so that none is longer than about 2,000 flip-flops: a slice has about 19,600 flip-flops and the top's own logic about 9,200. Chains 12\ *s* to 12\ *s* + 11 are slice *s*'s chains 0 to 11, and chains 96 to 103 are the top's own. In a slice, chains 0 to 10 are on the ``clk_core`` family and chain 11 is on ``clk_ring``; at the top, chains 96 to 102 are on the ``clk_core`` family and chain 103 is on ``clk_ring``, because the two shift clocks arrive from different pins with unknown skew. For the same reason the test patterns mask every capture from one family into the other (the ring nodes' crossings), and timing bounds those paths to one shift period without a hold check. A chain takes the flip-flops of one leaf clock net (the output of a clock gate, or an ungated root) together and passes to the next leaf net through a lockup latch, a latch that is transparent while the launching net's clock is low. Shift paths between subtrees, which the tree builder balances only to within about 90 ps, then need no hold buffers. A slice has 226 lockup latches. The first stage of each synchronizer stays out of the chains.
 
 Resets
 ------
@@ -382,7 +382,7 @@ Limits in flight. Each limit below covers a neighbor latency at full rate. The l
 Timing budgets
 --------------
 
-Top ports. The budgets of the locked limits count from the mean clock arrival at the port registers. The ``tl_`` ports are timed to ``clk_link_out`` and the ``axi_`` ports to ``clk_fab_out`` at their ports.
+Top ports. The ``tl_`` ports are timed to ``clk_link_out`` and the ``axi_`` ports to ``clk_fab_out`` in both modes, and their budgets count from the edge of that clock at its own port, as the neighbor receives it. Each forwarded clock is driven from its clock's tree near its port, delayed until it leaves when the clock reaches the port registers on average, so the time left inside is as the table gives it. The budgets of the other ports count from the mean clock arrival at their port registers.
 
 .. list-table::
    :header-rows: 1
