@@ -89,21 +89,36 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# transport streams, at the pins against clk_link_out
+# forwarded clocks as the port delays' reference
+# Sign-off and flat timing load one corner a session and time the ports at the pins against
+# the forwarded clocks. The flow's sessions load the slow and fast corners together, where
+# OpenSTA gives a generated clock the fast corner's latency against slow data (on the top's
+# trees clk_fab_out at 502 ps in place of 1,011 ps, and the axi_ inputs' hold 435 ps worse than
+# with one corner), so the flow counts the port delays from the port registers' mean arrival,
+# where flow/top/forward_clock.tcl places the forwarded clocks' edges.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set link_clock {-clock clk_link_out}
+  set fab_clock {-clock clk_fab_out}
+} else {
+  set link_clock [at_mean_arrival clk_link]
+  set fab_clock [at_mean_arrival clk_fab]
+}
+
+# transport streams, against clk_link_out
 set tl_inputs [get_ports {tl_rx_valid tl_rx_data* tl_rx_first tl_rx_last tl_rx_bytes* tl_tx_ready}]
 set tl_outputs [get_ports {tl_rx_ready tl_tx_valid tl_tx_data* tl_tx_first tl_tx_last tl_tx_bytes*}]
-set_input_delay -clock clk_link_out -max 1500 $tl_inputs
-set_input_delay -clock clk_link_out -min 0 $tl_inputs
-set_output_delay -clock clk_link_out -max 1500 $tl_outputs
-set_output_delay -clock clk_link_out -min 0 $tl_outputs
+set_input_delay {*}$link_clock -max 1500 $tl_inputs
+set_input_delay {*}$link_clock -min 0 $tl_inputs
+set_output_delay {*}$link_clock -max 1500 $tl_outputs
+set_output_delay {*}$link_clock -min 0 $tl_outputs
 
-# AXI master, at the pins against clk_fab_out
+# AXI master, against clk_fab_out
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay -clock clk_fab_out -max 850 $axi_inputs
-set_input_delay -clock clk_fab_out -min 0 $axi_inputs
-set_output_delay -clock clk_fab_out -max 850 $axi_outputs
-set_output_delay -clock clk_fab_out -min 0 $axi_outputs
+set_input_delay {*}$fab_clock -max 850 $axi_inputs
+set_input_delay {*}$fab_clock -min 0 $axi_inputs
+set_output_delay {*}$fab_clock -max 850 $axi_outputs
+set_output_delay {*}$fab_clock -min 0 $axi_outputs
 
 # register ring
 set ring_clock [at_mean_arrival clk_ring]
