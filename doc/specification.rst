@@ -221,7 +221,7 @@ Resets
 
 ``rst_core_n`` resets the ``clk_core``, ``clk_fab`` and ``clk_link`` domains and ``rst_ring_n`` the ``clk_ring`` domain. Each domain has a reset synchronizer that asserts at once, without a clock, and releases at an edge of its own clock. The gates that hold the port handshake outputs at 0 act without a clock too. Every other register resets synchronously, because the kit's scan flip-flops have no asynchronous reset, so it needs edges of its clock while its reset is asserted. ``clk_core`` must run while ``rst_core_n`` is asserted, and ``clk_ring`` while ``rst_ring_n`` is.
 
-Release. The clock generator's counter is held through the core synchronizer's output, which it applies at core edges. On assertion it runs on to its next 0 and holds there, so both divided clocks finish their period and stop low, and ``clk_fab_out`` and ``clk_link_out`` stop with them. It starts again when the core synchronizer releases, two core cycles after ``rst_core_n`` rises. A core counter then holds the core domain's release for 16 cycles. The ``clk_fab`` domain releases at its second edge after the core domain, and the ``clk_link`` domain at its second edge after that, so all three are out of reset within 30 cycles. The core domain, which every crossing reaches or leaves, comes out first. No work can start before the ports open, and by then all three domains are out of reset. The ports stay closed for the time that *Samothrace-RAB interface* gives under Resets, which covers 16 edges of ``clk_fab_out`` and 8 of ``clk_link_out``. A neighbor that is reset with the block and resets synchronously on those clocks can do so in that window.
+Release. The clock generator's counter is held through the core synchronizer's output. It takes the assertion from its own two-flop sample of that output, because the output falls without a clock and, taken directly, could change both counter bits inside a core edge's setup window. It takes the release, which comes at a core edge, directly. On assertion the counter runs on through the two edges of the sample, then to its next 0, and holds there, so both divided clocks finish their period and stop low, and ``clk_fab_out`` and ``clk_link_out`` stop with them. It starts again when the core synchronizer releases, two core cycles after ``rst_core_n`` rises. A core counter then holds the core domain's release for 16 cycles. The ``clk_fab`` domain releases at its second edge after the core domain, and the ``clk_link`` domain at its second edge after that, so all three are out of reset within 30 cycles. The core domain, which every crossing reaches or leaves, comes out first. No work can start before the ports open, and by then all three domains are out of reset. The ports stay closed for the time that *Samothrace-RAB interface* gives under Resets, which covers 16 edges of ``clk_fab_out`` and 8 of ``clk_link_out``. A neighbor that is reset with the block and resets synchronously on those clocks can do so in that window.
 
 Closed ports. A gate after the output registers forces 0 onto the valid and ready outputs of the ``tl_`` and ``axi_`` ports (``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready``). Each port has its own gate register on its own clock (``clk_link`` or ``clk_fab``), because a ``clk_core`` register that changes one core cycle before a port's edge leaves no room for the port budget. A gate closes at once, through an asynchronous clear from the core synchronizer's output, when ``rst_core_n`` is asserted. It opens at the first edge of its clock after the 32 core cycles of the hold, so the first transfer comes one period of that clock later. ``ring_out_valid`` has the same gate from the ring synchronizer. The gates are needed because the output registers reset only at a clock edge, and the divided clocks do not run during the assertion. Words that arrive at ``ring_in_`` while ``rst_ring_n`` is asserted are dropped. A ring request for a node whose core side is in reset passes on unchanged and leaves as a refused request. No port therefore takes a transfer while the logic behind it is in reset.
 
@@ -237,7 +237,7 @@ Minimum lengths. The assertion of ``rst_core_n`` needs these edges, and the rele
      - none
      - asynchronous assertion
    * - clock generator counter
-     - up to 3 core edges, to reach 0 and stop the divided clocks
+     - up to 5 core edges, two to sample the reset and up to three to reach 0 and stop the divided clocks
      - the assertion
    * - ``clk_core`` registers and root clock gates
      - 2 core edges (the unit's or slice's reset stage, then the register), with ``wake`` forced on from the first
@@ -252,7 +252,7 @@ Minimum lengths. The assertion of ``rst_core_n`` needs these edges, and the rele
      - the ring side must see the core side in reset through its two-flop synchronizer
      - the core side stays in reset for at least 18 core cycles after ``rst_core_n`` rises, more than three ``clk_ring`` cycles
 
-The longest need during the assertion is the counter's three core edges, so the 8 core cycles of *Samothrace-RAB interface* are enough with five to spare. ``rst_ring_n`` needs two ``clk_ring`` edges, one for the node's reset stage and one for its registers. The ring node's core side sees the request fall through its own synchronizer and needs no ring edge, so the 4 ``clk_ring`` cycles of the interface are enough with two to spare.
+The longest need during the assertion is the counter's five core edges, so the 8 core cycles of *Samothrace-RAB interface* are enough with three to spare. ``rst_ring_n`` needs two ``clk_ring`` edges, one for the node's reset stage and one for its registers. The ring node's core side sees the request fall through its own synchronizer and needs no ring edge, so the 4 ``clk_ring`` cycles of the interface are enough with two to spare.
 
 Each reset alone. ``rst_core_n`` alone clears every tag, queue, staging word and AXI transaction in the block, while the ring keeps running. A ring access in progress at a node completes with an error response, and requests to nodes whose core side is in reset leave the ring as refused requests. The neighbors on the AXI and transport ports keep state that the block cannot clear, so ``rst_core_n`` is asserted together with their resets, or alone after ``DRAIN.IDLE`` reads 1. ``rst_ring_n`` alone loses the words on the ring and the responses not yet sent, and leaves tags and traffic as they are. An access that has reached its node's core side still takes effect, and its response is lost. The core side then waits for the request to fall before it takes another, so no request is served twice.
 
@@ -642,7 +642,7 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``drop_drain``
      - frames for closed, closing, failed, wrong-direction and out-of-range tags and other frame types, and drain in mid-traffic
    * - ``reset_core``
-     - ``rst_core_n`` alone after ``DRAIN.IDLE``, at its minimum length, with ``XFER_COUNT`` and ``STATUS`` of every tag opened before it reading 0 after it (as after every core reset), starting in each cycle of a ``clk_link`` period, with a transfer offered in the first cycle after the ports open, and a ring read that meets the reset at its node
+     - ``rst_core_n`` alone after ``DRAIN.IDLE``, at its minimum length, with ``XFER_COUNT`` and ``STATUS`` of every tag opened before it reading 0 after it (as after every core reset), starting in each cycle of a ``clk_link`` period with the last rising edges of ``clk_fab_out`` and ``clk_link_out`` before the stop checked against the assertion, with a transfer offered in the first cycle after the ports open, and a ring read that meets the reset at its node
    * - ``reset_ring``
      - ``rst_ring_n`` alone in mid-access at its minimum length, with a ring access right after
    * - ``reset_both``

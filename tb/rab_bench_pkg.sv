@@ -94,6 +94,7 @@ package rab_bench_pkg;
   bit neighbor_reset_level = 1;
   int neighbor_resets = 0;
   realtime last_link_edge_time = 0;
+  realtime last_fab_edge_time = 0;
   bit source_in_frame = 0;
   int source_stall_count = 0;
   bit idle_watch = 0;

@@ -252,6 +252,7 @@ module rab_tb;
   endfunction
 
   always @(posedge clk_fab_out) begin
+    last_fab_edge_time = $realtime;
     if (!core_in_reset && !clock_checks_off) begin
       if (!on_core_edge($realtime))
         fail("clk_fab_out rises off a clk_core rising edge");
@@ -277,9 +278,9 @@ module rab_tb;
   end
 
   always @(negedge clk_core) begin
-    if (!test_mode_level && !rst_core_n && $realtime - core_assert_time > 3 * period_ns &&
+    if (!test_mode_level && !rst_core_n && $realtime - core_assert_time > 5 * period_ns &&
         (clk_fab_out !== 1'b0 || clk_link_out !== 1'b0))
-      fail("clk_fab_out or clk_link_out still runs three clk_core cycles into rst_core_n");
+      fail("clk_fab_out or clk_link_out still runs five clk_core cycles into rst_core_n");
     if (!test_mode_level && !core_in_reset && !clock_checks_off && $realtime - core_release_time > 3 * period_ns &&
         $realtime - core_release_time < 4 * period_ns && (fab_edges == 0 || link_edges == 0))
       fail("clk_fab_out or clk_link_out has not started three clk_core cycles after rst_core_n rose");

@@ -2285,11 +2285,31 @@ package rab_test_pkg;
       #(next_edge - $realtime + phase * period_ns + 0.35 * period_ns);
     endtask
 
+    // the divided clocks run on through the second clk_core edge after rst_core_n falls, then finish the
+    // clk_link period under way and stop low
+    task check_clock_stop(realtime link_edge);
+      realtime second;
+      realtime period_end;
+      realtime fab_due;
+      realtime link_due;
+      second = core_edge_phase + ($floor((core_assert_time - core_edge_phase) / period_ns) + 2) * period_ns;
+      period_end = link_edge + 3 * period_ns;
+      while (period_end < second - 0.01)
+        period_end += 4 * period_ns;
+      link_due = period_end - 3 * period_ns;
+      fab_due = period_end - period_ns;
+      if (last_link_edge_time < link_due - 0.01 || last_link_edge_time > link_due + 0.01 ||
+          last_fab_edge_time < fab_due - 0.01 || last_fab_edge_time > fab_due + 0.01)
+        fail($sformatf("rst_core_n asserted at %0.3f ns: clk_link_out and clk_fab_out last rose at %0.3f and %0.3f ns, expected %0.3f and %0.3f ns",
+                       core_assert_time, last_link_edge_time, last_fab_edge_time, link_due, fab_due));
+    endtask
+
     // rst_core_n alone after DRAIN.IDLE, with the ring busy
     task test_reset_core();
       int list [$];
       ring_access a;
       bit [31:0] value;
+      realtime link_edge;
       start_background();
       for (int phase = 0; phase < 4; phase++) begin
         random_traffic(list);
@@ -2317,7 +2337,9 @@ package rab_test_pkg;
         source_queue.delete();
         frames_pushed = source_frames_taken;
         reset_phase(phase);
+        link_edge = last_link_edge_time;
         pulse_resets(1, 0, 0);
+        check_clock_stop(link_edge);
         unexpected_b_ids.push_back({3'(random_range(0, 7)), 3'(random_range(0, 7))});
         send(data_in_frame(random_range(0, tag_count() - 1), 0, random_range(1, 100)));
         source_hold = 0;

@@ -14,26 +14,29 @@ module rab_clock_gen (
 );
 
     // reset age
-    // the counter takes the synchronized reset at core edges, and the age tells when it
-    // must have run on to 0, which also gives it a known value in four-state simulation
-    reg [2:0] reset_age;
+    // The counter stops on its own second sample of core_sync_n, which falls without a
+    // clock. core_sync_n rises at a core edge, so it still starts the counter at once.
+    reg [4:0] reset_age;
 
     always @(posedge clk_core) begin
-        reset_age <= {reset_age[1:0], core_sync_n};
+        reset_age <= {reset_age[3:0], core_sync_n};
     end
+
+    wire stopping = !core_sync_n && !reset_age[1];
+    wire settled = !core_sync_n && reset_age == 5'd0;
 
     // divider
     // counting down makes every rising edge of clk_link one of clk_fab as well, and on
-    // reset the counter runs on to 0 so that both clocks finish their period low
-    reg [1:0] count;
+    // reset the counter runs on to 0 so that both clocks finish their period low; the
+    // clear after five edges only gives it a known value in four-state simulation
+    reg  [1:0] count;
+    wire [1:0] count_next = stopping && count == 2'd0 ? 2'd0 : count - 2'd1;
 
     always @(posedge clk_core) begin
-        if (!core_sync_n && !reset_age[2]) begin
-            count <= 2'd0;
-        end else if (!core_sync_n && count == 2'd0) begin
+        if (settled) begin
             count <= 2'd0;
         end else begin
-            count <= count - 2'd1;
+            count <= count_next;
         end
     end
 
@@ -84,8 +87,6 @@ module rab_clock_gen (
     reg       link_phase_reg;
     reg       link_start_reg;
     reg [7:0] slice_fab_phase_reg;
-
-    wire [1:0] count_next = !core_sync_n && count == 2'd0 ? 2'd0 : count - 2'd1;
 
     always @(posedge clk_core_root) begin
         fab_phase_reg <= !count_next[0];
