@@ -375,6 +375,9 @@ Limits in flight. Each limit below covers a neighbor latency at full rate. The l
    * - 8 data-out slots and 16 KB data-out staging
      - RTTs from reservation until their last beat leaves
      - With RTTs of *F* bytes, *K* = min(8, 512 / (*F* / 32)) RTTs fit at once, and the reads of each start (*K* - 1) frame times before its frame is due, a frame time being 4(*F* / 32 + 1) core cycles. The NoC's read latency (AR to first R beat) may be that lead less about 60 core cycles inside the block: 968 core cycles (911 ns) for 8 KB, 1,488 for 4 KB, 1,760 for 2 KB, 416 for 512 bytes, 192 for 256 bytes and 24 for 64 bytes. RTTs of 32 bytes leave nothing for the NoC, so the transmit direction then falls below full rate.
+   * - 128 read descriptors, shared by the slices
+     - reads from their take by the AXI master until their last R beat
+     - 128 reads of 64 bytes hold 8 KB, which the transmit stream uses up in 1,024 core cycles at full rate. That covers the 968 core cycles of read latency for 8 KB RTTs and the block's own AR and R stages, and holds when one slice carries every RTT. Reads shorter than 64 bytes, at segment edges, cover less.
    * - one refill outstanding a tag
      - the refill of a tag's next window
      - The refill (AR to its fourth R beat) must land before the tag leaves the window's last entry, which takes *E* / 8 core cycles at full rate: 8,192 core cycles for 64 KB entries and 512 for 4 KB entries.

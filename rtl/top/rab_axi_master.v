@@ -34,7 +34,7 @@ module rab_axi_master (
     input  [2:0]      refill_slice,
 
     // read descriptors for the data-out assembler
-    input  [7:0]      read_room,
+    input             read_room,
     output            read_take,
     output [2:0]      read_slice,
     output [2:0]      read_slot,
@@ -269,8 +269,8 @@ module rab_axi_master (
     wire [1:0]  ar_take_len = ar_from_refill ? 2'd3 : ar_len[2*ar_take_source[2:0] +: 2];
     wire [1:0]  ar_credit_next = ar_credit - {1'b0, ar_to_port} + {1'b0, ar_queue_pop};
 
-    // a slice source needs room in its read descriptor queue as well as a queue credit
-    wire [8:0]  ar_allowed = {1'b1, read_room} & (ar_request & ~ar_fire);
+    // a slice source needs a free read descriptor as well as a queue credit
+    wire [8:0]  ar_allowed = {1'b1, {8{read_room}}} & (ar_request & ~ar_fire);
     reg  [3:0]  ar_pick;
     reg         ar_pick_valid;
     reg  [4:0]  ar_index;

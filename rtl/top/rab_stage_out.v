@@ -1,6 +1,5 @@
 module rab_stage_out #(
-    parameter READ_DEPTH = 8,
-    parameter READ_POOL = 12
+    parameter READ_POOL = 128
 ) (
     input          clk_core,
     input          clk_fab,
@@ -17,7 +16,7 @@ module rab_stage_out #(
     input  [4:0]   read_dwords,
     input          read_end,
     input          read_abort,
-    output [7:0]   read_room,
+    output         read_room,
 
     // read data for slice reads
     input          r_valid,
@@ -42,46 +41,67 @@ module rab_stage_out #(
     output         idle
 );
 
-    localparam COUNT_WIDTH = $clog2(READ_DEPTH + 1);
     localparam POOL_BITS = $clog2(READ_POOL);
-    localparam FREE_BITS = $clog2(READ_POOL + 1);
+    localparam COUNT_WIDTH = $clog2(READ_POOL + 1);
+    localparam GROUPS = (READ_POOL + 7) / 8;
+    localparam GROUP_BITS = GROUPS > 1 ? $clog2(GROUPS) : 1;
+    localparam [COUNT_WIDTH-1:0] ONE = 1;
 
     genvar g;
     integer i;
 
     // read descriptors
-    // one pool holds the descriptors of every read in flight (slot, first frame dword,
-    // first host lane, dwords, end), and a queue for each slice keeps its pool indices in
-    // issue order, since reads of one slice return in order
+    // One pool holds the descriptors of every read in flight (slot, first frame dword,
+    // first host lane, dwords, end). Each slice threads its descriptors into a list in issue
+    // order through a link for each pool entry, since reads of one slice return in order.
     reg  [21:0]            pool [0:READ_POOL-1];
+    reg  [POOL_BITS-1:0]   link [0:READ_POOL-1];
     reg  [READ_POOL-1:0]   pool_free;
-    reg  [FREE_BITS-1:0]   free_count;
-    wire [POOL_BITS-1:0]   order_head [0:7];
-    wire [7:0]             order_empty;
-    wire [COUNT_WIDTH-1:0] order_count [0:7];
-    wire [7:0]             order_push;
-    wire [7:0]             order_pop;
+    reg  [COUNT_WIDTH-1:0] free_count;
+    reg  [POOL_BITS-1:0]   list_head [0:7];
+    reg  [POOL_BITS-1:0]   list_tail [0:7];
+    reg  [COUNT_WIDTH-1:0] list_count [0:7];
+    reg  [7:0]             list_empty;
+    wire [7:0]             list_pop;
     wire                   pool_take = read_take && !read_abort;
     wire                   pool_release;
     wire [POOL_BITS-1:0]   release_index;
-    reg  [POOL_BITS-1:0]   take_index;
+
+    // lowest free entry, first within groups of eight and then across the groups
+    wire [8*GROUPS-1:0]    free_padded = {{(8*GROUPS-READ_POOL){1'b0}}, pool_free};
+    reg  [GROUPS-1:0]      group_free;
+    reg  [2:0]             group_first [0:GROUPS-1];
+    reg  [GROUP_BITS-1:0]  first_group;
+    integer                j;
 
     always @(*) begin
-        take_index = {POOL_BITS{1'b0}};
-        for (i = READ_POOL - 1; i >= 0; i = i - 1) begin
-            if (pool_free[i]) begin
-                take_index = i[POOL_BITS-1:0];
+        for (i = 0; i < GROUPS; i = i + 1) begin
+            group_free[i] = |free_padded[8*i +: 8];
+            group_first[i] = 3'd0;
+            for (j = 7; j >= 0; j = j - 1) begin
+                if (free_padded[8*i + j]) begin
+                    group_first[i] = j[2:0];
+                end
+            end
+        end
+        first_group = {GROUP_BITS{1'b0}};
+        for (i = GROUPS - 1; i >= 0; i = i - 1) begin
+            if (group_free[i]) begin
+                first_group = i[GROUP_BITS-1:0];
             end
         end
     end
 
-    wire [FREE_BITS-1:0] free_next = free_count - {{(FREE_BITS-1){1'b0}}, pool_take}
-                                               + {{(FREE_BITS-1){1'b0}}, pool_release};
+    wire [POOL_BITS+2:0] take_wide = {first_group, group_first[first_group]};
+    wire [POOL_BITS-1:0] take_index = take_wide[POOL_BITS-1:0];
+
+    wire [COUNT_WIDTH-1:0] free_next = free_count - {{(COUNT_WIDTH-1){1'b0}}, pool_take}
+                                                 + {{(COUNT_WIDTH-1){1'b0}}, pool_release};
 
     always @(posedge clk_fab) begin
         if (!fab_rst_n) begin
             pool_free <= {READ_POOL{1'b1}};
-            free_count <= READ_POOL[FREE_BITS-1:0];
+            free_count <= READ_POOL[COUNT_WIDTH-1:0];
         end else begin
             for (i = 0; i < READ_POOL; i = i + 1) begin
                 if (pool_take && take_index == i[POOL_BITS-1:0]) begin
@@ -94,47 +114,56 @@ module rab_stage_out #(
         end
     end
 
+    // the taken entry is linked behind the slice's tail unless the list is empty by then
+    wire                 take_pop = list_pop[read_slice];
+    wire                 take_alone = list_count[read_slice] == {{(COUNT_WIDTH-1){1'b0}}, take_pop};
+
     always @(posedge clk_fab) begin
         if (pool_take) begin
             pool[take_index] <= {read_slot, read_offset, read_lane, read_dwords, read_end};
         end
+        if (pool_take && !take_alone) begin
+            link[list_tail[read_slice]] <= take_index;
+        end
     end
 
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : order
-            assign order_push[g] = pool_take && read_slice == g;
+    integer s;
 
-            rab_fifo #(
-                .WIDTH       (POOL_BITS),
-                .DEPTH       (READ_DEPTH),
-                .COUNT_WIDTH (COUNT_WIDTH)
-            ) u_fifo (
-                .clk       (clk_fab),
-                .rst_n     (fab_rst_n),
-                .push      (order_push[g]),
-                .push_data (take_index),
-                .pop       (order_pop[g]),
-                .head      (order_head[g]),
-                .empty     (order_empty[g]),
-                .full      (),
-                .count     (order_count[g])
-            );
-
-            assign read_room[g] = order_count[g] + {{(COUNT_WIDTH-1){1'b0}}, order_push[g]}
-                                  - {{(COUNT_WIDTH-1){1'b0}}, order_pop[g]} < READ_DEPTH
-                               && free_next != {FREE_BITS{1'b0}};
+    always @(posedge clk_fab) begin
+        for (s = 0; s < 8; s = s + 1) begin
+            if (!fab_rst_n) begin
+                list_count[s] <= {COUNT_WIDTH{1'b0}};
+                list_empty[s] <= 1'b1;
+            end else begin
+                if (pool_take && read_slice == s[2:0]) begin
+                    list_tail[s] <= take_index;
+                    if (take_alone) begin
+                        list_head[s] <= take_index;
+                    end else if (list_pop[s]) begin
+                        list_head[s] <= link[list_head[s]];
+                    end
+                    list_count[s] <= list_count[s] + ONE - {{(COUNT_WIDTH-1){1'b0}}, list_pop[s]};
+                    list_empty[s] <= 1'b0;
+                end else if (list_pop[s]) begin
+                    list_head[s] <= link[list_head[s]];
+                    list_count[s] <= list_count[s] - ONE;
+                    list_empty[s] <= list_count[s] == ONE;
+                end
+            end
         end
-    endgenerate
+    end
+
+    assign read_room = free_next != {COUNT_WIDTH{1'b0}};
 
     // current beat
-    wire [POOL_BITS-1:0] head_index = order_head[r_slice];
+    wire [POOL_BITS-1:0] head_index = list_head[r_slice];
     wire [21:0]  head = pool[head_index];
     wire [2:0]   head_slot = head[21:19];
     wire [10:0]  head_offset = head[18:8];
     wire [1:0]   head_lane = head[7:6];
     wire [4:0]   head_dwords = head[5:1];
     wire         head_end = head[0];
-    wire         beat_take = r_valid && !order_empty[r_slice];
+    wire         beat_take = r_valid && !list_empty[r_slice];
 
     reg  [4:0]   consumed [0:7];
     reg  [7:0]   burst_error;
@@ -149,7 +178,7 @@ module rab_stage_out #(
     reg  [11:0]  dwords [0:7];
     reg  [7:0]   failed;
     reg  [7:0]   ended;
-    reg  [3:0]   outstanding [0:7];
+    reg  [COUNT_WIDTH-1:0] outstanding [0:7];
 
     wire [4:0]   done_dwords = consumed[r_slice];
     wire [1:0]   start_lane = done_dwords == 5'd0 ? head_lane : 2'd0;
@@ -191,8 +220,6 @@ module rab_stage_out #(
         end
     endgenerate
 
-    integer s;
-
     always @(posedge clk_fab) begin
         for (s = 0; s < 8; s = s + 1) begin
             if (!fab_rst_n) begin
@@ -224,7 +251,7 @@ module rab_stage_out #(
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : pop
-            assign order_pop[g] = beat_take && burst_done && r_slice == g;
+            assign list_pop[g] = beat_take && burst_done && r_slice == g;
         end
     endgenerate
 
@@ -238,7 +265,7 @@ module rab_stage_out #(
                 dwords[s] <= 12'd0;
                 failed[s] <= 1'b0;
                 ended[s] <= 1'b0;
-                outstanding[s] <= 4'd0;
+                outstanding[s] <= {COUNT_WIDTH{1'b0}};
             end else begin
                 if (beat_take && head_slot == s[2:0]) begin
                     dwords[s] <= {1'b0, frame_dword} + {9'd0, taken};
@@ -249,8 +276,9 @@ module rab_stage_out #(
                 if (beat_take && burst_done && head_end && head_slot == s[2:0]) begin
                     ended[s] <= 1'b1;
                 end
-                outstanding[s] <= outstanding[s] + {3'd0, read_take && !read_abort && read_slot == s[2:0]}
-                                                 - {3'd0, beat_take && burst_done && head_slot == s[2:0]};
+                outstanding[s] <= outstanding[s]
+                                  + {{(COUNT_WIDTH-1){1'b0}}, pool_take && read_slot == s[2:0]}
+                                  - {{(COUNT_WIDTH-1){1'b0}}, beat_take && burst_done && head_slot == s[2:0]};
             end
         end
     end
@@ -266,7 +294,7 @@ module rab_stage_out #(
             unexpected_reg <= 1'b0;
         end else begin
             done_reg <= beat_take && burst_done ? 8'd1 << r_slice : 8'd0;
-            unexpected_reg <= r_valid && order_empty[r_slice];
+            unexpected_reg <= r_valid && list_empty[r_slice];
         end
     end
 
@@ -379,7 +407,7 @@ module rab_stage_out #(
         if (!fab_phase) begin
             for (s = 0; s < 8; s = s + 1) begin
                 progress_dwords[12*s +: 12] <= dwords[s];
-                progress_settled[s] <= ended[s] || (failed[s] && outstanding[s] == 4'd0);
+                progress_settled[s] <= ended[s] || (failed[s] && outstanding[s] == {COUNT_WIDTH{1'b0}});
             end
         end
     end
@@ -391,6 +419,6 @@ module rab_stage_out #(
     assign read_done = done_reg;
     assign read_error = done_error;
 
-    assign idle = &order_empty && !write_even && !write_odd;
+    assign idle = &list_empty && !write_even && !write_odd;
 
 endmodule

@@ -509,7 +509,7 @@ module rab_top #(
     wire [7:0]   b_valid;
     wire [2:0]   b_entry;
     wire         b_error;
-    wire [7:0]   read_room;
+    wire         read_room;
     wire         read_take;
     wire [2:0]   read_slice;
     wire [2:0]   read_slot;
