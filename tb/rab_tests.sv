@@ -938,7 +938,10 @@ package rab_test_pkg;
         styles.push_back(style);
       end
       setup_many(list, directions, lengths, styles);
-      core_wait(200);
+      // the tags' first PRDT windows are fetched one at a time, so the streams start once the port has been
+      // quiet for a while
+      for (int quiet = 0; quiet < 200; quiet = axi_outstanding == 0 ? quiet + 4 : 0)
+        core_wait(4);
       rx_beat_times.delete();
       tx_beat_times.delete();
       record_beats = 1;
@@ -961,14 +964,16 @@ package rab_test_pkg;
       finish_many(list);
     endtask
 
-    // full-rate DATA IN and DATA OUT together
+    // full-rate DATA IN and DATA OUT at the NoC latencies that the specification allows for 8 KB RTTs and one
+    // slice's writes: the memory answers a read 483 clk_fab cycles after its AR handshake (968 core cycles to the
+    // first R beat) and a write 20 to 23 after its last W (42 to 48 core cycles to B)
     task test_workload();
       source_gap_percent = 0;
       sink_ready_percent = 100;
-      write_latency_low = 4;
-      write_latency_high = 8;
-      read_latency_low = 4;
-      read_latency_high = 8;
+      write_latency_low = 20;
+      write_latency_high = 23;
+      read_latency_low = 483;
+      read_latency_high = 483;
       ring_junk_percent = 0;
       measure_throughput("", 0);
       finish_all();
