@@ -140,7 +140,7 @@ IDs:
    * - ``{s, 3'b001}`` on AR
      - PRDT refill for a tag of slice ``s`` (64 bytes, 64-byte aligned, ``len`` = 3)
 
-The block issues at most one write per AW ID at a time. Read data and write responses may return in any order across IDs, and in order within an ID, as AXI4 requires. Any response other than OKAY (``resp`` of 2 or 3) is an error (see Errors). A response whose ID has nothing outstanding is ignored and counted in ``AXI_UNEXPECTED``, once for each such B response and each such R beat.
+The block issues at most one write per AW ID at a time. Read data and write responses may return in any order across IDs, and in order within an ID, as AXI4 requires. Any response other than OKAY (``resp`` of 2 or 3) is an error (see Errors). A request is outstanding from its address handshake (``awvalid`` and ``awready``, or ``arvalid`` and ``arready``) until its B response or its last R beat. A response whose ID has nothing outstanding is ignored and counted in ``AXI_UNEXPECTED``, once for each such B response and each such R beat.
 
 Register ring (``clk_ring``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

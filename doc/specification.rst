@@ -639,7 +639,7 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``rtt_order``
      - several RTTs with the first missing in the PRDT cache, data-out staging full, AR back-pressure, and R beats of different slices interleaved
    * - ``errors``
-     - error responses on refills, writes and reads, a PRDT of no entries, offsets past the last entry, every tag open with PRDTs longer than its length while one refill in each slice fails, and one reopened tag in each slice failing on its first write while the slice's other tags stay open and clean
+     - error responses on refills, writes and reads, B and R beats on the IDs of writes, reads and a refill that wait at the port for their address handshake, a PRDT of no entries, offsets past the last entry, every tag open with PRDTs longer than its length while one refill in each slice fails, and one reopened tag in each slice failing on its first write while the slice's other tags stay open and clean
    * - ``close``
      - short transfers ended by a close, a stream of one-line frames racing the close in six slices (``DROP_COUNT`` tells which frames taken during the close were accepted, and each must be written before the close ends), closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, setup writes refused while a tag is open or closing (the registers read back unchanged), in every slice an RTT that waits for data-out space dropped at its tag's close, and closes that end within 100 core cycles of their own writes while another tag fills its slice's RTT list
    * - ``drop_drain``

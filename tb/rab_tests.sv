@@ -1447,6 +1447,54 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // B and R beats on IDs whose requests wait at the port for their address handshake are ignored and
+    // counted, and the real responses are used
+    task responses_before_handshake();
+      int writer;
+      int reader;
+      int refiller;
+      int list [$];
+      writer = pick_tag(random_range(0, 7));
+      reader = pick_tag(random_range(0, 7));
+      refiller = pick_tag((slice_of(reader) + random_range(1, 7)) % SLICES);
+      setup_plain(writer, 0, 256, 0);
+      setup_plain(reader, 1, 1024, 0);
+      core_wait(300);
+      wait_quiet();
+
+      aw_hold = 1;
+      for (int k = 0; k < 4; k++)
+        send(data_in_frame(writer, 64 * k, 64));
+      wait_source_idle();
+      core_wait(200);
+      for (int e = 0; e < 8; e++)
+        unexpected_b_ids.push_back({3'(slice_of(writer)), 3'(e)});
+      core_wait(100);
+      check_counters();
+      aw_hold = 0;
+      wait_quiet();
+
+      // the refill of a new tag waits at the port with the reads of an RTT behind it
+      ar_hold = 1;
+      setup_plain(refiller, 1, 512, 0);
+      send(rtt_frame(reader, 0, 1024));
+      wait_source_idle();
+      core_wait(200);
+      unexpected_r_ids.push_back(64 + {3'(slice_of(reader)), 3'b000});
+      unexpected_r_ids.push_back(64 + {3'(slice_of(refiller)), 3'b001});
+      core_wait(100);
+      check_counters();
+      ar_hold = 0;
+      send(rtt_frame(refiller, 0, 512));
+      wait_quiet();
+      check_counters();
+      list.push_back(writer);
+      list.push_back(reader);
+      list.push_back(refiller);
+      finish_many(list);
+      check_memory();
+    endtask
+
     // error responses on refill, write and read, unexpected responses and overruns
     task test_errors();
       int writer;
@@ -1581,6 +1629,7 @@ package rab_test_pkg;
       check_counters();
       clear_counters();
       check_counters();
+      responses_before_handshake();
 
       list.push_back(writer);
       list.push_back(healthy);

@@ -43,6 +43,8 @@ module rab_axi_master (
     output [4:0]      read_dwords,
     output            read_end,
     output            read_abort,
+    output            read_sent,
+    output [2:0]      read_sent_slice,
 
     // read data
     output            r_read,
@@ -194,12 +196,20 @@ module rab_axi_master (
         end
     end
 
+    // address handshakes on the port, registered
+    // a request is outstanding from its handshake, so a response that comes while it still
+    // waits in a queue or at the port is not taken as its own
+    reg         aw_accepted;
+    reg  [5:0]  aw_accepted_id;
+    reg         ar_accepted;
+    reg  [5:0]  ar_accepted_id;
+
     always @(posedge clk_fab) begin
         if (!fab_rst_n) begin
             write_outstanding <= 64'd0;
         end else begin
             for (i = 0; i < 64; i = i + 1) begin
-                if (aw_take && {aw_take_slice, aw_take_entry} == i[5:0]) begin
+                if (aw_accepted && aw_accepted_id == i[5:0]) begin
                     write_outstanding[i] <= 1'b1;
                 end else if (b_known && b_id_reg == i[5:0]) begin
                     write_outstanding[i] <= 1'b0;
@@ -424,6 +434,21 @@ module rab_axi_master (
     assign axi_bready = port_ready;
     assign axi_rready = port_ready;
 
+    always @(posedge clk_fab) begin
+        if (!fab_rst_n) begin
+            aw_accepted <= 1'b0;
+            ar_accepted <= 1'b0;
+        end else begin
+            aw_accepted <= port_ready && awvalid_reg && axi_awready;
+            ar_accepted <= port_ready && arvalid_reg && axi_arready;
+        end
+    end
+
+    always @(posedge clk_fab) begin
+        aw_accepted_id <= aw_port[47:42];
+        ar_accepted_id <= ar_port[47:42];
+    end
+
     // write responses
     always @(posedge clk_fab) begin
         if (!fab_rst_n) begin
@@ -481,7 +506,10 @@ module rab_axi_master (
         r_last_reg <= axi_rlast;
     end
 
-    wire refill_beat = r_valid_in && r_id_reg[2:0] == 3'd1 && refill_busy && r_id_reg[5:3] == refill_owner;
+    // the refill engine is busy from the take, and its beats are expected from the handshake
+    reg  refill_sent;
+
+    wire refill_beat = r_valid_in && r_id_reg[2:0] == 3'd1 && refill_sent && r_id_reg[5:3] == refill_owner;
 
     always @(posedge clk_fab) begin
         if (!fab_rst_n) begin
@@ -496,12 +524,16 @@ module rab_axi_master (
     always @(posedge clk_fab) begin
         if (!fab_rst_n) begin
             refill_busy <= 1'b0;
+            refill_sent <= 1'b0;
             refill_owner <= 3'd0;
         end else if (ar_take && ar_from_refill) begin
             refill_busy <= 1'b1;
             refill_owner <= refill_slice;
         end else if (refill_beat && r_last_reg) begin
             refill_busy <= 1'b0;
+            refill_sent <= 1'b0;
+        end else if (ar_accepted && ar_accepted_id[0]) begin
+            refill_sent <= 1'b1;
         end
     end
 
@@ -516,6 +548,8 @@ module rab_axi_master (
     assign read_dwords = ar_dwords[5*read_source +: 5];
     assign read_end = ar_end[read_source];
     assign read_abort = ar_abort[read_source];
+    assign read_sent = ar_accepted && !ar_accepted_id[0];
+    assign read_sent_slice = ar_accepted_id[5:3];
 
     assign r_read = r_valid_in && r_id_reg[2:0] == 3'd0;
     assign r_refill = refill_beat;
@@ -534,6 +568,7 @@ module rab_axi_master (
     assign b_error = b_error_reg;
 
     assign idle = write_outstanding == 64'd0 && grant_count == 4'd0 && !refill_busy
+               && !aw_accepted && !ar_accepted
                && aw_queue_empty && w_queue_empty && ar_queue_empty
                && !awvalid_reg && !wvalid_reg && !arvalid_reg;
 

@@ -17,6 +17,8 @@ module rab_stage_out #(
     input          read_end,
     input          read_abort,
     output         read_room,
+    input          read_sent,
+    input  [2:0]   read_sent_slice,
 
     // read data for slice reads
     input          r_valid,
@@ -155,6 +157,25 @@ module rab_stage_out #(
 
     assign read_room = free_next != {COUNT_WIDTH{1'b0}};
 
+    // reads past their AR handshake, the only ones whose beats are expected
+    reg  [COUNT_WIDTH-1:0] sent_count [0:7];
+    reg  [7:0]             sent_none;
+
+    always @(posedge clk_fab) begin
+        for (s = 0; s < 8; s = s + 1) begin
+            if (!fab_rst_n) begin
+                sent_count[s] <= {COUNT_WIDTH{1'b0}};
+                sent_none[s] <= 1'b1;
+            end else if (read_sent && read_sent_slice == s[2:0] && !list_pop[s]) begin
+                sent_count[s] <= sent_count[s] + ONE;
+                sent_none[s] <= 1'b0;
+            end else if (list_pop[s] && !(read_sent && read_sent_slice == s[2:0])) begin
+                sent_count[s] <= sent_count[s] - ONE;
+                sent_none[s] <= sent_count[s] == ONE;
+            end
+        end
+    end
+
     // current beat
     wire [POOL_BITS-1:0] head_index = list_head[r_slice];
     wire [21:0]  head = pool[head_index];
@@ -163,7 +184,7 @@ module rab_stage_out #(
     wire [1:0]   head_lane = head[7:6];
     wire [4:0]   head_dwords = head[5:1];
     wire         head_end = head[0];
-    wire         beat_take = r_valid && !list_empty[r_slice];
+    wire         beat_take = r_valid && !sent_none[r_slice];
 
     reg  [4:0]   consumed [0:7];
     reg  [7:0]   burst_error;
@@ -294,7 +315,7 @@ module rab_stage_out #(
             unexpected_reg <= 1'b0;
         end else begin
             done_reg <= beat_take && burst_done ? 8'd1 << r_slice : 8'd0;
-            unexpected_reg <= r_valid && list_empty[r_slice];
+            unexpected_reg <= r_valid && sent_none[r_slice];
         end
     end
 

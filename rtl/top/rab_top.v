@@ -518,6 +518,8 @@ module rab_top #(
     wire [4:0]   read_dwords;
     wire         read_end;
     wire         read_abort;
+    wire         read_sent;
+    wire [2:0]   read_sent_slice;
     wire         r_read;
     wire [2:0]   r_slice;
     wire [1:0]   master_unexpected;
@@ -567,6 +569,8 @@ module rab_top #(
         .read_dwords  (read_dwords),
         .read_end     (read_end),
         .read_abort   (read_abort),
+        .read_sent    (read_sent),
+        .read_sent_slice (read_sent_slice),
         .r_read       (r_read),
         .r_refill     (r_refill),
         .r_slice      (r_slice),
@@ -637,6 +641,8 @@ module rab_top #(
         .read_end      (read_end),
         .read_abort    (read_abort),
         .read_room     (read_room),
+        .read_sent     (read_sent),
+        .read_sent_slice (read_sent_slice),
         .r_valid       (r_read),
         .r_slice       (r_slice),
         .r_data        (r_data),
