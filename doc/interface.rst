@@ -214,7 +214,7 @@ DATA IN and RTT are recognized by the transaction type in header byte 0 (bits 5:
 
 A DATA IN frame's data is the bytes of its data beats: 32 bytes in each beat but the last, and ``tl_rx_bytes`` in the last. Its bytes go to frame offsets *offset*, *offset* + 1 and on. The data buffer offset of every frame must be a multiple of 4. The data transfer count of an RTT is 1 to 8,192 bytes, and an RTT with any other count is dropped. A DATA IN frame without data beats is taken and has no effect.
 
-A DATA IN frame is dropped, with its beats taken and nothing written, when its tag is 8\ *T* or more, when the tag is not open, when the tag is open for DATA OUT, when the tag is failed or closing, or while drain is requested. An RTT is dropped under the same conditions, except that an RTT for a failed DATA OUT tag is served (with zeros, see Errors). An RTT is judged when it arrives and again when it is given data-out space, which happens in RTT order, and it is dropped if either judgement fails, so a close that comes while it waits for space drops it. Every dropped frame adds one to ``DROP_COUNT``.
+A DATA IN frame is dropped, with its beats taken and nothing written, when its tag is 8\ *T* or more, when the tag is not open, when the tag is open for DATA OUT, when the tag is failed or closing, or while drain is requested. An RTT is dropped under the same conditions, except that an RTT for a failed DATA OUT tag is served (with zeros, see Errors). An RTT is judged when it arrives and again when it is given data-out space, which happens in RTT order. It is dropped if either judgement fails or if its tag stopped taking RTTs at any time while it waited, so a close that comes while it waits for space drops it, even when the tag has been opened again by then. Every dropped frame adds one to ``DROP_COUNT``.
 
 For each RTT served the block sends one DATA OUT frame on ``tl_tx_``: a header beat, then ceil(count / 32) data beats carrying frame offsets *offset* to *offset* + *count* - 1 in order. DATA OUT frames leave in the order of their RTTs on ``tl_rx_``.
 

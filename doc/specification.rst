@@ -641,7 +641,7 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``errors``
      - error responses on refills, writes and reads, B and R beats on the IDs of writes, reads and a refill that wait at the port for their address handshake, a PRDT of no entries, offsets past the last entry, every tag open with PRDTs longer than its length while one refill in each slice fails, and one reopened tag in each slice failing on its first write while the slice's other tags stay open and clean
    * - ``close``
-     - short transfers ended by a close, a stream of one-line frames racing the close in six slices (``DROP_COUNT`` tells which frames taken during the close were accepted, and each must be written before the close ends), closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, setup writes refused while a tag is open or closing (the registers read back unchanged), in every slice an RTT that waits for data-out space dropped at its tag's close, and closes that end within 100 core cycles of their own writes while another tag fills its slice's RTT list
+     - short transfers ended by a close, a stream of one-line frames racing the close in six slices (``DROP_COUNT`` tells which frames taken during the close were accepted, and each must be written before the close ends), closes with beats in staging and refills in flight, the close of a slice's last tag with a write in flight, reopening at once, setup writes refused while a tag is open or closing (the registers read back unchanged), in every slice an RTT that waits for data-out space dropped at its tag's close, an RTT that waits behind another while its tag is closed and opened again dropped and left out of the new use's ``XFER_COUNT``, and closes that end within 100 core cycles of their own writes while another tag fills its slice's RTT list
    * - ``drop_drain``
      - frames for closed, closing, failed, wrong-direction and out-of-range tags and other frame types, and drain in mid-traffic
    * - ``reset_core``

@@ -1717,6 +1717,41 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // an RTT that waits for data-out space behind another while its tag is closed and opened again is dropped,
+    // and the new use counts only its own frames
+    task reopen_while_waiting();
+      int filler;
+      int waiter;
+      int list [$];
+      longint drops;
+      filler = pick_tag(random_range(0, 7));
+      waiter = pick_tag((slice_of(filler) + random_range(1, 7)) % SLICES);
+      setup_plain(filler, 1, 24576, 0);
+      setup_plain(waiter, 1, 4096, 0);
+      core_wait(300);
+      wait_quiet();
+      // the third RTT of the filler waits first, so the waiter is not the RTT judged in each link cycle
+      sink_hold = 1;
+      for (int k = 0; k < 3; k++)
+        send(rtt_frame(filler, 8192 * k, 8192));
+      send(rtt_frame(waiter, 0, 4 * random_range(64, 163)));
+      wait_source_idle();
+      core_wait(300);
+      drops = drop_count;
+      close_tag(waiter);
+      setup_plain(waiter, 1, 1024, 2);
+      send(rtt_frame(waiter, 0, 1024));
+      wait_source_idle();
+      sink_hold = 0;
+      wait_quiet();
+      if (drop_count != drops + 1)
+        fail("bench: the RTT that waited across its tag's close was not judged as dropped");
+      check_counters();
+      list.push_back(filler);
+      list.push_back(waiter);
+      finish_many(list);
+    endtask
+
     // closes: short transfers, data still in staging, last tag of a slice, reopening
     task test_close();
       int short_tag;
@@ -1924,6 +1959,8 @@ package rab_test_pkg;
         finish_many(list);
         list.delete();
       end
+
+      reopen_while_waiting();
 
       // a tag that reached its second window opens again with a PRDT of one entry
       begin

@@ -61,6 +61,7 @@ module rab_rtt_queue #(
     reg  [2:0]  entry_slice [0:DEPTH-1];
     reg  [7:0]  reserved;
     reg  [7:0]  dropped;
+    reg  [7:0]  lapsed;
 
     reg  [2:0]  tail;
     reg  [2:0]  judge;
@@ -79,17 +80,21 @@ module rab_rtt_queue #(
     wire [255:0] rtt_map = {{(256-8*T){1'b0}}, accept_rtt_map};
     wire [13:0] judge_count = entry_count[judge];
     wire [7:0]  judge_tag = entry_tag[judge];
-    reg  [2:0]  judge_slice;
-    integer     s;
 
-    always @(*) begin
-        judge_slice = 3'd0;
-        for (s = 1; s < 8; s = s + 1) begin
-            if ({24'd0, judge_tag} >= s * T) begin
-                judge_slice = s[2:0];
+    function [2:0] slice_of;
+        input [7:0] tag;
+        integer s;
+        begin
+            slice_of = 3'd0;
+            for (s = 1; s < 8; s = s + 1) begin
+                if ({24'd0, tag} >= s * T) begin
+                    slice_of = s[2:0];
+                end
             end
         end
-    end
+    endfunction
+
+    wire [2:0]  judge_slice = slice_of(judge_tag);
 
     wire [4:0]  slice_base = judge_slice * T_LOCAL;
     wire [4:0]  judge_local = judge_tag[4:0] - slice_base;
@@ -143,7 +148,54 @@ module rab_rtt_queue #(
         end
     endgenerate
 
-    wire        candidate_open = slice_open[candidate_slice];
+    wire        candidate_open = slice_open[candidate_slice] && !lapsed[judge];
+
+    // closes while an RTT waits
+    // An RTT whose tag stops taking RTTs while it waits is dropped when it is judged, even
+    // if the tag is open again by then. A close holds the tag's bit low for at least 32 core
+    // cycles, so the entries are checked in turn, one a cycle, in the judge's three steps.
+    reg  [2:0] scan;
+    reg  [2:0] scan_entry;
+    reg  [2:0] scan_slice;
+    reg  [4:0] scan_local;
+    reg        scan_valid;
+    reg  [2:0] check_entry;
+    reg  [2:0] check_slice;
+    reg        check_valid;
+    reg  [7:0] check_open;
+
+    wire [7:0] scan_tag = entry_tag[scan];
+    wire [2:0] scan_tag_slice = slice_of(scan_tag);
+
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            scan <= 3'd0;
+            scan_valid <= 1'b0;
+            check_valid <= 1'b0;
+        end else begin
+            scan <= scan + 3'd1;
+            scan_valid <= !(push_take && tail == scan);
+            check_valid <= scan_valid && !(push_take && tail == scan_entry);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        scan_entry <= scan;
+        scan_slice <= scan_tag_slice;
+        scan_local <= scan_tag[4:0] - scan_tag_slice * T_LOCAL;
+        check_entry <= scan_entry;
+        check_slice <= scan_slice;
+    end
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : scan_select
+            always @(posedge clk_core) begin
+                check_open[g] <= rtt_map[g * T + scan_local];
+            end
+        end
+    endgenerate
+
+    wire       scan_lapse = check_valid && !check_open[check_slice] && !(push_take && tail == check_entry);
 
     wire        judge_present = candidate_valid && link_start;
     wire        judge_drop = judge_present && !candidate_open;
@@ -162,9 +214,14 @@ module rab_rtt_queue #(
             free_pointer <= 10'd0;
             reserved <= 8'd0;
             dropped <= 8'd0;
+            lapsed <= 8'd0;
         end else begin
             if (push_take) begin
                 tail <= tail + 3'd1;
+                lapsed[tail] <= 1'b0;
+            end
+            if (scan_lapse) begin
+                lapsed[check_entry] <= 1'b1;
             end
             if (judge_drop || judge_reserve) begin
                 judge <= judge + 3'd1;
