@@ -140,7 +140,7 @@ IDs:
    * - ``{s, 3'b001}`` on AR
      - PRDT refill for a tag of slice ``s`` (64 bytes, 64-byte aligned, ``len`` = 3)
 
-The block issues at most one write per AW ID at a time. Read data and write responses may return in any order across IDs, and in order within an ID, as AXI4 requires. Any response other than OKAY (``resp`` of 2 or 3) is an error (see Errors). A response whose ID has nothing outstanding is ignored and counted in ``AXI_UNEXPECTED``, once for each such B response and each such R beat.
+The block issues at most one write per AW ID at a time. Read data and write responses may return in any order across IDs, and in order within an ID, as AXI4 requires. Any response other than OKAY (``resp`` of 2 or 3) is an error (see Errors). A request is outstanding from its address handshake (``awvalid`` and ``awready``, or ``arvalid`` and ``arready``) until its B response or its last R beat. A response whose ID has nothing outstanding is ignored and counted in ``AXI_UNEXPECTED``, once for each such B response and each such R beat.
 
 Register ring (``clk_ring``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +214,7 @@ DATA IN and RTT are recognized by the transaction type in header byte 0 (bits 5:
 
 A DATA IN frame's data is the bytes of its data beats: 32 bytes in each beat but the last, and ``tl_rx_bytes`` in the last. Its bytes go to frame offsets *offset*, *offset* + 1 and on. The data buffer offset of every frame must be a multiple of 4. A DATA IN frame may be longer than the data-in staging. The data transfer count of an RTT is 1 to 8,192 bytes, and an RTT with any other count is dropped. The data beats of an RTT are taken and ignored. A DATA IN frame without data beats is taken and has no effect, unless a condition below drops it.
 
-A DATA IN frame is dropped, with its beats taken and nothing written, when its tag is 8\ *T* or more, when the tag is not open, when the tag is open for DATA OUT, when the tag is failed or closing, or while drain is requested. An RTT is dropped under the same conditions, except that an RTT for a failed DATA OUT tag is served (with zeros, see Errors). A header that would be accepted but finds the block's queues full waits in the parser and is judged again when it leaves it, so a close or drain that takes effect meanwhile drops the frame. An RTT is judged when it leaves the parser and, on its tag alone, again when it is given data-out space, which happens in RTT order. It is dropped if either judgement fails, so a close that comes while it waits for space drops it. Every dropped frame adds one to ``DROP_COUNT``.
+A DATA IN frame is dropped, with its beats taken and nothing written, when its tag is 8\ *T* or more, when the tag is not open, when the tag is open for DATA OUT, when the tag is failed or closing, or while drain is requested. An RTT is dropped under the same conditions, except that an RTT for a failed DATA OUT tag is served (with zeros, see Errors). A header that would be accepted but finds the block's queues full waits in the parser and is judged again when it leaves it, so a close or drain that takes effect meanwhile drops the frame. An RTT is judged when it leaves the parser and, on its tag alone, again when it is given data-out space, which happens in RTT order. It is dropped if either judgement fails or if its tag stopped taking RTTs at any time while it waited, so a close that comes while it waits for space drops it, even when the tag has been opened again by then. Every dropped frame adds one to ``DROP_COUNT``.
 
 For each RTT served the block sends one DATA OUT frame on ``tl_tx_``: a header beat, then ceil(count / 32) data beats carrying frame offsets *offset* to *offset* + *count* - 1 in order. DATA OUT frames leave in the order of their RTTs on ``tl_rx_``.
 
@@ -366,7 +366,7 @@ Resets
 
 ``rst_core_n`` resets every register of the ``clk_core``, ``clk_fab`` and ``clk_link`` domains, including every tag (all closed). ``rst_ring_n`` resets only the ring nodes' transport state (words in flight and pending responses). Both are asynchronous in assertion. Their minimum lengths are 8 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_ring`` cycles for ``rst_ring_n``.
 
-``clk_core`` must run while ``rst_core_n`` is asserted, and ``clk_ring`` while ``rst_ring_n`` is. ``clk_fab_out`` and ``clk_link_out`` stop low within three ``clk_core`` cycles after ``rst_core_n`` is asserted, each after a whole period, and start again within three ``clk_core`` cycles after it rises.
+``clk_core`` must run while ``rst_core_n`` is asserted, and ``clk_ring`` while ``rst_ring_n`` is. ``clk_fab_out`` and ``clk_link_out`` run on through the second rising edge of ``clk_core`` after ``rst_core_n`` is asserted, then finish the ``clk_link_out`` period under way and stop low, each after a whole period and within five ``clk_core`` cycles of the assertion. They start again within three ``clk_core`` cycles after it rises.
 
 After ``rst_core_n`` rises, the block holds ``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` at 0 for 32 ``clk_core`` cycles (two of them in the reset synchronizer), while the dividers start and the domains leave reset in the order ``clk_core``, ``clk_fab``, ``clk_link``. Each port's outputs are then released at the next rising edge of the port's own clock (``clk_fab`` for ``axi_``, ``clk_link`` for ``tl_``), so the first transfer can take place one period of that clock later: at the second ``clk_fab`` edge and the second ``clk_link`` edge after the 32 cycles. While ``rst_core_n`` is asserted these outputs are 0 as well, so no ``tl_`` or ``axi_`` port takes a transfer. While ``rst_ring_n`` is asserted ``ring_out_valid`` is 0 and words at ``ring_in_`` are dropped, and the other ports go on. The ring's reset synchronizer releases two or three ``clk_ring`` edges after ``rst_ring_n`` rises, so a word that arrives at an edge less than three ``clk_ring`` cycles after the rise may be dropped as well, and every later word enters.
 

@@ -4,7 +4,7 @@ Microarchitecture
 Top level
 ---------
 
-Clock generator (``rab_clock_gen``). A 2-bit counter on ``clk_core`` makes the divided clocks. Each of the three roots leaves through a clock mux wrapper (``rab_clock_mux``) that selects ``clk_core`` while ``test_mode`` is 1, the core root through a mux of the same kind and a buffer chain matched to the counter register's clock-to-output, so that the three roots start within about 20 ps. ``clk_fab`` is the counter's bit 0 and ``clk_link`` its bit 1 register, so both rise at rising edges of ``clk_core``, and the counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. The counter is held by the core reset synchronizer's output, which it applies at core edges, and never by ``rst_core_n`` directly, so the divided clocks stop and start only at core edges and the neighbors on ``clk_fab_out`` and ``clk_link_out`` never see a short pulse. On assertion the counter runs on to its next 0 and holds there, so both divided clocks finish their period and stay low. The counter is also cleared once the reset has lasted three core edges, by which time it has reached 0 in any case, so that it has a known value in four-state simulation. The generator also registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock, ``link_start``, 1 in the core cycle that begins on a rising edge of ``clk_link``, and one copy of ``fab_phase`` for each slice, placed beside the slice's pins. ``clk_link_out`` and ``clk_fab_out`` are driven from the divided roots through clock buffers.
+Clock generator (``rab_clock_gen``). A 2-bit counter on ``clk_core`` makes the divided clocks. Each of the three roots leaves through a clock mux wrapper (``rab_clock_mux``) that selects ``clk_core`` while ``test_mode`` is 1, the core root through a mux of the same kind and a buffer chain matched to the counter register's clock-to-output, so that the three roots start within about 20 ps. ``clk_fab`` is the counter's bit 0 and ``clk_link`` its bit 1 register, so both rise at rising edges of ``clk_core``, and the counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. The counter is held by the core reset synchronizer's output and never by ``rst_core_n`` directly. It stops on its own two-flop sample of that output, since the output falls without a clock, and starts on the output itself, which rises at a core edge. The divided clocks therefore stop and start only at core edges, and the neighbors on ``clk_fab_out`` and ``clk_link_out`` never see a short pulse. On assertion the counter runs on through the two edges of the sample, then to its next 0, and holds there, so both divided clocks finish their period and stay low. The counter is also cleared once the reset has lasted five core edges, by which time it has reached 0 in any case, so that it has a known value in four-state simulation. The generator also registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock, ``link_start``, 1 in the core cycle that begins on a rising edge of ``clk_link``, and one copy of ``fab_phase`` for each slice, placed beside the slice's pins. ``clk_link_out`` and ``clk_fab_out`` are driven from the divided roots through clock buffers.
 
 Reset synchronizers (``rab_reset_sync``). One for each of ``clk_core``, ``clk_fab``, ``clk_link`` and ``clk_ring``: asynchronous assertion, two-flop synchronous release. A core-domain counter, started when the core synchronizer releases, holds the core release for 16 cycles and keeps the port handshakes closed until it reaches 30, so that they open 32 cycles after ``rst_core_n`` rises, at an edge that is not a ``clk_fab`` edge. The fab synchronizer releases at its second edge after the core release and the link synchronizer at its second edge after the fab release, which gives the order core, fab, link, all within 30 cycles of ``rst_core_n`` rising. In ``test_mode`` the synchronizer outputs are held inactive. Every other register in the block uses a synchronous reset, because the kit's scan flip-flops have no asynchronous reset.
 
@@ -12,11 +12,11 @@ Parser (``rab_parser``, ``clk_link``). Registers ``tl_rx_``, decodes the header 
 
 Data-in staging (``rab_stage_in``). A FIFO of 1,024 words of 256 bits over four bank pairs of ``fakeram_256x128`` (word *i* in pair *i* mod 4, row *i* / 4). Each bank takes its write in the core cycle marked by ``link_phase`` and its reads in the other three, never two in consecutive cycles, so a push and a pop never meet on one bank. The flags are registered and handle a push and a pop in one cycle one word from full or from empty, as worked through in the forum thread "Syncronous FIFO - flag generation", with the two pointers of the circular buffer in "Inferred FIFO" (Hamsterworks Wiki, the version using distributed RAM). A frame side queue of 32 entries holds each accepted frame's slice, beat count and last-beat byte count. Broadcast reads staging in FIFO order and sends each beat, with one cycle of valid for its slice, on a 256-bit bus registered in the channels, when that slice has a beat credit. One channel register serves the two south rows of slices and one the two north rows, and the descriptors share them.
 
-RTT queue and data-out reservation (``rab_rtt_queue``). RTTs are queued in arrival order in eight entries, and an entry's index is its data-out slot. In each ``link_start`` cycle the oldest waiting RTT is judged again against the accept bits, from registers loaded since the queue last changed. It is dropped and counted if its tag no longer takes RTTs, and otherwise it is given space when the data-out staging has room for its ceil(count / 32) beats and its slice has a descriptor credit. The entry then holds its base beat and its descriptor goes to its slice. A later RTT is never given space before an earlier one. The slot's progress (dwords written, failed, outstanding reads) is kept by the data-out assembler.
+RTT queue and data-out reservation (``rab_rtt_queue``). RTTs are queued in arrival order in eight entries, and an entry's index is its data-out slot. In each ``link_start`` cycle the oldest waiting RTT is judged again against the accept bits, from registers loaded since the queue last changed. It is dropped and counted if its tag no longer takes RTTs or stopped taking them while the RTT waited, and otherwise it is given space when the data-out staging has room for its ceil(count / 32) beats and its slice has a descriptor credit. The entry then holds its base beat and its descriptor goes to its slice. A later RTT is never given space before an earlier one. Each entry has a lapsed bit, cleared when the RTT arrives and set when its tag's accept bit is found at 0. The entries are checked in turn, one a cycle and each every eight cycles, through the same registered steps as the judgement, which is enough because a close holds the bit at 0 for at least 32 core cycles. The slot's progress (dwords written, failed, outstanding reads) is kept by the data-out assembler.
 
-AXI master (``rab_axi_master``, ``clk_fab``). Round-robin AW arbitration over the eight slices, the W multiplexer following a queue of AW grants so that W beats keep AW order and follow one another with no idle cycle, AR arbitration over the slices and the PRDT refill engine, B routing by ``bid[5:3]`` and R routing by ``rid[2:0]`` (0 to data-out, 1 to the PRDT cache) and ``rid[5:3]``. Each request channel takes at most one request a cycle from the slices, with ``ready`` driven to the slices from registers and queue credits, into a two-entry queue that feeds the port register. B and R enter through port registers, and a B or R whose ID has nothing outstanding is counted and dropped there.
+AXI master (``rab_axi_master``, ``clk_fab``). Round-robin AW arbitration over the eight slices, the W multiplexer following a queue of AW grants so that W beats keep AW order and follow one another with no idle cycle, AR arbitration over the slices and the PRDT refill engine, B routing by ``bid[5:3]`` and R routing by ``rid[2:0]`` (0 to data-out, 1 to the PRDT cache) and ``rid[5:3]``. Each request channel takes at most one request a cycle from the slices, with ``ready`` driven to the slices from registers and queue credits, into a two-entry queue that feeds the port register. B and R enter through port registers, and a B or R whose ID has nothing outstanding is counted and dropped there. A write, a slice read or a refill counts as outstanding from its address handshake on the port, not from its take from the slice, so a response that comes while the request still waits in a queue or at the port is counted and dropped as well.
 
-Data-out assembler (``rab_stage_out``). The descriptors of all reads in flight (slot, dword offset, first lane, dwords, end) sit in one pool of 12, taken when the AR is accepted, and each slice keeps a queue of its pool indices in issue order, since one slice's reads return in order. Each slice also has a carry register of up to three dwords with its slot and word. An R beat of slice *s* is rotated from host-address lanes to frame-offset lanes and written in the next ``fab_phase`` cycle as the word it completes and, when it crosses a word edge, the word it starts, with zeros in the lanes still to come. A partly filled word is written again as it fills, so a slot never holds a word that was not written. The two words of a beat are one even and one odd word and go to different banks. Data of an errored beat, and of a failed slot, is written as zeros, and ``ar_abort`` marks the slot failed when it is accepted. The staging is four ``fakeram_256x128`` (1,024 words, word *w* in bank *w* mod 4), read by the framer as two words in the ``link_start`` cycle. Each slot's dwords written and its settled state (its last read done, or failed with no read outstanding) are copied into ``clk_core`` registers between ``clk_fab`` edges for the framer.
+Data-out assembler (``rab_stage_out``). The descriptors of all reads in flight (slot, dword offset, first lane, dwords, end) sit in one pool of 128 flip-flop entries, taken when the AXI master takes the read from its slice. Each entry also holds a link, and each slice threads its entries into a list in issue order with a head, a tail and a count, since one slice's reads return in order. A read is taken only while an entry is free, and one slice may hold them all. Each slice also has a carry register of up to three dwords with its slot and word. Each slice also counts its reads past their AR handshake, and an R beat of a slice with none is counted as unexpected. An R beat of slice *s* is rotated from host-address lanes to frame-offset lanes and written in the next ``fab_phase`` cycle as the word it completes and, when it crosses a word edge, the word it starts, with zeros in the lanes still to come. A partly filled word is written again as it fills, so a slot never holds a word that was not written. The two words of a beat are one even and one odd word and go to different banks. Data of an errored beat, and of a failed slot, is written as zeros, and ``ar_abort`` marks the slot failed when it is accepted. The staging is four ``fakeram_256x128`` (1,024 words, word *w* in bank *w* mod 4), read by the framer as two words in the ``link_start`` cycle. Each slot's dwords written and its settled state (its last read done, or failed with no read outstanding) are copied into ``clk_core`` registers between ``clk_fab`` edges for the framer.
 
 Transmit framer (``rab_framer``, ``clk_link``). Sends the oldest slot's DATA OUT header beat and then its data beats, each when its two words are written, and frees the slot's space as beats are read. A beat is read in the ``link_start`` cycle into a ``clk_core`` capture register and leaves through the output register at the next ``clk_link`` edge. When the slot is failed and none of its reads is outstanding, the words not written are sent as zeros. When a frame's last beat is taken, the framer reports the frame's slice, which the RTT queue keeps with each entry, and the top sends that slice a ``frame_sent`` pulse.
 

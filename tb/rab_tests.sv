@@ -938,7 +938,10 @@ package rab_test_pkg;
         styles.push_back(style);
       end
       setup_many(list, directions, lengths, styles);
-      core_wait(200);
+      // the tags' first PRDT windows are fetched one at a time, so the streams start once the port has been
+      // quiet for a while
+      for (int quiet = 0; quiet < 200; quiet = axi_outstanding == 0 ? quiet + 4 : 0)
+        core_wait(4);
       rx_beat_times.delete();
       tx_beat_times.delete();
       record_beats = 1;
@@ -961,14 +964,16 @@ package rab_test_pkg;
       finish_many(list);
     endtask
 
-    // full-rate DATA IN and DATA OUT together
+    // full-rate DATA IN and DATA OUT at the NoC latencies that the specification allows for 8 KB RTTs and one
+    // slice's writes: the memory answers a read 483 clk_fab cycles after its AR handshake (968 core cycles to the
+    // first R beat) and a write 20 to 23 after its last W (42 to 48 core cycles to B)
     task test_workload();
       source_gap_percent = 0;
       sink_ready_percent = 100;
-      write_latency_low = 4;
-      write_latency_high = 8;
-      read_latency_low = 4;
-      read_latency_high = 8;
+      write_latency_low = 20;
+      write_latency_high = 23;
+      read_latency_low = 483;
+      read_latency_high = 483;
       ring_junk_percent = 0;
       measure_throughput("", 0);
       finish_all();
@@ -1442,6 +1447,54 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // B and R beats on IDs whose requests wait at the port for their address handshake are ignored and
+    // counted, and the real responses are used
+    task responses_before_handshake();
+      int writer;
+      int reader;
+      int refiller;
+      int list [$];
+      writer = pick_tag(random_range(0, 7));
+      reader = pick_tag(random_range(0, 7));
+      refiller = pick_tag((slice_of(reader) + random_range(1, 7)) % SLICES);
+      setup_plain(writer, 0, 256, 0);
+      setup_plain(reader, 1, 1024, 0);
+      core_wait(300);
+      wait_quiet();
+
+      aw_hold = 1;
+      for (int k = 0; k < 4; k++)
+        send(data_in_frame(writer, 64 * k, 64));
+      wait_source_idle();
+      core_wait(200);
+      for (int e = 0; e < 8; e++)
+        unexpected_b_ids.push_back({3'(slice_of(writer)), 3'(e)});
+      core_wait(100);
+      check_counters();
+      aw_hold = 0;
+      wait_quiet();
+
+      // the refill of a new tag waits at the port with the reads of an RTT behind it
+      ar_hold = 1;
+      setup_plain(refiller, 1, 512, 0);
+      send(rtt_frame(reader, 0, 1024));
+      wait_source_idle();
+      core_wait(200);
+      unexpected_r_ids.push_back(64 + {3'(slice_of(reader)), 3'b000});
+      unexpected_r_ids.push_back(64 + {3'(slice_of(refiller)), 3'b001});
+      core_wait(100);
+      check_counters();
+      ar_hold = 0;
+      send(rtt_frame(refiller, 0, 512));
+      wait_quiet();
+      check_counters();
+      list.push_back(writer);
+      list.push_back(reader);
+      list.push_back(refiller);
+      finish_many(list);
+      check_memory();
+    endtask
+
     // error responses on refill, write and read, unexpected responses and overruns
     task test_errors();
       int writer;
@@ -1576,6 +1629,7 @@ package rab_test_pkg;
       check_counters();
       clear_counters();
       check_counters();
+      responses_before_handshake();
 
       list.push_back(writer);
       list.push_back(healthy);
@@ -1661,6 +1715,41 @@ package rab_test_pkg;
       send(data_in_frame(writer, 0, 1024));
       wait_quiet();
       finish_all();
+    endtask
+
+    // an RTT that waits for data-out space behind another while its tag is closed and opened again is dropped,
+    // and the new use counts only its own frames
+    task reopen_while_waiting();
+      int filler;
+      int waiter;
+      int list [$];
+      longint drops;
+      filler = pick_tag(random_range(0, 7));
+      waiter = pick_tag((slice_of(filler) + random_range(1, 7)) % SLICES);
+      setup_plain(filler, 1, 24576, 0);
+      setup_plain(waiter, 1, 4096, 0);
+      core_wait(300);
+      wait_quiet();
+      // the third RTT of the filler waits first, so the waiter is not the RTT judged in each link cycle
+      sink_hold = 1;
+      for (int k = 0; k < 3; k++)
+        send(rtt_frame(filler, 8192 * k, 8192));
+      send(rtt_frame(waiter, 0, 4 * random_range(64, 163)));
+      wait_source_idle();
+      core_wait(300);
+      drops = drop_count;
+      close_tag(waiter);
+      setup_plain(waiter, 1, 1024, 2);
+      send(rtt_frame(waiter, 0, 1024));
+      wait_source_idle();
+      sink_hold = 0;
+      wait_quiet();
+      if (drop_count != drops + 1)
+        fail("bench: the RTT that waited across its tag's close was not judged as dropped");
+      check_counters();
+      list.push_back(filler);
+      list.push_back(waiter);
+      finish_many(list);
     endtask
 
     // closes: short transfers, data still in staging, last tag of a slice, reopening
@@ -1870,6 +1959,8 @@ package rab_test_pkg;
         finish_many(list);
         list.delete();
       end
+
+      reopen_while_waiting();
 
       // a tag that reached its second window opens again with a PRDT of one entry
       begin
@@ -2285,11 +2376,31 @@ package rab_test_pkg;
       #(next_edge - $realtime + phase * period_ns + 0.35 * period_ns);
     endtask
 
+    // the divided clocks run on through the second clk_core edge after rst_core_n falls, then finish the
+    // clk_link period under way and stop low
+    task check_clock_stop(realtime link_edge);
+      realtime second;
+      realtime period_end;
+      realtime fab_due;
+      realtime link_due;
+      second = core_edge_phase + ($floor((core_assert_time - core_edge_phase) / period_ns) + 2) * period_ns;
+      period_end = link_edge + 3 * period_ns;
+      while (period_end < second - 0.01)
+        period_end += 4 * period_ns;
+      link_due = period_end - 3 * period_ns;
+      fab_due = period_end - period_ns;
+      if (last_link_edge_time < link_due - 0.01 || last_link_edge_time > link_due + 0.01 ||
+          last_fab_edge_time < fab_due - 0.01 || last_fab_edge_time > fab_due + 0.01)
+        fail($sformatf("rst_core_n asserted at %0.3f ns: clk_link_out and clk_fab_out last rose at %0.3f and %0.3f ns, expected %0.3f and %0.3f ns",
+                       core_assert_time, last_link_edge_time, last_fab_edge_time, link_due, fab_due));
+    endtask
+
     // rst_core_n alone after DRAIN.IDLE, with the ring busy
     task test_reset_core();
       int list [$];
       ring_access a;
       bit [31:0] value;
+      realtime link_edge;
       start_background();
       for (int phase = 0; phase < 4; phase++) begin
         random_traffic(list);
@@ -2317,7 +2428,9 @@ package rab_test_pkg;
         source_queue.delete();
         frames_pushed = source_frames_taken;
         reset_phase(phase);
+        link_edge = last_link_edge_time;
         pulse_resets(1, 0, 0);
+        check_clock_stop(link_edge);
         unexpected_b_ids.push_back({3'(random_range(0, 7)), 3'(random_range(0, 7))});
         send(data_in_frame(random_range(0, tag_count() - 1), 0, random_range(1, 100)));
         source_hold = 0;
