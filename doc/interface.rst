@@ -239,7 +239,7 @@ The PRDT is an array of 16-byte entries in host memory, at a 64-byte aligned bas
    * - 12 to 15
      - data byte count minus 1 in bits 17:0 (bits 1:0 must be 3); bits 31:18 reserved
 
-Entries are little-endian words as they lie in host memory, as fetched over AXI. Frame offset *o* of a tag maps to the entry *k* whose range holds *o*, counting the entries' byte counts from offset 0, and to host address *base_k* + (*o* - *start_k*). Bytes at offsets beyond the last entry are not written (DATA IN) or are sent as zeros (DATA OUT), and set the tag's ``OVERRUN`` status bit.
+Entries are little-endian words as they lie in host memory, as fetched over AXI. Frame offset *o* of a tag maps to the entry *k* whose range holds *o*, counting the entries' byte counts from offset 0, and to host address *base_k* + (*o* - *start_k*). Bytes at offsets beyond the last entry are not written (DATA IN) or are sent as zeros (DATA OUT), and fail a tag that has not failed already, with ``OVERRUN`` set (see Errors).
 
 DATA IN (host writes)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +265,7 @@ A write of ``CONTROL.CLOSE`` sets ``CLOSING``. The close is ordered behind every
 Errors
 ~~~~~~
 
-A tag fails when a PRDT refill, one of its writes or one of its reads returns an error, or when a frame needs an entry past the last that the PRDT has. A tag opened with ``PRDT_ENTRIES`` 0 fails at the ``OPEN``, with source 0 and ``OVERRUN`` clear. A failed tag sets ``FAILED`` and the error source in its status, issues no more AXI requests, still takes its beats from staging (DATA IN frames already accepted), and sends zeros for every data byte of its DATA OUT frames that was not already in staging. The tag stays failed until it is closed. The status keeps the source of the first failure.
+A tag fails when a PRDT refill, one of its writes or one of its reads returns an error, or when a frame needs an entry past the last that the PRDT has. A tag opened with ``PRDT_ENTRIES`` 0 fails at the ``OPEN``, with source 0 and ``OVERRUN`` clear. A failed tag sets ``FAILED`` and the error source in its status, issues no more AXI requests, still takes its beats from staging (DATA IN frames already accepted), and sends zeros for every data byte of its DATA OUT frames that was not already in staging. The tag stays failed until it is closed. The status keeps the source of the first failure, and ``OVERRUN`` is set only by a failure that it causes.
 
 Drain and idle
 ~~~~~~~~~~~~~~

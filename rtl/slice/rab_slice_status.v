@@ -125,7 +125,7 @@ module rab_slice_status #(
                                        (write_failed[g] ? SOURCE_WRITE : SOURCE_READ);
                     end
 
-                    if (entry_failed[g] && open_q[g]) begin
+                    if (entry_failed[g] && open_q[g] && !failed_q[g]) begin
                         overrun_q[g] <= 1'b1;
                     end
 
