@@ -342,7 +342,7 @@ Read data. The R channel has the same 2(*N* + 1) beats for each DATA OUT frame. 
 
 4.0 core cycles a beat holds in both directions together under these conditions:
 
-- DATA IN frames of 32 bytes to 8 KB, and RTTs of 8 KB down to the smallest size whose read latency allowance in the next table covers the NoC (RTTs of 32 bytes never do),
+- DATA IN frames of 32 bytes to 8 KB, and RTTs of 8 KB down to the smallest size whose read latency allowance in the next table covers the NoC (30 core cycles for RTTs of 32 bytes),
 - host segments that waste at most 32 bytes a frame in either direction, which 16-byte aligned buffers and entries always meet,
 - PRDT entries of at least 72 bytes (nine cycles at one beat every four), with *F* / *E*\ :sub:`in` + *F* / *E*\ :sub:`out` + (wasted bytes of a DATA OUT frame) / 16 at most 2, which entries at least as large as the frames meet when the segments are aligned,
 - frames and RTTs of each tag in offset order, since a frame away from the tag's position costs a PRDT walk,
@@ -352,7 +352,7 @@ The throughput workload uses 8 KB frames, 64-byte aligned buffers and 64 KB entr
 
 With 4 KB entries in both directions and 8 KB frames, each direction enters a new window every 16 KB, and R needs 512 data beats and 4 refill beats in the 514 that an 8 KB frame allows. The transmit direction then runs at 4 x 516 / 514, about 4.016 core cycles a beat, while the receive direction keeps 4.0. This is the known limit of the port's width, and no design change within the port removes it.
 
-Limits in flight. Each limit below covers a neighbor latency at full rate. The latencies count from the AXI handshake of the request, and the figures inside the block are estimates until the RTL's pipeline depths are counted.
+Limits in flight. Each limit below covers a neighbor latency at full rate. The latencies count from the AXI handshake of the request, and the cycles inside the block are those of the RTL with both streams at full rate.
 
 .. list-table::
    :header-rows: 1
@@ -361,23 +361,23 @@ Limits in flight. Each limit below covers a neighbor latency at full rate. The l
      - what it holds
      - latency it covers at full rate
    * - 8 write entries a slice
-     - each line from the hazard check to its B response, about 16 core cycles inside the block
-     - A slice that carries the share *f* of the DATA IN bytes issues a line every 8 / *f* core cycles. The NoC's write latency (AW to B) may be 64 / *f* - 16 core cycles: 48 (45 ns) for one slice alone and 496 (467 ns) for eight slices in equal shares.
+     - each line from the hazard check until a later line can take its entry, the NoC's write latency and 16 core cycles inside the block: 9 from the hazard check to the AW handshake (the slice's AW register at the next ``clk_fab`` edge, then the AXI master's ready register, output queue and port register and the handshake, a ``clk_fab`` cycle each), and 7 from the B handshake (the master's routing register and the slice's response register, a ``clk_fab`` cycle each, the release of the entry and the next ``clk_fab`` edge at which a line can take it)
+     - A slice that carries the share *f* of the DATA IN bytes issues a line every 8 / *f* core cycles. The NoC's write latency (AW to B) may be 64 / *f* - 16 core cycles: 48 (45 ns) for one slice alone and 496 (467 ns) for eight slices in equal shares. The last W beat of a full line is handed over 10 core cycles after its AW, so for one slice alone B may follow it by 38 core cycles.
    * - 4 intake beats a slice
      - beats broadcast and not yet split
-     - 16 core cycles at one beat every four cycles, which covers the credit loop through the channel registers and the registered read decision (about 8 cycles) and a pause of the splitter of up to 10 cycles, such as a late lookup
+     - 16 core cycles at one beat every four cycles. The credit loop takes 9 of them, from the release of a beat to the next beat written in its place (the top's credit register, the credit count, the read decision, the bank read, the bank's read register, the broadcast register, the channel register, the slice's input register and the write), and one more when the read meets the parser's write cycle. The splitter releases a beat that touches at most two lines 4 cycles after it is written, which leaves 3 cycles a beat for a late lookup or another pause of the splitter. The broadcast makes up a longer pause from staging with its spare reads.
    * - 16 descriptors a slice
      - frames whose beats have not reached the slice, and RTTs not yet taken by the read generator
-     - Sixteen frames of 2 KB fill the data-in staging's 1,024 words, so for larger frames the staging fills before a slice's descriptors run out. For smaller frames of one slice, the 16 descriptors cover a W stall of 32(*N* + 1) ``clk_fab`` cycles before ``tl_rx_ready`` falls.
+     - For frames of up to 2 KB of one slice, the descriptors cover a W stall of at least 28(*N* + 1) - 8 ``clk_fab`` cycles before ``tl_rx_ready`` falls, 132 for frames of four data beats. The parser takes a header only while its slice has at least three descriptor credits, so 14 frames can wait, and the two frames that the slice takes into its write path after W stops make up for the one in flight at full rate and most of the slice's restart when W returns. For larger frames the staging fills first.
    * - 32 KB data-in staging
      - beats between the parser and the broadcast
-     - The NoC may withhold W for 2 ``clk_fab`` cycles a frame on average, the header slack. The staging holds a backlog of 2,048 W beats (about 3.9 us at full rate) beyond that before ``tl_rx_ready`` falls.
+     - The NoC may withhold W for 2 ``clk_fab`` cycles a frame on average, the header slack. Beyond that, a backlog of about 2,050 W beats (3.9 us at full rate) is held before ``tl_rx_ready`` falls: the staging's 1,024 words less the three that its room flag keeps for beats already passed to the parser, and the slice's four intake beats.
    * - 8 data-out slots and 16 KB data-out staging
      - RTTs from reservation until their last beat leaves
-     - With RTTs of *F* bytes, *K* = min(8, 512 / (*F* / 32)) RTTs fit at once, and the reads of each start (*K* - 1) frame times before its frame is due, a frame time being 4(*F* / 32 + 1) core cycles. The NoC's read latency (AR to first R beat) may be that lead less about 60 core cycles inside the block: 968 core cycles (911 ns) for 8 KB, 1,488 for 4 KB, 1,760 for 2 KB, 416 for 512 bytes, 192 for 256 bytes and 24 for 64 bytes. RTTs of 32 bytes leave nothing for the NoC, so the transmit direction then falls below full rate.
+     - With RTTs of *F* bytes, *K* = min(8, 512 / (*F* / 32)) RTTs fit at once, and the reads of each start (*K* - 1) frame times before its frame is due, a frame time being 4(*F* / 32 + 1) core cycles. The block takes 33 core cycles of its own: 19 from the reservation to the AR handshake of the first read (15 to the AXI master's take and 4 in its output queue and port register), and 14 from the first R beat to its data beat on ``tl_tx_``. The reservation is made when the frame *K* places ahead leaves the data-out staging, 7 core cycles before the lead starts, or 11 for 8 KB RTTs, whose space is freed as that frame's last beat is read. The NoC's read latency (AR to first R beat) may therefore be that lead less 26 core cycles, or less 22 for 8 KB: 1,006 core cycles (947 ns) for 8 KB, 450 for 512 bytes, 226 for 256 bytes, 58 for 64 bytes and 30 for 32 bytes. These are 4 lower when one slice carries every RTT, except for 8 KB. For 4 KB and 2 KB RTTs the read descriptors set the limit (next row).
    * - 128 read descriptors, shared by the slices
      - reads from their take by the AXI master until their last R beat
-     - 128 reads of 64 bytes hold 8 KB, which the transmit stream uses up in 1,024 core cycles at full rate. That covers the 968 core cycles of read latency for 8 KB RTTs and the block's own AR and R stages, and holds when one slice carries every RTT. Reads shorter than 64 bytes, at segment edges, cover less.
+     - 128 reads of 64 bytes hold 8 KB, which the transmit stream uses up in 1,024 core cycles at full rate and 8 x 128 / (*F* / 32) more for the header beats. Of that loop, 14 core cycles are inside the block: 4 from the take to the AR handshake, 6 from the first to the last R beat, 2 in the R port register and 2 before the freed descriptor is taken again. The NoC's read latency may therefore be 1,014 core cycles for 8 KB RTTs, 1,018 for 4 KB and 1,026 for 2 KB, also when one slice carries every RTT. For 8 KB the data-out staging's 1,006 is the lower limit. Reads shorter than 64 bytes, at segment edges, cover less.
    * - one refill outstanding a tag
      - the refill of a tag's next window
      - The refill (AR to its fourth R beat) must land before the tag leaves the window's last entry, which takes *E* / 8 core cycles at full rate: 8,192 core cycles for 64 KB entries and 512 for 4 KB entries.
