@@ -651,7 +651,7 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``reset_both``
      - both resets together from a random start state in mid-traffic, at their minimum lengths
 
-The workload prints ``FIGURE rx_core_cycles_per_beat`` and ``FIGURE tx_core_cycles_per_beat``, each the core cycles between the first and last beat of a window of at least 1,000 consecutive beats, divided by the beats in it less one. Both must be at most 4.0. Its AXI memory answers every read, PRDT refills included, 968 core cycles after the AR handshake (to the first R beat) and every write 42 to 48 core cycles after the last W (to B), the latencies that Limits in flight allows for 8 KB RTTs and for one slice's writes. The streams start once the tags' first PRDT windows are in. The ``prdt`` run prints the same figures for 4 KB entries as ``rx_4k_core_cycles_per_beat`` and ``tx_4k_core_cycles_per_beat``, expected near the figures that Bandwidth derives for that case.
+The workload prints ``FIGURE rx_core_cycles_per_beat`` and ``FIGURE tx_core_cycles_per_beat``, each the core cycles between the first and last beat of a window of at least 1,000 consecutive beats, divided by the beats in it less one. Both must be at most 4.0. Its AXI memory answers every read, PRDT refills included, 968 core cycles after the AR handshake (to the first R beat), within the 1,006 that Limits in flight allows for 8 KB RTTs, and every write 28 to 38 core cycles after its last W (to B), within the 38 that it allows for one slice's writes. The streams start once the tags' first PRDT windows are in. The ``prdt`` run prints the same figures for 4 KB entries as ``rx_4k_core_cycles_per_beat`` and ``tx_4k_core_cycles_per_beat``, expected near the figures that Bandwidth derives for that case.
 
 The per-tag ordering of the slice is model-checked in Murphi before its RTL, with one model of the messages and one of the context pipeline cycle by cycle. The model-check document gives what each model covers and leaves out, and what was decided while writing them. Each counterexample is a case in one of the runs above.
 

@@ -964,14 +964,14 @@ package rab_test_pkg;
       finish_many(list);
     endtask
 
-    // full-rate DATA IN and DATA OUT at the NoC latencies that the specification allows for 8 KB RTTs and one
+    // full-rate DATA IN and DATA OUT within the NoC latencies that the specification allows for 8 KB RTTs and one
     // slice's writes: the memory answers a read 483 clk_fab cycles after its AR handshake (968 core cycles to the
-    // first R beat) and a write 20 to 23 after its last W (42 to 48 core cycles to B)
+    // first R beat) and a write 14 to 19 after its last W (28 to 38 core cycles to B)
     task test_workload();
       source_gap_percent = 0;
       sink_ready_percent = 100;
-      write_latency_low = 20;
-      write_latency_high = 23;
+      write_latency_low = 14;
+      write_latency_high = 19;
       read_latency_low = 483;
       read_latency_high = 483;
       ring_junk_percent = 0;
