@@ -1395,6 +1395,44 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // an RTT with no read left between two RTTs of another tag of its slice, while read completions come one
+    // clk_fab cycle apart: the middle RTT lies past its tag's PRDT, or its first read fails; the second RTT's
+    // reads must be credited to it
+    task rtt_empty_between();
+      read_latency_low = 2;
+      read_latency_high = 6;
+      for (int round = 0; round < 4; round++) begin
+        int reader;
+        int empty;
+        int list [$];
+        bit [39:0] bases [$];
+        longint sizes [$];
+        reader = pick_tag(round);
+        empty = pick_tag(round);
+        bases.push_back(allocate(65536, 64, 48));
+        sizes.push_back(65536);
+        setup_tag(reader, 1, 2048, bases, sizes);
+        bases.delete();
+        sizes.delete();
+        bases.push_back(allocate(2048, 64));
+        sizes.push_back(round % 2 ? 2048 : 256);
+        setup_tag(empty, 1, 256, bases, sizes);
+        if (round % 2)
+          add_range(read_errors, bases[0], bases[0] + 40'd2047);
+        core_wait(100);
+        send(rtt_frame(reader, 0, 1024));
+        send(rtt_frame(empty, 1024, 256));
+        send(rtt_frame(reader, 1024, 1024));
+        wait_quiet();
+        read_errors.delete();
+        wait_status(reader, 2, 1, 8);
+        check_count(reader);
+        list.push_back(reader);
+        list.push_back(empty);
+        finish_many(list);
+      end
+    endtask
+
     // RTT order with a miss first, data-out staging full and AR back-pressure
     task test_rtt_order();
       int first;
@@ -1439,6 +1477,7 @@ package rab_test_pkg;
       list.push_back(others[1]);
       list.push_back(others[2]);
       finish_many(list);
+      rtt_empty_between();
       finish_all();
     endtask
 

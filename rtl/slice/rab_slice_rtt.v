@@ -361,10 +361,20 @@ module rab_slice_rtt #(
         end
     end
 
-    // completions are credited a cycle late, to the entry chosen when taken
+    // completions are credited a cycle late, to the oldest entry with reads left when taken
     wire       done_taken = done_q && fab_edge;
-    wire [2:0] list_second = read_head + 3'd1;
-    wire [2:0] done_choice = (list_reads[read_head] != 12'd0) ? read_head : list_second;
+
+    reg [2:0] done_choice;
+
+    always @(*) begin : done_pick
+        integer k;
+        done_choice = read_head;
+        for (k = 7; k >= 0; k = k - 1) begin
+            if (list_reads[read_head + k[2:0]] != 12'd0) begin
+                done_choice = read_head + k[2:0];
+            end
+        end
+    end
 
     reg       credit_valid;
     reg       credit_error;
