@@ -1702,6 +1702,47 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    task write_length(int tag, bit [31:0] length);
+      ring_access a;
+      slice_write(tag, REG_XFER_LENGTH, length, KIND_OKAY, a);
+      tags[tag].xfer_length = length;
+    endtask
+
+    // XFER_COUNT of a closed tag keeps the bytes of its last use, or 0 if it was never opened, whatever
+    // length is written after the close
+    task count_after_close();
+      int fresh;
+      int used [2];
+      int list [$];
+      fresh = closed_tag();
+      if (opened_since_reset.exists(fresh))
+        fail($sformatf("bench: tag %0d was opened before the close test", fresh));
+      write_length(fresh, 32'h3b85b661);
+      check_count(fresh);
+      check_setup(fresh);
+      used[0] = pick_tag(0);
+      used[1] = pick_tag(0);
+      setup_plain(used[0], 0, 901, 2);
+      setup_plain(used[1], 1, 1500, 2);
+      send(data_in_frame(used[0], 0, 901));
+      send(rtt_frame(used[1], 0, 700));
+      wait_quiet();
+      close_tag(used[0]);
+      close_tag(used[1]);
+      write_length(used[0], 100506);
+      write_length(used[1], 32'hffff_fff0);
+      foreach (used[i]) begin
+        check_count(used[i]);
+        tag_in_use.delete(used[i]);
+      end
+      write_length(used[0], 12);
+      check_count(used[0]);
+      setup_plain(used[0], 0, 64, 0);
+      check_count(used[0]);
+      list.push_back(used[0]);
+      finish_many(list);
+    endtask
+
     // closes: short transfers, data still in staging, last tag of a slice, reopening
     task test_close();
       int short_tag;
@@ -1710,6 +1751,8 @@ package rab_test_pkg;
       bit [31:0] value;
       ring_access a;
       int list [$];
+
+      count_after_close();
 
       short_tag = pick_tag(0);
       setup_plain(short_tag, 0, 96, 2);

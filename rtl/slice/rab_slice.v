@@ -197,6 +197,10 @@ module rab_slice #(
     wire               open_dir;
     wire               open_empty;
     wire [TAGS-1:0]    close_event;
+    wire               fold_valid;
+    wire [TAGS-1:0]    fold_tag;
+    wire [32:0]        fold_value;
+    wire               fold_taken;
 
     rab_slice_regs #(.TAGS(TAGS)) u_regs (
         .clk          (clk),
@@ -223,6 +227,10 @@ module rab_slice #(
         .open_dir     (open_dir),
         .open_empty   (open_empty),
         .close_event  (close_event),
+        .fold_valid   (fold_valid),
+        .fold_tag     (fold_tag),
+        .fold_value   (fold_value),
+        .fold_taken   (fold_taken),
         .busy         (regs_busy)
     );
 
@@ -388,6 +396,10 @@ module rab_slice #(
         .entries        (entries),
         .tag_open       (tag_open),
         .tag_failed     (tag_failed),
+        .fold_valid     (fold_valid),
+        .fold_tag       (fold_tag),
+        .fold_value     (fold_value),
+        .fold_taken     (fold_taken),
         .cur_valid      (cur_valid),
         .next_valid     (next_valid),
         .entry_index    (entry_index),

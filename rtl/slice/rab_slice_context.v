@@ -54,6 +54,11 @@ module rab_slice_context #(
     input      [TAGS-1:0]      tag_open,
     input      [TAGS-1:0]      tag_failed,
 
+    input                      fold_valid,
+    input      [TAGS-1:0]      fold_tag,
+    input      [32:0]          fold_value,
+    output                     fold_taken,
+
     output     [TAGS-1:0]      cur_valid,
     output     [TAGS-1:0]      next_valid,
     output     [TAGS*16-1:0]   entry_index,
@@ -517,6 +522,12 @@ module rab_slice_context #(
     wire [15:0]     new_index = late_valid ? late_index : write_index;
     wire [32:0]     new_expected = {write_expected_borrow ? write_expected_high_less : write_expected_high, write_expected_low};
 
+    // a closed tag's bytes expected, moved by a length write, share the bus in a cycle without a count write
+    wire            count_write = port_valid && port_expected;
+    assign          fold_taken = fold_valid && !count_write;
+    wire [32:0]     expected_bus = fold_taken ? fold_value : new_expected;
+    wire [TAGS-1:0] expected_tag = fold_taken ? fold_tag : ({TAGS{count_write}} & port_tag);
+
     // result register and seek classes
     reg        result_seek;
     reg [2:0]  result_code_q;
@@ -654,8 +665,11 @@ module rab_slice_context #(
                         next_valid_q[g] <= 1'b1;
                     end
 
+                    if (expected_tag[g]) begin
+                        expected_left[g] <= expected_bus;
+                    end
+
                     if (write_here && port_expected) begin
-                        expected_left[g] <= new_expected;
                         reached_q[g] <= reached_q[g] | write_reached;
                     end
                 end

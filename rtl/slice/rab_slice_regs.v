@@ -30,6 +30,11 @@ module rab_slice_regs #(
     output reg                 open_empty,
     output reg [TAGS-1:0]      close_event,
 
+    output                     fold_valid,
+    output     [TAGS-1:0]      fold_tag,
+    output     [32:0]          fold_value,
+    input                      fold_taken,
+
     output                     busy
 );
 
@@ -47,6 +52,8 @@ module rab_slice_regs #(
     localparam STATE_HIGH     = 3'd3;
     localparam STATE_RESULT   = 3'd4;
     localparam STATE_RESPOND  = 3'd5;
+    localparam STATE_SWAP     = 3'd6;
+    localparam STATE_FOLD     = 3'd7;
 
 
     // setup registers
@@ -60,19 +67,26 @@ module rab_slice_regs #(
     reg [4:0]      access_register;
     reg [31:0]     access_data;
     reg [TAGS-1:0] access_tag;
+    reg            response_fold;
+    reg            fold_pass;
 
+    // a length write to a closed tag subtracts twice: the count, then the new length less the count
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
+            fold_pass <= 1'b0;
         end else begin
             case (state)
                 STATE_IDLE: state <= reg_valid ? STATE_ACCESS : STATE_IDLE;
                 STATE_ACCESS: state <= STATE_LOW;
                 STATE_LOW: state <= STATE_HIGH;
-                STATE_HIGH: state <= STATE_RESULT;
+                STATE_HIGH: state <= !response_fold ? STATE_RESULT : (fold_pass ? STATE_FOLD : STATE_SWAP);
+                STATE_SWAP: state <= STATE_LOW;
+                STATE_FOLD: state <= fold_taken ? STATE_RESULT : STATE_FOLD;
                 STATE_RESULT: state <= STATE_RESPOND;
                 default: state <= STATE_IDLE;
             endcase
+            fold_pass <= state == STATE_SWAP || (fold_pass && state != STATE_RESULT);
         end
     end
 
@@ -191,6 +205,8 @@ module rab_slice_regs #(
     end
 
     // response, with the transfer count subtracted in two halves
+    // the count is the length at open less the bytes still expected, so a length written to a
+    // closed tag moves the bytes expected with it
     reg [31:0] response_data;
     reg [31:0] response_remaining;
     reg        response_count;
@@ -200,7 +216,8 @@ module rab_slice_regs #(
     always @(posedge clk) begin
         if (state == STATE_ACCESS) begin
             response_error <= access_write ? write_error : read_error;
-            response_count <= access_register == REG_XFER_COUNT;
+            response_fold <= setup_write && access_register == REG_XFER_LENGTH;
+            response_count <= access_register == REG_XFER_COUNT || (setup_write && access_register == REG_XFER_LENGTH);
             response_remaining <= read_remaining[31:0];
             case (access_register)
                 REG_PRDT_LO: response_data <= {read_base[25:0], 6'd0};
@@ -211,6 +228,9 @@ module rab_slice_regs #(
                 REG_STATUS: response_data <= {24'd0, read_status};
                 default: response_data <= 32'd0;
             endcase
+        end else if (state == STATE_SWAP) begin
+            response_data <= access_data;
+            response_remaining <= response_data;
         end else if (state == STATE_LOW && response_count) begin
             {response_borrow, response_data[15:0]} <= {1'b0, response_data[15:0]} - {1'b0, response_remaining[15:0]};
         end else if (state == STATE_HIGH && response_count) begin
@@ -231,6 +251,10 @@ module rab_slice_regs #(
             end
         end
     end
+
+    assign fold_valid = state == STATE_FOLD;
+    assign fold_tag = access_tag;
+    assign fold_value = {1'b0, response_data};
 
     assign busy = state != STATE_IDLE || reg_valid;
 
