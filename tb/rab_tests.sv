@@ -767,7 +767,7 @@ package rab_test_pkg;
         "idle": return 12000;
         "random": return 90000;
         "hazard": return 80000;
-        "prdt": return 90000;
+        "prdt": return 700000;
         "rtt_order": return 70000;
         "errors": return 100000;
         "close": return 90000;
@@ -1212,6 +1212,35 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // frames and RTTs in the last 256 KB entry of a 4 GB PRDT, so that the tag's position reaches offset 2^32
+    task prdt_top_offsets();
+      int list [$];
+      bit [39:0] region;
+      read_latency_low = 2;
+      read_latency_high = 4;
+      region = allocate(64'd16384 * 262208, 4096);
+      for (int direction = 0; direction < 2; direction++) begin
+        bit [39:0] bases [$];
+        longint sizes [$];
+        int tag;
+        tag = pick_tag(direction ? 5 : 0);
+        for (int k = 0; k < 16384; k++) begin
+          bases.push_back(region + 40'(k) * 40'd262208 + 40'(64 * direction));
+          sizes.push_back(262144);
+        end
+        setup_tag(tag, direction, 2048, bases, sizes);
+        list.push_back(tag);
+      end
+      send(data_in_frame(list[0], 64'h1_0000_0000 - 1024, 1023));
+      send(rtt_frame(list[1], 64'h1_0000_0000 - 1024, 1023));
+      wait_quiet(600000);
+      send(data_in_frame(list[0], 64'h1_0000_0000 - 2048, 1024));
+      send(rtt_frame(list[1], 64'h1_0000_0000 - 2048, 1025));
+      wait_quiet();
+      check_memory();
+      finish_many(list);
+    endtask
+
     // windows far from the tag's position, a slow miss in one slice, 4 KB entries
     task test_prdt();
       int short_tables [4];
@@ -1222,6 +1251,7 @@ package rab_test_pkg;
       int list [$];
       address_range r;
       short_tables = '{1, 3, 4, 5};
+      prdt_top_offsets();
       far_in = pick_tag(0);
       far_out = pick_tag(7);
       setup_plain(far_in, 0, 65536, 1);

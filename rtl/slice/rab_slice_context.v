@@ -85,10 +85,11 @@ module rab_slice_context #(
 
 
     // per-tag context, all positions in dwords
+    // a position can end at dword 2^30, one past the last offset, so positions and entry starts have 31 bits
     reg [37:0]     cur_address [0:TAGS-1];
     reg [16:0]     cur_left [0:TAGS-1];
-    reg [29:0]     cur_offset [0:TAGS-1];
-    reg [29:0]     cur_start [0:TAGS-1];
+    reg [30:0]     cur_offset [0:TAGS-1];
+    reg [30:0]     cur_start [0:TAGS-1];
     reg [15:0]     cur_index [0:TAGS-1];
     reg [37:0]     next_address [0:TAGS-1];
     reg [16:0]     next_left [0:TAGS-1];
@@ -153,8 +154,8 @@ module rab_slice_context #(
     // context read, one-hot select
     reg [37:0] read_address;
     reg [16:0] read_left;
-    reg [29:0] read_offset;
-    reg [29:0] read_start;
+    reg [30:0] read_offset;
+    reg [30:0] read_start;
     reg [15:0] read_index;
     reg [15:0] read_entries;
     reg [37:0] read_next_address;
@@ -168,8 +169,8 @@ module rab_slice_context #(
         integer t;
         read_address = 38'd0;
         read_left = 17'd0;
-        read_offset = 30'd0;
-        read_start = 30'd0;
+        read_offset = 31'd0;
+        read_start = 31'd0;
         read_index = 16'd0;
         read_entries = 16'd0;
         read_next_address = 38'd0;
@@ -181,8 +182,8 @@ module rab_slice_context #(
         for (t = 0; t < TAGS; t = t + 1) begin
             read_address = read_address | ({38{op_tag[t]}} & cur_address[t]);
             read_left = read_left | ({17{op_tag[t]}} & cur_left[t]);
-            read_offset = read_offset | ({30{op_tag[t]}} & cur_offset[t]);
-            read_start = read_start | ({30{op_tag[t]}} & cur_start[t]);
+            read_offset = read_offset | ({31{op_tag[t]}} & cur_offset[t]);
+            read_start = read_start | ({31{op_tag[t]}} & cur_start[t]);
             read_index = read_index | ({16{op_tag[t]}} & cur_index[t]);
             read_entries = read_entries | ({16{op_tag[t]}} & entries[t*16 +: 16]);
             read_next_address = read_next_address | ({38{op_tag[t]}} & next_address[t]);
@@ -207,11 +208,11 @@ module rab_slice_context #(
     wire        expected_reached = read_expected[32] || read_expected[31:0] <= {18'd0, op_bytes};
 
     // seek compares
-    wire [30:0] seek_difference = {1'b0, op_offset} - {1'b0, read_offset};
-    wire        seek_equal = op_offset == read_offset;
-    wire        seek_behind = seek_difference[30];
-    wire        seek_far = |seek_difference[29:17];
-    wire        seek_before = op_offset < read_start;
+    wire [31:0] seek_difference = {2'b0, op_offset} - {1'b0, read_offset};
+    wire        seek_equal = {1'b0, op_offset} == read_offset;
+    wire        seek_behind = seek_difference[31];
+    wire        seek_far = |seek_difference[30:17];
+    wire        seek_before = {1'b0, op_offset} < read_start;
 
     wire [15:0] index_next = read_index + 16'd1;
 
@@ -311,7 +312,7 @@ module rab_slice_context #(
 
     // and-tree increments
     reg [33:0] address_line_next;
-    reg [25:0] offset_high_next;
+    reg [26:0] offset_high_next;
     reg [11:0] left_high_less;
     reg [18:0] expected_high_less;
 
@@ -322,8 +323,8 @@ module rab_slice_context #(
         for (i = 0; i < 34; i = i + 1) begin
             address_line_next[i] = read_address[i+4] ^ (&(read_address[37:4] | ~((34'd1 << i) - 34'd1)));
         end
-        for (i = 0; i < 26; i = i + 1) begin
-            offset_high_next[i] = read_offset[i+4] ^ (&(read_offset[29:4] | ~((26'd1 << i) - 26'd1)));
+        for (i = 0; i < 27; i = i + 1) begin
+            offset_high_next[i] = read_offset[i+4] ^ (&(read_offset[30:4] | ~((27'd1 << i) - 27'd1)));
         end
         for (i = 0; i < 12; i = i + 1) begin
             left_high_less[i] = read_left[i+5] ^ !(|(read_left[16:5] & ((12'd1 << i) - 12'd1)));
@@ -357,8 +358,8 @@ module rab_slice_context #(
     reg [11:0]     write_left_high_less;
     reg [4:0]      write_left_low;
     reg            write_left_borrow;
-    reg [25:0]     write_offset_high;
-    reg [25:0]     write_offset_high_next;
+    reg [26:0]     write_offset_high;
+    reg [26:0]     write_offset_high_next;
     reg [3:0]      write_offset_low;
     reg            write_offset_carry;
     reg [15:0]     write_index;
@@ -425,15 +426,15 @@ module rab_slice_context #(
                 write_offset_carry <= 1'b0;
             end
             FORM_ADJUST: begin
-                {write_offset_high, write_offset_low} <= op_offset;
+                {write_offset_high, write_offset_low} <= {1'b0, op_offset};
                 write_offset_carry <= 1'b0;
             end
             FORM_RESTART: begin
-                {write_offset_high, write_offset_low} <= 30'd0;
+                {write_offset_high, write_offset_low} <= 31'd0;
                 write_offset_carry <= 1'b0;
             end
             default: begin
-                write_offset_high <= read_offset[29:4];
+                write_offset_high <= read_offset[30:4];
                 write_offset_low <= offset_low_sum[3:0];
                 write_offset_carry <= offset_low_sum[4];
             end
@@ -444,7 +445,7 @@ module rab_slice_context #(
                                 {write_address_carry ? write_address_line_next : write_address_line, write_address_low};
     wire [16:0] quick_left = write_use_next ? write_next_left :
                              {write_left_borrow ? write_left_high_less : write_left_high, write_left_low};
-    wire [29:0] quick_offset = {write_offset_carry ? write_offset_high_next : write_offset_high, write_offset_low};
+    wire [30:0] quick_offset = {write_offset_carry ? write_offset_high_next : write_offset_high, write_offset_low};
 
     // late write of an adjust or an advance
     reg            late_valid;
@@ -452,7 +453,7 @@ module rab_slice_context #(
     reg            late_step;
     reg [37:0]     late_address;
     reg [16:0]     late_left;
-    reg [29:0]     late_offset;
+    reg [30:0]     late_offset;
     reg [15:0]     late_index;
 
     always @(posedge clk) begin
@@ -465,7 +466,7 @@ module rab_slice_context #(
 
     // carry-select sums, split at bits 9 and 18
     wire [37:0] late_base = {write_address_line, write_address_low};
-    wire [29:0] offset_base = {write_offset_high, write_offset_low};
+    wire [30:0] offset_base = {write_offset_high, write_offset_low};
     wire [17:0] offset_add = {1'b0, write_late_add[16:0]};
 
     wire [9:0]  address_part0 = {1'b0, late_base[8:0]} + {1'b0, write_late_add[8:0]};
@@ -482,7 +483,7 @@ module rab_slice_context #(
 
     reg [19:0] late_address_up;
     reg [19:0] late_address_down;
-    reg [11:0] late_offset_up;
+    reg [12:0] late_offset_up;
 
     always @(*) begin : late_steps
         integer i;
@@ -490,15 +491,15 @@ module rab_slice_context #(
             late_address_up[i] = late_base[i+18] ^ (&(late_base[37:18] | ~((20'd1 << i) - 20'd1)));
             late_address_down[i] = late_base[i+18] ^ !(|(late_base[37:18] & ((20'd1 << i) - 20'd1)));
         end
-        for (i = 0; i < 12; i = i + 1) begin
-            late_offset_up[i] = offset_base[i+18] ^ (&(offset_base[29:18] | ~((12'd1 << i) - 12'd1)));
+        for (i = 0; i < 13; i = i + 1) begin
+            late_offset_up[i] = offset_base[i+18] ^ (&(offset_base[30:18] | ~((13'd1 << i) - 13'd1)));
         end
     end
 
     // high part of an adjust
     wire [19:0] late_address_high = (late_address_low[18] && !write_late_add[17]) ? late_address_up :
                                     ((!late_address_low[18] && write_late_add[17]) ? late_address_down : late_base[37:18]);
-    wire [11:0] late_offset_high = late_offset_low[18] ? late_offset_up : offset_base[29:18];
+    wire [12:0] late_offset_high = late_offset_low[18] ? late_offset_up : offset_base[30:18];
 
     always @(posedge clk) begin
         late_tag <= write_tag;
@@ -518,7 +519,7 @@ module rab_slice_context #(
     wire            port_expected = !late_valid && write_expected;
     wire [37:0]     new_address = late_valid ? late_address : quick_address;
     wire [16:0]     new_left = late_valid ? late_left : quick_left;
-    wire [29:0]     new_offset = late_valid ? late_offset : quick_offset;
+    wire [30:0]     new_offset = late_valid ? late_offset : quick_offset;
     wire [15:0]     new_index = late_valid ? late_index : write_index;
     wire [32:0]     new_expected = {write_expected_borrow ? write_expected_high_less : write_expected_high, write_expected_low};
 
@@ -677,8 +678,8 @@ module rab_slice_context #(
 
             always @(posedge clk) begin
                 if (open_event[g]) begin
-                    cur_offset[g] <= 30'd0;
-                    cur_start[g] <= 30'd0;
+                    cur_offset[g] <= 31'd0;
+                    cur_start[g] <= 31'd0;
                     cur_index[g] <= 16'd0;
                 end else begin
                     if (write_here && port_position) begin
