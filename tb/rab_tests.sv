@@ -767,7 +767,7 @@ package rab_test_pkg;
         "idle": return 12000;
         "random": return 90000;
         "hazard": return 80000;
-        "prdt": return 90000;
+        "prdt": return 700000;
         "rtt_order": return 70000;
         "errors": return 100000;
         "close": return 90000;
@@ -1217,6 +1217,35 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // frames and RTTs in the last 256 KB entry of a 4 GB PRDT, so that the tag's position reaches offset 2^32
+    task prdt_top_offsets();
+      int list [$];
+      bit [39:0] region;
+      read_latency_low = 2;
+      read_latency_high = 4;
+      region = allocate(64'd16384 * 262208, 4096);
+      for (int direction = 0; direction < 2; direction++) begin
+        bit [39:0] bases [$];
+        longint sizes [$];
+        int tag;
+        tag = pick_tag(direction ? 5 : 0);
+        for (int k = 0; k < 16384; k++) begin
+          bases.push_back(region + 40'(k) * 40'd262208 + 40'(64 * direction));
+          sizes.push_back(262144);
+        end
+        setup_tag(tag, direction, 2048, bases, sizes);
+        list.push_back(tag);
+      end
+      send(data_in_frame(list[0], 64'h1_0000_0000 - 1024, 1023));
+      send(rtt_frame(list[1], 64'h1_0000_0000 - 1024, 1023));
+      wait_quiet(600000);
+      send(data_in_frame(list[0], 64'h1_0000_0000 - 2048, 1024));
+      send(rtt_frame(list[1], 64'h1_0000_0000 - 2048, 1025));
+      wait_quiet();
+      check_memory();
+      finish_many(list);
+    endtask
+
     // windows far from the tag's position, a slow miss in one slice, 4 KB entries
     task test_prdt();
       int short_tables [4];
@@ -1227,6 +1256,7 @@ package rab_test_pkg;
       int list [$];
       address_range r;
       short_tables = '{1, 3, 4, 5};
+      prdt_top_offsets();
       far_in = pick_tag(0);
       far_out = pick_tag(7);
       setup_plain(far_in, 0, 65536, 1);
@@ -1400,6 +1430,44 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // an RTT with no read left between two RTTs of another tag of its slice, while read completions come one
+    // clk_fab cycle apart: the middle RTT lies past its tag's PRDT, or its first read fails; the second RTT's
+    // reads must be credited to it
+    task rtt_empty_between();
+      read_latency_low = 2;
+      read_latency_high = 6;
+      for (int round = 0; round < 4; round++) begin
+        int reader;
+        int empty;
+        int list [$];
+        bit [39:0] bases [$];
+        longint sizes [$];
+        reader = pick_tag(round);
+        empty = pick_tag(round);
+        bases.push_back(allocate(65536, 64, 48));
+        sizes.push_back(65536);
+        setup_tag(reader, 1, 2048, bases, sizes);
+        bases.delete();
+        sizes.delete();
+        bases.push_back(allocate(2048, 64));
+        sizes.push_back(round % 2 ? 2048 : 256);
+        setup_tag(empty, 1, 256, bases, sizes);
+        if (round % 2)
+          add_range(read_errors, bases[0], bases[0] + 40'd2047);
+        core_wait(100);
+        send(rtt_frame(reader, 0, 1024));
+        send(rtt_frame(empty, 1024, 256));
+        send(rtt_frame(reader, 1024, 1024));
+        wait_quiet();
+        read_errors.delete();
+        wait_status(reader, 2, 1, 8);
+        check_count(reader);
+        list.push_back(reader);
+        list.push_back(empty);
+        finish_many(list);
+      end
+    endtask
+
     // RTT order with a miss first, data-out staging full and AR back-pressure
     task test_rtt_order();
       int first;
@@ -1444,6 +1512,7 @@ package rab_test_pkg;
       list.push_back(others[1]);
       list.push_back(others[2]);
       finish_many(list);
+      rtt_empty_between();
       finish_all();
     endtask
 
@@ -1752,6 +1821,47 @@ package rab_test_pkg;
       finish_many(list);
     endtask
 
+    task write_length(int tag, bit [31:0] length);
+      ring_access a;
+      slice_write(tag, REG_XFER_LENGTH, length, KIND_OKAY, a);
+      tags[tag].xfer_length = length;
+    endtask
+
+    // XFER_COUNT of a closed tag keeps the bytes of its last use, or 0 if it was never opened, whatever
+    // length is written after the close
+    task count_after_close();
+      int fresh;
+      int used [2];
+      int list [$];
+      fresh = closed_tag();
+      if (opened_since_reset.exists(fresh))
+        fail($sformatf("bench: tag %0d was opened before the close test", fresh));
+      write_length(fresh, 32'h3b85b661);
+      check_count(fresh);
+      check_setup(fresh);
+      used[0] = pick_tag(0);
+      used[1] = pick_tag(0);
+      setup_plain(used[0], 0, 901, 2);
+      setup_plain(used[1], 1, 1500, 2);
+      send(data_in_frame(used[0], 0, 901));
+      send(rtt_frame(used[1], 0, 700));
+      wait_quiet();
+      close_tag(used[0]);
+      close_tag(used[1]);
+      write_length(used[0], 100506);
+      write_length(used[1], 32'hffff_fff0);
+      foreach (used[i]) begin
+        check_count(used[i]);
+        tag_in_use.delete(used[i]);
+      end
+      write_length(used[0], 12);
+      check_count(used[0]);
+      setup_plain(used[0], 0, 64, 0);
+      check_count(used[0]);
+      list.push_back(used[0]);
+      finish_many(list);
+    endtask
+
     // closes: short transfers, data still in staging, last tag of a slice, reopening
     task test_close();
       int short_tag;
@@ -1760,6 +1870,8 @@ package rab_test_pkg;
       bit [31:0] value;
       ring_access a;
       int list [$];
+
+      count_after_close();
 
       short_tag = pick_tag(0);
       setup_plain(short_tag, 0, 96, 2);
