@@ -118,7 +118,7 @@ signoff: top
 
 # the project's own checks of what signoff does not measure (tests/README.rst); each runs
 # on its own, so that one miss does not hide the others
-OWN_CHECKS = check-four-state check-slvt check-utilization scan-flush check-scan-enable check-eco-cells check-clock-source \
+OWN_CHECKS = check-four-state check-long-bench check-slvt check-utilization scan-flush check-scan-enable check-eco-cells check-clock-source \
              flat-timing clock-trees check-idle-power
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -127,6 +127,10 @@ own-checks:
 
 check-four-state:
 	bash tests/four_state_reset.sh
+
+# testbench cases too long for the bench's runs (tests/long_bench.sh)
+check-long-bench:
+	bash tests/long_bench.sh
 
 check-slvt:
 	ODB="$(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb*8" openroad -no_init -exit tests/slvt_share.tcl
@@ -205,6 +209,7 @@ ci-function:
 	signoff run signoff/rab_top.toml --only $(CI_CHECKS) -j 4 --out build/signoff/ci_top
 	signoff run signoff/rab_slice.toml --only lock,design,bench,coverage -j 3 --out build/signoff/ci_slice
 	FOUR_STATE_OUT=build/ci/four_state bash tests/four_state_reset.sh
+	LONG_BENCH_OUT=build/ci/long_bench bash tests/long_bench.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory global-place-slice SLICE_WORK=$(CI_SLICE_WORK)

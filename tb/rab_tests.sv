@@ -767,10 +767,11 @@ package rab_test_pkg;
         "idle": return 12000;
         "random": return 90000;
         "hazard": return 80000;
-        "prdt": return 700000;
+        "prdt": return 90000;
+        "prdt_top": return 700000;
         "rtt_order": return 70000;
         "errors": return 100000;
-        "close": return 90000;
+        "close": return 140000;
         "drop_drain": return 70000;
         "reset_core": return 90000;
         "reset_ring": return 90000;
@@ -1244,6 +1245,7 @@ package rab_test_pkg;
       wait_quiet();
       check_memory();
       finish_many(list);
+      finish_all();
     endtask
 
     // windows far from the tag's position, a slow miss in one slice, 4 KB entries
@@ -1256,7 +1258,6 @@ package rab_test_pkg;
       int list [$];
       address_range r;
       short_tables = '{1, 3, 4, 5};
-      prdt_top_offsets();
       far_in = pick_tag(0);
       far_out = pick_tag(7);
       setup_plain(far_in, 0, 65536, 1);
@@ -2659,6 +2660,7 @@ package rab_test_pkg;
         "random": test_random();
         "hazard": test_hazard();
         "prdt": test_prdt();
+        "prdt_top": prdt_top_offsets();
         "rtt_order": test_rtt_order();
         "errors": test_errors();
         "close": test_close();
