@@ -37,7 +37,7 @@ PRDT lookups (``rab_slice_prdt``). A scan over the tags, one tag a cycle, issues
 
 Splitter and rotator (``rab_slice_splitter``, ``rab_slice_rotator``). The splitter pairs the oldest DATA IN descriptor with its beats and takes the beat's pieces from the context, queueing each piece with its beat lanes, line lanes and line address. The rotator moves each piece's dwords from beat lanes to line lanes and builds its byte enables, with the frame's last dword cut to the frame's length.
 
-Combiner (``rab_slice_combiner``). One 64-byte line and 64 byte enables for each tag. A piece is merged into its tag's line, and the line is issued when it is full, when the tag's next piece goes to another line, when the tag's bytes reach its expected length, or when the tag is closed. A merge rewrites the whole line from one merged bus, so each tag's line has a single write enable. The lines of a failed tag are still merged, so that its beats drain, but never issued.
+Combiner (``rab_slice_combiner``). One 64-byte line and 64 byte enables for each tag. A piece is merged into its tag's line, and the line is issued when it is full, when the tag's next piece goes to another line, when the tag's bytes reach its expected length, or when the tag is closed. A merge rewrites the whole line from one merged bus, so each tag's line has a single write enable. The pieces of a failed tag are taken, so that its beats drain, but not kept, and the line that it holds when it fails is dropped.
 
 Hazard table (``rab_slice_hazard``). Eight in-flight write entries (line address, byte enables and tag). An issued line waits only while an entry holds the same line with an overlapping byte enable. It then takes the lowest free entry, whose number becomes the low AW ID bits. A B response frees its entry.
 

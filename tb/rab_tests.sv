@@ -2065,6 +2065,43 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // a failed DATA IN tag with a partial line, failed by a write error or by bytes past its PRDT, leaves its
+    // slice idle once its writes are answered, so DRAIN.IDLE comes while the tag is still open
+    task drain_failed_lines();
+      ring_access a;
+      bit [31:0] value;
+      for (int variant = 0; variant < 2; variant++) begin
+        int tag;
+        bit [39:0] bases [$];
+        longint sizes [$];
+        tag = pick_tag(variant ? 0 : 5);
+        bases.push_back(allocate(4096, 64));
+        sizes.push_back(variant ? 1000 : 4096);
+        setup_tag(tag, 0, 2000, bases, sizes);
+        if (!variant)
+          add_range(write_errors, bases[0], bases[0] + 40'd63);
+        send(data_in_frame(tag, 0, 2000));
+        wait_status(tag, 4, 1);
+        wait_quiet();
+        write_errors.delete();
+        core_wait(100);
+        top_write(TOP_DRAIN, 1, KIND_OKAY, a);
+        drain_request = 1;
+        for (int i = 0; i < 40; i++) begin
+          read_drain(value);
+          if (value[1])
+            break;
+          ring_wait(4);
+        end
+        if (!value[1])
+          fail($sformatf("DRAIN.IDLE missing while failed tag %0d is open with nothing in flight", tag));
+        top_write(TOP_DRAIN, 0, KIND_OKAY, a);
+        drain_request = 0;
+        close_tag(tag);
+        tag_in_use.delete(tag);
+      end
+    endtask
+
     // frames and RTTs that must be dropped, and drain in mid-traffic
     task test_drop_drain();
       int writer;
@@ -2295,6 +2332,8 @@ package rab_test_pkg;
         top_write(TOP_DRAIN, 0, KIND_OKAY, a);
         drain_request = 0;
       end
+
+      drain_failed_lines();
 
       // accepted again after the drain
       write_latency_low = 2;

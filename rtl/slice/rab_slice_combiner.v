@@ -47,7 +47,8 @@ module rab_slice_combiner #(
     reg [TAGS-1:0] flush_request;
 
     // flush pick, one tag a cycle, registered
-    wire [TAGS-1:0] flush_wanted = flush_request | (close_flush & line_valid_q);
+    // a failed tag's line is flushed too, and the flush drops it
+    wire [TAGS-1:0] flush_wanted = flush_request | ((close_flush | tag_failed) & line_valid_q);
 
     reg  [TAGS-1:0] pick;
     reg             pick_valid;
@@ -148,7 +149,7 @@ module rab_slice_combiner #(
     // line left after the merge
     wire        line_kept = replace || !(merged_full || merge_flush);
     wire [63:0] line_kept_enable = replace ? merge_enable : (line_kept ? merged_enable : 64'd0);
-    // a failed tag keeps merging so that its beats drain, but its lines are not written
+    // a failed tag's pieces are taken so that its beats drain, but not kept
     wire piece_issue_old = piece_merge && replace && !old_failed;
     wire piece_issue_merged = piece_merge && !replace && (merged_full || merge_flush) && !old_failed;
     wire flush_issue = service_flush && old_valid && !old_failed;
@@ -201,9 +202,9 @@ module rab_slice_combiner #(
                     flush_request[g] <= 1'b0;
                     line_enable[g] <= 64'd0;
                 end else if (piece_here) begin
-                    line_valid_q[g] <= line_kept;
-                    flush_request[g] <= replace && merge_flush;
-                    line_enable[g] <= line_kept_enable;
+                    line_valid_q[g] <= line_kept && !old_failed;
+                    flush_request[g] <= replace && merge_flush && !old_failed;
+                    line_enable[g] <= old_failed ? 64'd0 : line_kept_enable;
                 end
             end
 
