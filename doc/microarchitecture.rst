@@ -39,11 +39,11 @@ Splitter and rotator (``rab_slice_splitter``, ``rab_slice_rotator``). The splitt
 
 Combiner (``rab_slice_combiner``). One 64-byte line and 64 byte enables for each tag. A piece is merged into its tag's line, and the line is issued when it is full, when the tag's next piece goes to another line, when the tag's bytes reach its expected length, or when the tag is closed. A merge rewrites the whole line from one merged bus, so each tag's line has a single write enable. The pieces of a failed tag are taken, so that its beats drain, but not kept, and the line that it holds when it fails is dropped.
 
-Hazard table (``rab_slice_hazard``). Eight in-flight write entries (line address, byte enables and tag). An issued line waits only while an entry holds the same line with an overlapping byte enable. It then takes the lowest free entry, whose number becomes the low AW ID bits. A B response frees its entry.
+Hazard table (``rab_slice_hazard``). Eight in-flight write entries (line address, byte enables and tag). An issued line waits only while an entry holds the same line with an overlapping byte enable. It then takes the lowest free entry, whose number becomes the low AW ID bits. A B response frees its entry. A line of a failed tag is dropped while it waits here, or in the issue queue before its AW is loaded, and then frees its entry.
 
 Issue stage (``rab_slice_issue``). A two-line queue written on ``clk_core`` and read on ``clk_fab``. The core side writes it only in the core cycle that follows a ``fab_phase`` cycle, which ends between ``clk_fab`` edges. The fab side sends each line's AW and, after the AW handshake, the W beats from the first to the last 16-byte beat that holds data, so the W beats of consecutive lines follow each other with no idle cycle.
 
-RTT read generator (``rab_slice_rtt``). For each RTT in order it seeks the tag's position to the RTT offset and takes pieces of up to 16 dwords from the context, one AR request each, split at PRDT entry and 64-byte edges, with the slot, the dword offset and the end flag. A failed tag, or bytes past the last entry, end the RTT with ``ar_abort``. A list of the RTTs in issue order credits each ``read_done`` and ``read_error`` to the oldest RTT with reads left, and each ``frame_sent`` pulse to the oldest RTT whose frame has not been sent. The RTT's count is then sent to the context, so ``XFER_COUNT`` of a DATA OUT tag grows when the frame has left, and the RTT leaves the list once that write has landed and its reads are done. A tag with an RTT in the list is not idle, which holds back its ``COMPLETE`` and its close.
+RTT read generator (``rab_slice_rtt``). For each RTT in order it seeks the tag's position to the RTT offset and takes pieces of up to 16 dwords from the context, one AR request each, split at PRDT entry and 64-byte edges, with the slot, the dword offset and the end flag. A failed tag, or bytes past the last entry, end the RTT with ``ar_abort``. A request of a failed tag that is loaded into the ``ar`` register, or waits there for ``ar_ready``, becomes that ``ar_abort``, with ``ar_valid`` held at 1, and the RTT's later requests are dropped. A list of the RTTs in issue order credits each ``read_done`` and ``read_error`` to the oldest RTT with reads left, and each ``frame_sent`` pulse to the oldest RTT whose frame has not been sent. The RTT's count is then sent to the context, so ``XFER_COUNT`` of a DATA OUT tag grows when the frame has left, and the RTT leaves the list once that write has landed and its reads are done. A tag with an RTT in the list is not idle, which holds back its ``COMPLETE`` and its close.
 
 Tag status (``rab_slice_status``). Holds each tag's ``STATUS`` bits, the count of its descriptors not yet finished and the count of its writes without a B response. A close waits 32 core cycles, so that every descriptor judged on the old accept bits has arrived, then for those descriptors, the flush of the partial line, the write responses, the reads, the DATA OUT frames and the refills, and then clears ``OPEN`` and ``CLOSING``.
 

@@ -190,7 +190,7 @@ AXI writes and reads (``clk_fab``)
      - in
      - one pulse for each read burst at its last beat; error if any beat's response was an error
 
-The top forwards ``aw_``, ``w_`` and ``ar_`` requests to the AXI port without changing their order within a slice. A slice issues the read requests of its RTTs in RTT order and, within an RTT, in offset order, so that one ID keeps them in order.
+The top forwards ``aw_``, ``w_`` and ``ar_`` requests to the AXI port without changing their order within a slice. A read request that waits for ``ar_ready`` when its tag fails turns into ``ar_abort`` while ``ar_valid`` stays 1, so the top reads the ``ar_`` payload in the cycle that it takes the request. A slice issues the read requests of its RTTs in RTT order and, within an RTT, in offset order, so that one ID keeps them in order.
 
 Sent frames (``clk_core``)
 --------------------------

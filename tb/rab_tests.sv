@@ -1511,6 +1511,77 @@ package rab_test_pkg;
       finish_all();
     endtask
 
+    // requests of a tag that fails while they wait in its slice: a line held for a free write entry when a
+    // PRDT refill fails, lines queued behind a stalled AW when the tag runs past its PRDT, and reads waiting for
+    // room at the top when one of the tag's reads fails; none may reach AXI after the failure
+    task failed_tag_requests();
+      int held;
+      int healthy;
+      int queued;
+      int reader;
+      int list [$];
+      bit [39:0] bases [$];
+      longint sizes [$];
+      bit [39:0] line_base;
+
+      held = pick_tag(2);
+      line_base = allocate(64, 64);
+      for (int k = 0; k < 3; k++) begin
+        bases.push_back(line_base + 40'(4 * k));
+        sizes.push_back(4);
+      end
+      bases.push_back(allocate(8192, 64));
+      sizes.push_back(8192);
+      for (int k = 0; k < 4; k++) begin
+        bases.push_back(allocate(4096, 64));
+        sizes.push_back(4096);
+      end
+      setup_tag(held, 0, 8204, bases, sizes);
+      add_range(read_errors, tags[held].table_base + 40'd64, tags[held].table_base + 40'd127);
+      add_range(slow_reads, tags[held].table_base + 40'd64, tags[held].table_base + 40'd127, 400);
+      add_range(slow_writes, tags[held].entry_base[3], tags[held].entry_base[3] + 40'd8191, 1500);
+      send(data_in_frame(held, 0, 8204));
+      wait_status(held, 4, 1);
+      wait_quiet();
+      read_errors.delete();
+      slow_reads.delete();
+      slow_writes.delete();
+      list.push_back(held);
+
+      healthy = pick_tag(6);
+      queued = pick_tag(6);
+      setup_plain(healthy, 0, 4096, 0);
+      bases.delete();
+      sizes.delete();
+      bases.push_back(allocate(128, 64));
+      sizes.push_back(128);
+      setup_tag(queued, 0, 4096, bases, sizes);
+      aw_hold = 1;
+      send(data_in_frame(healthy, 0, 256));
+      send(data_in_frame(queued, 0, 192));
+      wait_source_idle();
+      wait_status(queued, 4, 1);
+      core_wait(400);
+      aw_hold = 0;
+      wait_quiet();
+      list.push_back(healthy);
+      list.push_back(queued);
+
+      reader = pick_tag(3);
+      setup_plain(reader, 1, 16384, 0);
+      add_range(read_errors, tags[reader].entry_base[0], tags[reader].entry_base[0] + 40'd63);
+      add_range(slow_reads, tags[reader].entry_base[0], tags[reader].entry_base[0] + 40'd63, 10);
+      add_range(slow_reads, tags[reader].entry_base[0] + 40'd64, tags[reader].entry_base[0] + 40'd16383, 300);
+      send(rtt_frame(reader, 0, 8192));
+      send(rtt_frame(reader, 8192, 8192));
+      wait_status(reader, 4, 1);
+      wait_quiet();
+      read_errors.delete();
+      slow_reads.delete();
+      list.push_back(reader);
+      finish_many(list);
+    endtask
+
     // error responses on refill, write and read, unexpected responses and overruns
     task test_errors();
       int writer;
@@ -1724,6 +1795,8 @@ package rab_test_pkg;
         finish_many(walkers);
         finish_many(failing);
       end
+
+      failed_tag_requests();
 
       // a failed tag opens clean again
       setup_plain(writer, 0, 1024, 0);

@@ -627,11 +627,16 @@ module rab_slice #(
     wire [TAGS-1:0] write_done;
     wire [TAGS-1:0] write_failed;
     wire            hazard_work;
+    wire            pending_valid;
+    wire [2:0]      pending_entry;
+    wire            pending_killed;
+    wire            pending_kill;
 
     rab_slice_hazard #(.TAGS(TAGS)) u_hazard (
         .clk               (clk),
         .rst_n             (rst_n),
         .fab_edge          (fab_edge),
+        .tag_failed        (tag_failed),
         .issue_valid       (issue_valid),
         .issue_tag         (issue_tag),
         .issue_line        (issue_line),
@@ -647,6 +652,10 @@ module rab_slice #(
         .queue_first_dword (queue_first_dword),
         .queue_first_beat  (queue_first_beat),
         .queue_last_beat   (queue_last_beat),
+        .pending_valid     (pending_valid),
+        .pending_entry     (pending_entry),
+        .pending_killed    (pending_killed),
+        .pending_kill      (pending_kill),
         .response_valid    (response_valid),
         .response_entry    (response_entry),
         .response_error    (response_error),
@@ -671,6 +680,10 @@ module rab_slice #(
         .queue_first_beat  (queue_first_beat),
         .queue_last_beat   (queue_last_beat),
         .queue_room        (queue_room),
+        .pending_valid     (pending_valid),
+        .pending_entry     (pending_entry),
+        .pending_killed    (pending_killed),
+        .pending_kill      (pending_kill),
         .aw_valid          (aw_valid),
         .aw_ready          (aw_ready),
         .aw_entry          (aw_entry),
@@ -702,6 +715,7 @@ module rab_slice #(
         .clk_fab        (clk_fab_gated),
         .fab_rst_n      (fab_rst_q),
         .fab_edge       (fab_edge),
+        .tag_failed     (tag_failed),
         .rtt_ready      (rtt_ready),
         .rtt_tag        (rtt_tag),
         .rtt_offset     (rtt_offset),

@@ -4,6 +4,7 @@ module rab_slice_hazard #(
     input                   clk,
     input                   rst_n,
     input                   fab_edge,
+    input      [TAGS-1:0]   tag_failed,
 
     input                   issue_valid,
     input      [4:0]        issue_tag,
@@ -21,6 +22,11 @@ module rab_slice_hazard #(
     output reg [3:0]        queue_first_dword,
     output reg [1:0]        queue_first_beat,
     output reg [1:0]        queue_last_beat,
+
+    input                   pending_valid,
+    input      [2:0]        pending_entry,
+    input                   pending_killed,
+    output                  pending_kill,
 
     input                   response_valid,
     input      [2:0]        response_entry,
@@ -71,15 +77,39 @@ module rab_slice_hazard #(
         end
     end
 
+    // lines of a failed tag
+    // the held line is dropped, and a queued line whose AW has not been loaded is killed in the first core
+    // cycle of a fab cycle and frees its entry in the next, where no B response is taken
+    // a drop waits for a cycle without such a release, so that the status sees one finished write a cycle
+    reg       release_valid;
+    reg [2:0] release_entry;
+
+    wire hold_failed = tag_failed[hold_tag];
+    wire drop = hold_valid && hold_failed && !fab_edge && !release_valid;
+
+    assign pending_kill = fab_edge && pending_valid && !pending_killed && tag_failed[entry_tag[pending_entry]];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_valid <= 1'b0;
+        end else begin
+            release_valid <= pending_kill;
+        end
+    end
+
+    always @(posedge clk) begin
+        release_entry <= pending_entry;
+    end
+
     // queue written only in the first core cycle of a fab cycle
-    wire move = hold_valid && !conflict && free_found && queue_room && fab_edge;
+    wire move = hold_valid && !hold_failed && !conflict && free_found && queue_room && fab_edge;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             hold_valid <= 1'b0;
         end else if (issue_valid) begin
             hold_valid <= 1'b1;
-        end else if (move) begin
+        end else if (move || drop) begin
             hold_valid <= 1'b0;
         end
     end
@@ -140,7 +170,8 @@ module rab_slice_hazard #(
             for (e = 0; e < 8; e = e + 1) begin
                 if (move && free_entry == e[2:0]) begin
                     entry_valid[e] <= 1'b1;
-                end else if (response_taken && response_entry == e[2:0]) begin
+                end else if ((response_taken && response_entry == e[2:0]) ||
+                             (release_valid && release_entry == e[2:0])) begin
                     entry_valid[e] <= 1'b0;
                 end
             end
@@ -157,12 +188,14 @@ module rab_slice_hazard #(
 
     wire [4:0] response_tag = entry_tag[response_entry];
     wire       response_known = response_taken && entry_valid[response_entry];
+    wire [4:0] release_tag = entry_tag[release_entry];
 
     genvar g;
 
     generate
         for (g = 0; g < TAGS; g = g + 1) begin : tag_events
-            assign write_done[g] = response_known && response_tag == g;
+            assign write_done[g] = (response_known && response_tag == g) || (release_valid && release_tag == g) ||
+                                   (drop && hold_tag == g);
             assign write_failed[g] = response_known && response_error && response_tag == g;
         end
     endgenerate

@@ -14,6 +14,11 @@ module rab_slice_issue (
     input      [1:0]   queue_last_beat,
     output             queue_room,
 
+    output             pending_valid,
+    output     [2:0]   pending_entry,
+    output             pending_killed,
+    input              pending_kill,
+
     output reg         aw_valid,
     input              aw_ready,
     output reg [2:0]   aw_entry,
@@ -45,6 +50,7 @@ module rab_slice_issue (
     reg [3:0]   store_first_dword [0:1];
     reg [1:0]   store_first_beat [0:1];
     reg [1:0]   store_last_beat [0:1];
+    reg [1:0]   store_killed;
     reg [1:0]   write_pointer;
 
     // fab-side pointers: address loaded, address accepted, data sent
@@ -74,10 +80,30 @@ module rab_slice_issue (
 
     assign queue_room = write_pointer != {!data_pointer[1], data_pointer[0]};
 
+    // a line of a failed tag is killed before its AW is loaded and then passes without AW or W
+    // the kill is written with the queue, in the core cycle that ends between clk_fab edges
+    assign pending_valid = address_pointer != write_pointer;
+    assign pending_entry = store_entry[address_pointer[0]];
+    assign pending_killed = store_killed[address_pointer[0]];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            store_killed <= 2'd0;
+        end else begin
+            if (queue_push) begin
+                store_killed[write_pointer[0]] <= 1'b0;
+            end
+            if (pending_kill) begin
+                store_killed[address_pointer[0]] <= 1'b1;
+            end
+        end
+    end
+
     // write address
     wire address_ready = address_pointer != write_pointer;
     wire address_load = address_ready && (!aw_valid || aw_ready);
     wire address_index = address_pointer[0];
+    wire address_skip = address_load && store_killed[address_index];
 
     always @(posedge clk_fab) begin
         if (!fab_rst_n) begin
@@ -85,11 +111,9 @@ module rab_slice_issue (
             address_pointer <= 2'd0;
             accepted_pointer <= 2'd0;
         end else begin
-            if (aw_valid && aw_ready) begin
-                accepted_pointer <= accepted_pointer + 2'd1;
-            end
+            accepted_pointer <= accepted_pointer + {1'b0, aw_valid && aw_ready} + {1'b0, address_skip};
             if (address_load) begin
-                aw_valid <= 1'b1;
+                aw_valid <= !address_skip;
                 address_pointer <= address_pointer + 2'd1;
             end else if (aw_ready) begin
                 aw_valid <= 1'b0;
@@ -116,6 +140,7 @@ module rab_slice_issue (
     wire       data_index = data_pointer[0];
     wire       data_ready = data_pointer != accepted_pointer;
     wire       data_load = data_ready && (!w_valid || w_ready);
+    wire       data_skip = store_killed[data_index];
     wire [1:0] beat = data_started ? data_beat : store_first_beat[data_index];
     wire       beat_last = beat == store_last_beat[data_index];
 
@@ -127,7 +152,10 @@ module rab_slice_issue (
             data_started <= 1'b0;
             data_beat <= 2'd0;
         end else begin
-            if (data_load) begin
+            if (data_load && data_skip) begin
+                w_valid <= 1'b0;
+                data_pointer <= data_pointer + 2'd1;
+            end else if (data_load) begin
                 w_valid <= 1'b1;
                 w_last <= beat_last;
                 data_started <= !beat_last;
@@ -145,7 +173,7 @@ module rab_slice_issue (
         if (!fab_rst_n) begin
             w_data <= 128'd0;
             w_strb <= 16'd0;
-        end else if (data_load) begin
+        end else if (data_load && !data_skip) begin
             w_data <= store_data[data_index][beat*128 +: 128];
             w_strb <= store_strobe[data_index][beat*16 +: 16];
         end

@@ -6,6 +6,7 @@ module rab_slice_rtt #(
     input                   clk_fab,
     input                   fab_rst_n,
     input                   fab_edge,
+    input      [TAGS-1:0]   tag_failed,
 
     input                   rtt_ready,
     input      [4:0]        rtt_tag,
@@ -81,6 +82,7 @@ module rab_slice_rtt #(
     reg [10:0]  stage_offset;
     reg         stage_end;
     reg         stage_abort;
+    reg [2:0]   stage_entry;
 
     // rtt list in issue order, each entry kept until its reads are done and its frame is sent
     reg [2:0]   list_head;
@@ -96,6 +98,7 @@ module rab_slice_rtt #(
     reg [7:0]   list_sent;
 
     wire list_full = &list_valid;
+    wire [2:0] list_last = list_tail - 3'd1;
 
     // rtt walk
     reg            active;
@@ -281,6 +284,7 @@ module rab_slice_rtt #(
             stage_offset <= dwords_done;
             stage_end <= result_final;
             stage_abort <= result_drop;
+            stage_entry <= list_last;
         end
     end
 
@@ -290,13 +294,13 @@ module rab_slice_rtt #(
     wire [1:0] stage_len = stage_lane_last[3:2] - stage_lane[3:2];
 
     // queue toward clk_fab, written only in the first core cycle of a fab cycle
-    reg [60:0] queue_store [0:1];
+    reg [63:0] queue_store [0:1];
     reg [1:0]  queue_write;
     reg [1:0]  queue_read;
 
     always @(posedge clk) begin
         if (stage_move) begin
-            queue_store[queue_write[0]] <= {stage_address, stage_len, stage_slot, stage_offset,
+            queue_store[queue_write[0]] <= {stage_entry, stage_address, stage_len, stage_slot, stage_offset,
                                             stage_abort ? 5'd0 : stage_dwords, stage_end, stage_abort};
         end
     end
@@ -313,17 +317,67 @@ module rab_slice_rtt #(
 
     wire        queue_ready = queue_read != queue_write;
     wire        queue_load = queue_ready && (!ar_valid || ar_ready);
-    wire [60:0] queue_head = queue_store[queue_read[0]];
+    wire [63:0] queue_head = queue_store[queue_read[0]];
+    wire [2:0]  head_entry = queue_head[63:61];
+
+    // requests of a failed tag
+    // the failed bits of the rtt entries are copied between clk_fab edges, and the first request of such an
+    // rtt that is loaded into ar, or waits there untaken, becomes an ar_abort that ends the rtt, while its later
+    // requests are dropped, so the slot is ended once and ar_valid never falls before the top takes it
+    reg [7:0] entry_stop;
+    reg [2:0] ar_entry;
+    reg       stop_valid;
+    reg [2:0] stop_entry;
+    reg       discount_q;
+    reg [2:0] discount_entry;
+
+    always @(posedge clk) begin : stop_copy
+        integer e;
+        if (!rst_n) begin
+            entry_stop <= 8'd0;
+        end else if (fab_edge) begin
+            for (e = 0; e < 8; e = e + 1) begin
+                entry_stop[e] <= tag_failed[list_tag[e]];
+            end
+        end
+    end
+
+    wire head_dead = entry_stop[head_entry];
+    wire head_drop = head_dead && stop_valid && stop_entry == head_entry;
+    wire head_stop = head_dead && !head_drop;
+    wire ar_stop = ar_valid && !ar_ready && !ar_abort && entry_stop[ar_entry];
 
     always @(posedge clk_fab) begin
         if (!fab_rst_n) begin
             ar_valid <= 1'b0;
             queue_read <= 2'd0;
+            stop_valid <= 1'b0;
+            discount_q <= 1'b0;
+        end else begin
+            if (queue_load) begin
+                ar_valid <= !head_drop;
+                queue_read <= queue_read + 2'd1;
+            end else if (ar_ready) begin
+                ar_valid <= 1'b0;
+            end
+
+            if (ar_stop) begin
+                stop_valid <= 1'b1;
+            end else if (queue_load) begin
+                stop_valid <= head_dead;
+            end
+
+            discount_q <= ar_stop || (queue_load && head_dead && !queue_head[0]);
+        end
+    end
+
+    always @(posedge clk_fab) begin
+        if (ar_stop) begin
+            stop_entry <= ar_entry;
+            discount_entry <= ar_entry;
         end else if (queue_load) begin
-            ar_valid <= 1'b1;
-            queue_read <= queue_read + 2'd1;
-        end else if (ar_ready) begin
-            ar_valid <= 1'b0;
+            stop_entry <= head_entry;
+            discount_entry <= head_entry;
         end
     end
 
@@ -336,14 +390,22 @@ module rab_slice_rtt #(
             ar_dwords <= 5'd0;
             ar_end <= 1'b0;
             ar_abort <= 1'b0;
+            ar_entry <= 3'd0;
+        end else if (ar_stop) begin
+            ar_addr <= 40'd0;
+            ar_len <= 2'd0;
+            ar_dwords <= 5'd0;
+            ar_end <= 1'b1;
+            ar_abort <= 1'b1;
         end else if (queue_load) begin
-            ar_addr <= {queue_head[60:23], 2'b00};
-            ar_len <= queue_head[22:21];
+            ar_addr <= head_stop ? 40'd0 : {queue_head[60:23], 2'b00};
+            ar_len <= head_stop ? 2'd0 : queue_head[22:21];
             ar_slot <= queue_head[20:18];
             ar_offset <= queue_head[17:7];
-            ar_dwords <= queue_head[6:2];
-            ar_end <= queue_head[1];
-            ar_abort <= queue_head[0];
+            ar_dwords <= head_stop ? 5'd0 : queue_head[6:2];
+            ar_end <= queue_head[1] || head_stop;
+            ar_abort <= queue_head[0] || head_stop;
+            ar_entry <= head_entry;
         end
     end
 
@@ -363,6 +425,7 @@ module rab_slice_rtt #(
 
     // completions are credited a cycle late, to the oldest entry with reads left when taken
     wire       done_taken = done_q && fab_edge;
+    wire       discount_taken = discount_q && fab_edge;
 
     reg [2:0] done_choice;
 
@@ -393,7 +456,6 @@ module rab_slice_rtt #(
         done_target <= done_choice;
     end
 
-    wire [2:0] list_last = list_tail - 3'd1;
     wire       reads_end = list_valid[read_head] && !list_read[read_head] && list_ended[read_head] &&
                            list_reads[read_head] == 12'd0;
     wire       list_pop = list_valid[list_head] && list_read[list_head] && list_sent[list_head];
@@ -499,7 +561,8 @@ module rab_slice_rtt #(
                 list_reads[e] <= 12'd0;
             end else begin
                 list_reads[e] <= list_reads[e] + {11'd0, counted && list_last == e[2:0]}
-                                               - {11'd0, credit_valid && done_target == e[2:0]};
+                                               - {11'd0, credit_valid && done_target == e[2:0]}
+                                               - {11'd0, discount_taken && discount_entry == e[2:0]};
             end
         end
     end
