@@ -50,7 +50,7 @@ The plan was reviewed twice against the requirements, by working concrete cases 
    * - R8
      - high
      - A refill returns DECERR, and the tag then writes its data to the undefined addresses of that window.
-     - Each window carries an error flag returned with the lookup. A failed tag issues no AXI request, takes its beats and sends zeros in DATA OUT.
+     - Each window carries an error flag returned with the lookup. A failed tag issues no new AXI request (those already on their way to the port leave, as the interface's Errors section bounds them), takes its beats and sends zeros in DATA OUT.
      - ``errors``
    * - R9
      - high
