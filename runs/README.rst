@@ -293,11 +293,23 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - not routed
      - 
      - die 373.4 x 746.7 um
+   * - top_fwd_s12
+     - top, slices as views of a slice tree of 1d81b3c (slice_s11's figures repeated)
+     - RTL and flow of 1d81b3c (``make cts-top NUM_CORES=8``); the forwarding step of ea72511 run alone on its ``4_cts.odb``
+     - trees with their bounded repair; forwarded clocks moved onto the trees (``runs/top_forward_s12.rst``)
+     - -611.5 after the trees, -325.0 after the repair
+     - 
+     - -306.4 after the trees, -349.3 after the repair (the cap)
+     - 
+     - not routed
+     - 
+     - die 373.4 x 746.7 um
 
 Records
 -------
 
 - ``tags_per_slice.rst``: the first synthesis and the choice of ``TAGS_PER_SLICE``.
+- ``top_forward_s12.rst``: the forwarded clocks taken from the trees at the port registers' arrival, tried on a trial top's trees, the flow's two-corner view of pin-timed ports, and the top's cell count with the shared read pool.
 - ``slice_place.rst``: the slice's first placements.
 
 - ``top_place.rst``: the top's first placements (top_place16, top_place12).
