@@ -8,21 +8,24 @@ The design is **not signed off**. Both levels have been taken to GDS: the slice 
 
 The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps), and its clocks check, which slice_eco passed, misses on one clock pin at 61.59 ps against the 60 ps clock slew limit at TT. The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair and 249 overflowing units at global route; the top has not been routed in detail again, so the top's layout and sign-off figures below come from top_eco2 and the earlier runs named, on databases that no longer exist and that `make signoff` builds anew with the present flow.
 
+The RTL, constraints and flow have since been repaired, and that repair has not been laid out. In the slice, each RTT read completion is credited to the oldest RTT with reads left, a failed tag's lines and requests are dropped in the slice and its partial lines no longer keep the slice busy, `XFER_COUNT` counts only since the tag's `OPEN`, positions and entry starts hold offsets up to 2^32 - 1, and `OVERRUN` is set only by the failure that it causes. At the top, 128 read descriptors shared by the slices (in place of 12) cover the NoC read latency that the specification allows, an RTT whose tag stopped taking RTTs while it waited for data-out space is dropped, requests count as outstanding from their AXI handshake, and the clock divider stops on its own sample of the core reset. The `tl_` and `axi_` ports are timed at the pins against the forwarded clocks, which the tree step now takes from the trees at the port registers' mean arrival (`flow/top/forward_clock.tcl`, tried on a trial top's trees in `runs/top_forward_s12.rst`), shift mode gives `clk_ring`'s family a clock of its own, and `make top` writes the top's LEF and Liberty views. Every layout and sign-off figure below therefore comes from the earlier RTL and flow of the runs named; the bench, coverage, mutant and size figures marked with 82b7188 or e004ee1 come from the repaired RTL. With the shared read pool the top synthesizes to 59,648 cells in sign-off's count, against the 45,000 that its size check allows (38,650 before).
+
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench, coverage and mutant figures of `rab_top` come from commit 39900b6 (`signoff run signoff/rab_top.toml --only lock,design,bench`, `--only coverage` and `--only mutants`) and those of `rab_slice` from 5ea1e71 (`--only lock,design,bench,coverage`; the slice's RTL has not changed since); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5). The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2.
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench and coverage figures of both levels come from the repaired RTL of 82b7188 (`signoff run signoff/NAME.toml --only design,bench` and `--only coverage`), and the top's mutant figures from MUTANTS; the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5), on the RTL before the repair, and have not been run on the repaired RTL. The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| DATA IN throughput, workload | at most 4.0 core cycles a beat | 4.0000 | bench (39900b6) |
-| DATA OUT throughput, workload | at most 4.0 core cycles a beat | 4.0000 | bench (39900b6) |
-| code coverage, rab_top | 90% of lines and branches | 99.9% of lines, 99.4% of branches | `--only coverage` (39900b6) |
-| code coverage, rab_slice | 90% of lines and branches | 100% of lines, 99.6% of branches | `--only coverage` (5ea1e71) |
+| DATA IN throughput, workload | at most 4.0 core cycles a beat | 4.0000, with reads answered 968 core cycles after their AR handshake and writes 28 to 38 core cycles after their last W | bench (82b7188) |
+| DATA OUT throughput, workload | at most 4.0 core cycles a beat | 4.0000, at the same latencies | bench (82b7188) |
+| top cells | synthesized at most 45,000 (1.5 times the 30,000 planned), buffers and ties aside | not met: 59,648 with the shared pool of 128 read descriptors (38,650 with 12) | `--only size` on `make synth-top` (e004ee1; 1d81b3c before) |
+| code coverage, rab_top | 90% of lines and branches | 99.9% of lines, 99.3% of branches | `--only coverage` (82b7188) |
+| code coverage, rab_slice | 90% of lines and branches | 100% of lines, 99.5% of branches | `--only coverage` (82b7188) |
 | mutants caught by the bench, rab_top | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) | `--only mutants` (39900b6); the same in the whole run top_full_s6 |
 | mutants caught by the bench, rab_slice | 85% over all modules, 70% in control | 26 of 30 (86.7%) and 18 of 20 (90%); in the whole run slice_full_s6 26 caught, 4 survived and 1 equivalent over all modules, 17 caught, 1 hung and 2 survived in control (check passes); 23 of 30 and 14 of 20 before the bench's new checks | `--only mutants`; slice_full_s6 (ecb1118); slice_full_s5 before |
 | slice setup slack at placement, SS, ideal clocks, scan in | no worse than -47 ps | +2.2 ps | `slice_route` (e1bc0c0) |
 | top's own placed setup slack, SS | no worse than -47 ps | -41.4 ps (one endpoint, `u_prdt_cache.request_seen[4]`) | `top_place_f` (39900b6) |
-| slice cells | synthesized at most 72,000 | 60,589 placed with scan, 69,564 routed | `slice_route`, `slice_eco` |
+| slice cells | synthesized at most 72,000 | 56,956 synthesized in sign-off's count; 60,589 placed with scan, 69,564 routed | `--only size` on `make synth-slice` (82b7188); `slice_route`, `slice_eco` |
 | slice utilization at the start, scan included | 58% | 58.0% (64% routed) | `slice_route`, `slice_eco` |
 | slice routing | no overflow, no DRC violation | not met: 238 overflowing units at global route; 40,898 violations after the final route's one pass, 27,744 in sign-off's count, with none of 68,342 signal nets open; slice_s11 (the repair with margins, one final pass): 40 overflowing units at global route, 46,765 violations after the final pass | `slice_eco`, slice_full_s5; `slice_s11` (b6ea4db) |
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair; the same with the func constraints' exceptions on SI (5c48758); slice_s11: func SS setup -368.5 ps (757 endpoints, -59.1 ns), TT -106.0 ps; func FF hold -4.9 ps (1, `wake`); shift hold -20.2 ps at SS | `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163); `--only slack,constrained,exceptions` slice_timing_s8d; `--only slack,electrical,clocks,sdc,constrained,exceptions` on `slice_s11` (slice_timing_s11, c78f94a) |
@@ -52,12 +55,13 @@ Repair on the routed top (`make eco-top`, run top_eco, `runs/top_eco.rst`). The 
 
 Repair with the clocks' sources kept (run top_eco2, `runs/top_eco2.rst`). The repair with the list kept had put hold cells on the `clk_fab` divider's output, which registers of `clk_core` read as data, ahead of the clock multiplexer (four `HB4xp67` in top_eco, every `clk_fab` register about 420 ps late). `flow/top/eco_clock.tcl` now moves those readers onto a branch of their own and marks the chain from each divider register to its multiplexer `dont_touch` (`flow/top/clock_source.tcl`; own check `make check-clock-source`, which fails on top_eco and passes on top_eco2), and the repair sessions leave the global routing to the route, which routes every net globally first (`ECO_GLOBAL_ROUTE = full`). On top_route3's routed database the shift session took 5 minutes and met its hold margin, the func session 23 minutes (setup -870.6 to -281.5 ps, hold to -191.4 ps in its view), and the route 2 h 21 min on 14 threads (2,214 violations after two passes). Sign-off of the final database (configuration of 7a61d11): routing 1,769 violations and 124 shorts, none open; placement, grid, macros, parasitics, corners, structure, size, crossings, equiv, power, gate-level simulation, RTL, sdc, constrained and exceptions pass; clocks 9 of 19; IR drop 3.97%; slack misses func SS setup by 903.7 ps, hold by 182.4 ps (50 endpoints) and shift hold by 230.0 ps; 479 slew pins. Flat, `clk_fab` reaches its registers at a mean of 1,007.2 ps (top_eco 1,450.1 ps). The setup miss comes from the shift session: its hold repair, which sees no func setup, delayed D paths with `HB4xp67` cells whose routed wires cost 200 to 270 ps each at SS. The shift session now leaves the D pins' hold to the func session (b8f38e6); run up to the route in variant `si`, it starts func at -352.8 ps in place of -870.6 ps. That database has not been routed. DRC on top_eco2 gives 2,274 markers of 13 judged rules (top_drc_s10). top_route3 stays the database of the top's whole runs (top_full_s8) and of its DRC (top_drc_s9); top_eco2 is the latest routed top.
 
-RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test. The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
+RTL freeze: the RTL is frozen at 39900b6, on a die of 373.356 x 746.712 um (0.279 mm2) with slices of 116.316 x 173.34 um. Later RTL changes need a reason from a report, a review or a failing test; the repairs named at the top of this page each come with a testbench case that fails on the frozen RTL (the `OVERRUN` change aside, which no case reaches). The routed top (top_route) was built from the RTL of 9ba8d6d, which differs from the frozen RTL only in the data-in staging's registered read decision; top_route2 takes the frozen RTL's placement through its trees and routing.
 
 Closed: the specification and interface (`doc/`), the review table with its covering runs, the Murphi models (`make model`), full-size RTL of both levels, a self-checking bench of twelve runs with 99% coverage at both levels, constraints for `func` and `shift`, full scan by the project's own odb script (`flow/common/scan.tcl`), the slice's placement and clock tree, the top's placement within its target (`flow/top/parser_place.tcl` fixes the parser's accept-map copies beside the `tl_rx` pins), the top's clock trunks by script (`flow/top/trunk.tcl`), the repair on the routed database (`flow/common/eco.tcl`, one mode a session), and the project's own checks (`tests/README.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
+- the repaired RTL, constraints and flow (named at the top of this page) have not been laid out, so no layout or sign-off figure below is of them; with the shared read pool the top synthesizes to 59,648 cells against the 45,000 that its size check allows, and the specification's locked limits give `clk_fab_out`, which now captures the `axi_` outputs, no clock uncertainty;
 - routing at both levels: the slice leaves 40,898 violations after a pass of about an hour on 12 threads and 27 GB, and top_route 30,562 over 44,393 units of M6 overflow beside the spine. The global router had halved M6 over the slices (VIA67 is wider than 0.8 of the M6 pitch, and the slices obstruct M5); `flow/top/fastroute.tcl` takes M6 out of that rule, and top_route2 leaves 331 overflowing units at global route and 17,755 violations after its one detailed pass;
 - the slice's routed timing (-109.8 ps setup, slew up to 823.7 ps), which needs a second repair round and a cleaner route; slice_s11, repaired with the margins and routed in one final pass, misses setup by 368.5 ps at a repair buffer whose wire the route detoured (52.9 fF), with 270 slew pins;
 - the clock trees: the top's trunks give about 1,160 ps of mean insertion against 595 ps (top_route2); with the clock generator fixed at the spine's south end and trunks up the spine (top_route3, `runs/top_route3.rst`, routed to GDS) 965.5 ps flat at SS (1,286.3 ps at the latest sink), with sign-off setup -779.5 ps in place of -1,269.6 ps and hold -330.1 ps in place of -1,186.0 ps (top_timing_s7), and -319.7 ps and -299.7 ps with the func constraints' present exceptions on the scan inputs (top_full_s8), where the worst path is the core reset synchronizer, clocked at the end of the tree, into the `clk_fab` divider, clocked at the pin; the slice's tree alone takes 452 ps, of which the tree step's settings remove at most 6 ps and a trunk by script about 50 ps (`runs/slice_cts.rst`); hold at the clock generator's phase registers (-1,057.5 ps) and the setup left by skew between trunks wait for that work;
@@ -71,7 +75,7 @@ The tools are those installed on the machine: `signoff` (the project's sign-off 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` of `rab_top` and `lock,design,bench,coverage` of `rab_slice`, the four-state reset check, the slice through global placement with scan and `tests/check_floorplan.tcl`, the SLVT share, scan flush and scan enable structure of that placement, and `signoff run --early` of both levels |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` of `rab_top` and `lock,design,bench,coverage` of `rab_slice`, the four-state reset check, the testbench case too long for the bench's runs (`tests/long_bench.sh`), the slice through global placement with scan and `tests/check_floorplan.tcl`, the SLVT share, scan flush and scan enable structure of that placement, and `signoff run --early` of both levels |
 | `make place-slice`, `make place-top`, `make cts-top` | synthesis, floorplan, scan and placement of each level, with the slice's views for the top; the top's clock trees |
 | `make model` | both Murphi models (outside CI) |
 | `make signoff` | every level to GDS with its LEF and Liberty views, the full `signoff run` of both levels and `make own-checks`, which include flat timing, the clock trees across the hierarchy and idle power; on a machine of 47 GB the top's whole run does not reach its end (top_full_s6 and top_full_s8 were stopped for memory; see Status) |
