@@ -12,7 +12,7 @@ The RTL, constraints and flow have since been repaired, and that repair has not 
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench and coverage figures of both levels come from the repaired RTL of 82b7188 (`signoff run signoff/NAME.toml --only design,bench` and `--only coverage`), and the top's mutant figures from 39900b6, on the RTL before the repair (`--only mutants` on 82b7188 was still in its equivalence proofs after 75 minutes and gave no verdict here; CI runs it); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5), on the RTL before the repair, and have not been run on the repaired RTL. The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2.
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench and coverage figures of both levels come from the repaired RTL of 82b7188 (`signoff run signoff/NAME.toml --only design,bench` and `--only coverage`), and the top's mutant figures from 39900b6, on the RTL before the repair (`--only mutants` on 82b7188 was still in its equivalence proofs after 100 minutes and gave no verdict here; CI runs it); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5), on the RTL before the repair, and have not been run on the repaired RTL. The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
