@@ -27,8 +27,12 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 for test in ${LONG_BENCH_TESTS:-prdt_top}; do
+  # the bench ends its own output with BENCH PASS or BENCH FAIL; Verilator's closing report
+  # lines follow it and start with '- '
   "$out/obj/bench" +test=$test +period_ns=$period >"$out/$test.log" 2>&1
-  if tail -1 "$out/$test.log" | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' "$out/$test.log"; then
+  status=$?
+  verdict=$(grep -v '^- ' "$out/$test.log" | tail -1)
+  if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$out/$test.log"; then
     echo "PASS $name $test"
   else
     fail "$test, see $out/$test.log"
