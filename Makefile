@@ -201,9 +201,13 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow
 
+# the last lines repeat the mutant check's items of the top's run, so that its figures close the log
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	python3 -c 'import json; c = json.load(open("build/signoff/ci_top/report.json"))["checks"].get("mutants"); \
+	  print("mutants of rab_top:", c["status"] if c else "not in this run"); \
+	  [print("  " + i["name"] + ": " + i["status"] + ": " + i["text"]) for i in (c["items"] if c else [])]'
 
 ci-function:
 	signoff run signoff/rab_top.toml --only $(CI_CHECKS) -j 4 --out build/signoff/ci_top
