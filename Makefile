@@ -92,15 +92,13 @@ image-slice:
 	QT_QPA_PLATFORM=offscreen SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=runs/slice_place.png \
 	  openroad -no_init -exit flow/slice/image.tcl
 
-# the top's flow, which takes the slice's abstract, and the top's own LEF and timing views, written
-# as the slice's are; the typical view reads the slice's typical view, which the top's
+# the top's flow: through its first detailed route on the views of the slice's tree (top-early in
+# flow/top/top.mk), then its repair on the routed database and its final steps on the routed
+# slice's views, and the top's own LEF and timing views, written as the slice's are; the typical view reads the slice's typical view, which the top's
 # configuration does not list
 TOP_ABSTRACT_STEM = $(TOP_RESULTS)/6_abstract
 
-top: abstract-slice
-	$(MAKE) --no-print-directory cts-top
-	$(TOP_FLOW) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
-	$(TOP_FLOW) $(ROUTE_STEPS)
+top: top-early abstract-slice
 	$(MAKE) --no-print-directory eco-top
 	$(TOP_FLOW) $(FINISH_STEPS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ABSTRACT_STEM).odb

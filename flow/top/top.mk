@@ -11,7 +11,13 @@ TOP_FLOW = $(TOP) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 # margins of the top's func repair on the routed database for the detailed route of its changes
 TOP_ECO_MARGINS = SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=10 CAP_MARGIN=10
 
-.PHONY: slice-placed-views synth-top floorplan-top place-top cts-top eco-top early-top image-top bumps-top
+# views written from the slice's tree (4_cts), with which the top runs from synthesis through
+# its first detailed route while the slice is routed; the top's repair on its routed database
+# and its final steps read the routed slice's views (TOP_SLICE_VIEWS)
+SLICE_CTS_WORK = $(TOP_WORK)/slice_cts
+SLICE_CTS_VIEWS = $(SLICE_CTS_WORK)/results/asap7/rab_slice/$(SLICE_VARIANT)
+
+.PHONY: slice-placed-views slice-cts-views top-early synth-top floorplan-top place-top cts-top eco-top early-top image-top bumps-top
 
 # one session for each corner, since a session with several gives every view the slow clock-to-output
 slice-placed-views: place-slice
@@ -20,6 +26,21 @@ slice-placed-views: place-slice
 	$(SLICE) WORK_HOME=$(SLICE_PLACED_WORK) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	$(SLICE) WORK_HOME=$(SLICE_PLACED_WORK) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 	$(SLICE) WORK_HOME=$(SLICE_PLACED_WORK) ABSTRACT_SOURCE=3_place CORNERS= CORNER=TC do-generate_abstract
+
+# one session for each corner, from an SDC without the clock ports' driving cell, as abstract-slice
+slice-cts-views: cts-slice
+	mkdir -p $(SLICE_CTS_VIEWS)
+	cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_CTS_VIEWS)/4_abstract.odb
+	grep -v 'set_driving_cell.*get_ports {clk_\(core\|fab\|ring\)}' $(SLICE_RESULTS)/4_cts.sdc > $(SLICE_CTS_VIEWS)/4_abstract.sdc
+	$(SLICE) WORK_HOME=$(SLICE_CTS_WORK) ABSTRACT_SOURCE=4_abstract CORNERS=slow do-generate_abstract
+	$(SLICE) WORK_HOME=$(SLICE_CTS_WORK) ABSTRACT_SOURCE=4_abstract CORNERS=fast do-generate_abstract
+	$(SLICE) WORK_HOME=$(SLICE_CTS_WORK) ABSTRACT_SOURCE=4_abstract CORNERS= CORNER=TC do-generate_abstract
+
+# the top through its first detailed route on the views of the slice's tree
+top-early: slice-cts-views
+	$(MAKE) --no-print-directory cts-top TOP_SLICE_VIEWS=$(SLICE_CTS_VIEWS)
+	$(TOP) SLICE_VIEWS=$(SLICE_CTS_VIEWS) RUN_SCRIPT=flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(TOP) SLICE_VIEWS=$(SLICE_CTS_VIEWS) $(ROUTE_STEPS)
 
 synth-top:
 	$(TOP_FLOW) synth
