@@ -763,7 +763,7 @@ package rab_test_pkg;
 
     function real test_budget(string name);
       case (name)
-        "workload": return 60000;
+        "workload": return 110000;
         "idle": return 12000;
         "random": return 90000;
         "hazard": return 80000;
@@ -917,11 +917,45 @@ package rab_test_pkg;
       ring_wait(200);
     endtask
 
-    task measure_throughput(string suffix, int style);
+    // DATA OUT alone, with a tag in every slice and its RTTs sent ahead in turn across the tags
+    task measure_out(string suffix, int rtt_bytes, int per_tag);
+      int out_tags [8];
+      real tx;
+      int list [$];
+      bit directions [$];
+      longint lengths [$];
+      int styles [$];
+      for (int i = 0; i < 8; i++) begin
+        out_tags[i] = pick_tag(i);
+        list.push_back(out_tags[i]);
+        directions.push_back(1);
+        lengths.push_back(rtt_bytes * per_tag);
+        styles.push_back(0);
+      end
+      setup_many(list, directions, lengths, styles);
+      for (int quiet = 0; quiet < 200; quiet = axi_outstanding == 0 ? quiet + 4 : 0)
+        core_wait(4);
+      tx_beat_times.delete();
+      record_beats = 1;
+      for (int k = 0; k < 8 * per_tag; k++)
+        send(rtt_frame(out_tags[k % 8], (k / 8) * rtt_bytes, rtt_bytes));
+      wait_quiet();
+      record_beats = 0;
+      tx = beat_rate(tx_beat_times, 300, 300);
+      $display("FIGURE tx%s_core_cycles_per_beat %0.4f", suffix, tx);
+      if (tx > 4.1)
+        fail($sformatf("DATA OUT throughput of %0.4f core cycles a beat", tx));
+      finish_many(list);
+    endtask
+
+    task measure_throughput(string suffix, int style, int rtt_bytes = 8192, int rtts_ahead = 1);
       int in_tags [4];
       int out_tags [4];
       real rx;
       real tx;
+      int rtts_per_round;
+      int rtt_total;
+      int rtt_next;
       int list [$];
       bit directions [$];
       longint lengths [$];
@@ -946,12 +980,17 @@ package rab_test_pkg;
       rx_beat_times.delete();
       tx_beat_times.delete();
       record_beats = 1;
-      // each RTT goes one DATA IN frame ahead of its turn, so the DATA OUT stream never waits for its RTT
-      send(rtt_frame(out_tags[0], 0, 8192));
-      for (int round = 0; round < 8; round++) begin
-        if (round < 7)
-          send(rtt_frame(out_tags[(round + 1) % 4], ((round + 1) / 4) * 8192, 8192));
-        send(data_in_frame(in_tags[round % 4], (round / 4) * 8192, 8192));
+      // the RTTs go rtts_ahead places ahead of the DATA IN frames, so the DATA OUT stream never waits for an RTT
+      rtts_per_round = 8192 / rtt_bytes;
+      rtt_total = 8 * rtts_per_round;
+      rtt_next = 0;
+      for (int round = -1; round < 8; round++) begin
+        for (int last = round < 0 ? rtts_ahead : rtts_ahead + (round + 1) * rtts_per_round;
+             rtt_next < last && rtt_next < rtt_total; rtt_next++)
+          send(rtt_frame(out_tags[(rtt_next / rtts_per_round) % 4],
+                         (rtt_next / rtts_per_round / 4) * 8192 + (rtt_next % rtts_per_round) * rtt_bytes, rtt_bytes));
+        if (round >= 0)
+          send(data_in_frame(in_tags[round % 4], (round / 4) * 8192, 8192));
       end
       wait_quiet();
       record_beats = 0;
@@ -965,9 +1004,10 @@ package rab_test_pkg;
       finish_many(list);
     endtask
 
-    // full-rate DATA IN and DATA OUT within the NoC latencies that the specification allows for 8 KB RTTs and one
-    // slice's writes: the memory answers a read 483 clk_fab cycles after its AR handshake (968 core cycles to the
-    // first R beat) and a write 14 to 19 after its last W (28 to 38 core cycles to B)
+    // full rate within the NoC latencies that the specification allows for one slice's writes and for RTTs of 8 KB,
+    // 4 KB and 2 KB: the memory answers a write 14 to 19 clk_fab cycles after its last W (28 to 38 core cycles to B)
+    // and a read 483, 743 or 879 after its AR handshake (968, 1,488 or 1,760 core cycles to the first R beat), with
+    // DATA IN alongside for 8 KB and 4 KB RTTs
     task test_workload();
       source_gap_percent = 0;
       sink_ready_percent = 100;
@@ -977,6 +1017,16 @@ package rab_test_pkg;
       read_latency_high = 483;
       ring_junk_percent = 0;
       measure_throughput("", 0);
+      finish_all();
+
+      read_latency_low = 743;
+      read_latency_high = 743;
+      measure_throughput("_rtt4k", 0, 4096, 8);
+      finish_all();
+
+      read_latency_low = 879;
+      read_latency_high = 879;
+      measure_out("_rtt2k", 2048, 8);
       finish_all();
     endtask
 

@@ -1,5 +1,5 @@
 module rab_stage_out #(
-    parameter READ_POOL = 128
+    parameter READ_POOL = 256
 ) (
     input          clk_core,
     input          clk_fab,
