@@ -21,7 +21,7 @@ period_ns = 0.941
 uncertainty_ns = [0.008, 0.0283]
 
 [[timing.clock]]
-name = ["clk_fab"]
+name = ["clk_fab*"]
 modes = ["func"]
 period_ns = 1.882
 uncertainty_ns = [0.008, 0.0565]
