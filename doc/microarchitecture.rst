@@ -16,7 +16,7 @@ RTT queue and data-out reservation (``rab_rtt_queue``). RTTs are queued in arriv
 
 AXI master (``rab_axi_master``, ``clk_fab``). Round-robin AW arbitration over the eight slices, the W multiplexer following a queue of AW grants so that W beats keep AW order and follow one another with no idle cycle, AR arbitration over the slices and the PRDT refill engine, B routing by ``bid[5:3]`` and R routing by ``rid[2:0]`` (0 to data-out, 1 to the PRDT cache) and ``rid[5:3]``. Each request channel takes at most one request a cycle from the slices, with ``ready`` driven to the slices from registers and queue credits, into a two-entry queue that feeds the port register. B and R enter through port registers, and a B or R whose ID has nothing outstanding is counted and dropped there. A write, a slice read or a refill counts as outstanding from its address handshake on the port, not from its take from the slice, so a response that comes while the request still waits in a queue or at the port is counted and dropped as well.
 
-Data-out assembler (``rab_stage_out``). The descriptors of all reads in flight (slot, dword offset, first lane, dwords, end) sit in one pool of 128 flip-flop entries, taken when the AXI master takes the read from its slice. Each entry also holds a link, and each slice threads its entries into a list in issue order with a head, a tail and a count, since one slice's reads return in order. A read is taken only while an entry is free, and one slice may hold them all. Each slice also has a carry register of up to three dwords with its slot and word. Each slice also counts its reads past their AR handshake, and an R beat of a slice with none is counted as unexpected. An R beat of slice *s* is rotated from host-address lanes to frame-offset lanes and written in the next ``fab_phase`` cycle as the word it completes and, when it crosses a word edge, the word it starts, with zeros in the lanes still to come. A partly filled word is written again as it fills, so a slot never holds a word that was not written. The two words of a beat are one even and one odd word and go to different banks. Data of an errored beat, and of a failed slot, is written as zeros, and ``ar_abort`` marks the slot failed when it is accepted. The staging is four ``fakeram_256x128`` (1,024 words, word *w* in bank *w* mod 4), read by the framer as two words in the ``link_start`` cycle. Each slot's dwords written and its settled state (its last read done, or failed with no read outstanding) are copied into ``clk_core`` registers between ``clk_fab`` edges for the framer.
+Data-out assembler (``rab_stage_out``). The descriptors of all reads in flight (slot, dword offset, first lane, dwords, end) sit in one pool of 256 flip-flop entries, taken when the AXI master takes the read from its slice. Each entry also holds a link, and each slice threads its entries into a list in issue order with a head, a tail and a count, since one slice's reads return in order. A read is taken only while an entry is free, and one slice may hold them all. Each slice also has a carry register of up to three dwords with its slot and word. Each slice also counts its reads past their AR handshake, and an R beat of a slice with none is counted as unexpected. An R beat of slice *s* is rotated from host-address lanes to frame-offset lanes and written in the next ``fab_phase`` cycle as the word it completes and, when it crosses a word edge, the word it starts, with zeros in the lanes still to come. A partly filled word is written again as it fills, so a slot never holds a word that was not written. The two words of a beat are one even and one odd word and go to different banks. Data of an errored beat, and of a failed slot, is written as zeros, and ``ar_abort`` marks the slot failed when it is accepted. The staging is four ``fakeram_256x128`` (1,024 words, word *w* in bank *w* mod 4), read by the framer as two words in the ``link_start`` cycle. Each slot's dwords written and its settled state (its last read done, or failed with no read outstanding) are copied into ``clk_core`` registers between ``clk_fab`` edges for the framer.
 
 Transmit framer (``rab_framer``, ``clk_link``). Sends the oldest slot's DATA OUT header beat and then its data beats, each when its two words are written, and frees the slot's space as beats are read. A beat is read in the ``link_start`` cycle into a ``clk_core`` capture register and leaves through the output register at the next ``clk_link`` edge. When the slot is failed and none of its reads is outstanding, the words not written are sent as zeros. When a frame's last beat is taken, the framer reports the frame's slice, which the RTT queue keeps with each entry, and the top sends that slice a ``frame_sent`` pulse.
 

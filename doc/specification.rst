@@ -374,10 +374,10 @@ Limits in flight. Each limit below covers a neighbor latency at full rate. The l
      - The NoC may withhold W for 2 ``clk_fab`` cycles a frame on average, the header slack. Beyond that, a backlog of about 2,050 W beats (3.9 us at full rate) is held before ``tl_rx_ready`` falls: the staging's 1,024 words less the three that its room flag keeps for beats already passed to the parser, and the slice's four intake beats.
    * - 8 data-out slots and 16 KB data-out staging
      - RTTs from reservation until their last beat leaves
-     - With RTTs of *F* bytes, *K* = min(8, 512 / (*F* / 32)) RTTs fit at once, and the reads of each start (*K* - 1) frame times before its frame is due, a frame time being 4(*F* / 32 + 1) core cycles. The block takes 33 core cycles of its own: 19 from the reservation to the AR handshake of the first read (15 to the AXI master's take and 4 in its output queue and port register), and 14 from the first R beat to its data beat on ``tl_tx_``. The reservation is made when the frame *K* places ahead leaves the data-out staging, 7 core cycles before the lead starts, or 11 for 8 KB RTTs, whose space is freed as that frame's last beat is read. The NoC's read latency (AR to first R beat) may therefore be that lead less 26 core cycles, or less 22 for 8 KB: 1,006 core cycles (947 ns) for 8 KB, 450 for 512 bytes, 226 for 256 bytes, 58 for 64 bytes and 30 for 32 bytes. These are 4 lower when one slice carries every RTT, except for 8 KB. For 4 KB and 2 KB RTTs the read descriptors set the limit (next row).
-   * - 128 read descriptors, shared by the slices
+     - With RTTs of *F* bytes, *K* = min(8, 512 / (*F* / 32)) RTTs fit at once, and the reads of each start (*K* - 1) frame times before its frame is due, a frame time being 4(*F* / 32 + 1) core cycles. The block takes 33 core cycles of its own: 19 from the reservation to the AR handshake of the first read (15 to the AXI master's take and 4 in its output queue and port register), and 14 from the first R beat to its data beat on ``tl_tx_``. The reservation is made when the frame *K* places ahead leaves the data-out staging, 7 core cycles before the lead starts, or 11 for 8 KB RTTs, whose space is freed as that frame's last beat is read. The NoC's read latency (AR to first R beat) may therefore be that lead less 26 core cycles, or less 22 for 8 KB: 1,006 core cycles (947 ns) for 8 KB, 1,488 for 4 KB, 1,760 for 2 KB, 450 for 512 bytes, 226 for 256 bytes, 58 for 64 bytes and 30 for 32 bytes. These are 4 lower when one slice carries every RTT, except for 8 KB. The figures for 4 KB and 2 KB stand 34 core cycles below the count of 1,522 and 1,794, which also covers that case, because 2 KB RTTs spread over eight slices lose 0.2% at 1,794.
+   * - 256 read descriptors, shared by the slices
      - reads from their take by the AXI master until their last R beat
-     - 128 reads of 64 bytes hold 8 KB, which the transmit stream uses up in 1,024 core cycles at full rate and 8 x 128 / (*F* / 32) more for the header beats. Of that loop, 14 core cycles are inside the block: 4 from the take to the AR handshake, 6 from the first to the last R beat, 2 in the R port register and 2 before the freed descriptor is taken again. The NoC's read latency may therefore be 1,014 core cycles for 8 KB RTTs, 1,018 for 4 KB and 1,026 for 2 KB, also when one slice carries every RTT. For 8 KB the data-out staging's 1,006 is the lower limit. Reads shorter than 64 bytes, at segment edges, cover less.
+     - 256 reads of 64 bytes hold 16 KB, the whole data-out staging, so the staging sets the limit for every RTT size, also when one slice carries every RTT. Reads shorter than 64 bytes, at segment edges, hold less.
    * - one refill outstanding a tag
      - the refill of a tag's next window
      - The refill (AR to its fourth R beat) must land before the tag leaves the window's last entry, which takes *E* / 8 core cycles at full rate: 8,192 core cycles for 64 KB entries and 512 for 4 KB entries.
@@ -651,7 +651,7 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``reset_both``
      - both resets together from a random start state in mid-traffic, at their minimum lengths
 
-The workload prints ``FIGURE rx_core_cycles_per_beat`` and ``FIGURE tx_core_cycles_per_beat``, each the core cycles between the first and last beat of a window of at least 1,000 consecutive beats, divided by the beats in it less one. Both must be at most 4.0. Its AXI memory answers every read, PRDT refills included, 968 core cycles after the AR handshake (to the first R beat), within the 1,006 that Limits in flight allows for 8 KB RTTs, and every write 28 to 38 core cycles after its last W (to B), within the 38 that it allows for one slice's writes. The streams start once the tags' first PRDT windows are in. The ``prdt`` run prints the same figures for 4 KB entries as ``rx_4k_core_cycles_per_beat`` and ``tx_4k_core_cycles_per_beat``, expected near the figures that Bandwidth derives for that case.
+The workload prints ``FIGURE rx_core_cycles_per_beat`` and ``FIGURE tx_core_cycles_per_beat``, each the core cycles between the first and last beat of a window of at least 1,000 consecutive beats, divided by the beats in it less one. Both must be at most 4.0. Its AXI memory answers every read, PRDT refills included, 968 core cycles after the AR handshake (to the first R beat), within the 1,006 that Limits in flight allows for 8 KB RTTs, and every write 28 to 38 core cycles after its last W (to B), within the 38 that it allows for one slice's writes. The streams start once the tags' first PRDT windows are in. The same run then measures 4 KB RTTs with DATA IN alongside and reads answered 1,488 core cycles after the handshake (``rx_rtt4k_core_cycles_per_beat`` and ``tx_rtt4k_core_cycles_per_beat``), and DATA OUT alone on a tag in every slice with 2 KB RTTs and 1,760 core cycles (``tx_rtt2k_core_cycles_per_beat``). The ``prdt`` run prints the same figures for 4 KB entries as ``rx_4k_core_cycles_per_beat`` and ``tx_4k_core_cycles_per_beat``, expected near the figures that Bandwidth derives for that case.
 
 The per-tag ordering of the slice is model-checked in Murphi before its RTL, with one model of the messages and one of the context pipeline cycle by cycle. The model-check document gives what each model covers and leaves out, and what was decided while writing them. Each counterexample is a case in one of the runs above.
 
