@@ -304,6 +304,28 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - not routed
      - 
      - die 373.4 x 746.7 um
+   * - slice_s13
+     - slice
+     - RTL of 461d8ad, flow of db7f41a (``make abstract-slice NUM_CORES=10 ECO_ROUTE_PASSES=1``)
+     - final route after the repair on its routed wires, whole sign-off (slice_full_s13, FAIL on IR drop)
+     - -35.2 in the flow's view; -167.2 at sign-off
+     - -13,120 at sign-off
+     - +1.7 in the flow's view; -42.3 in shift at sign-off
+     - 0
+     - 51,579 in the router's count, 33,698 at sign-off; 617 markers in 44 windows
+     - 76,760
+     - 13,251
+   * - top_s13
+     - top, slices as views of slice_s13's tree
+     - RTL of 461d8ad (128 read descriptors), flow of db7f41a (``make top-early NUM_CORES=5``)
+     - trees, bounded repair, global route, one detailed pass (``runs/layout_s13.rst``)
+     - -948.6 after the repair, -867.6 at global route
+     - -107,182 at global route
+     - -1,127.9 after 5,255 hold buffers (the cap)
+     - 95 (M6 71)
+     - 29,830 in the router's count
+     - 
+     - die 375.0 x 750.0 um
 
 Records
 -------
@@ -327,4 +349,5 @@ Records
 - ``top_signoff.rst``: the sign-off of top_route2's final database: the whole run (top_full_s6), how it was kept from the kernel, where it stopped, and the runs of the remaining checks.
 - ``slice_cts_split.rst``: where the slice's tree puts its insertion, and trials of the tree step with the clock gates split by place and stronger root gates, from which the flow takes the split at 128 pins and ``ICGx5`` root gates.
 - ``rebuild_s11.rst``: the slice and the top built again from the checkout on a new machine (slice_s11, top_s11), the top's trees with views of the slice's tree, trials of the spine's buffer and layer, and a repair session with both modes; ``slice_s11.png`` is slice_s11's final database (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
-- ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s6 (written by the sign-off command, not by hand).
+- ``layout_s13.rst``: the slice of the repaired RTL through its final route and whole sign-off (slice_full_s13), and the top through its first detailed pass on views of that slice's tree (top_s13); ``slice_s13.png`` is slice_s13's final database (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
+- ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s13 (written by the sign-off command, not by hand).
