@@ -980,15 +980,15 @@ package rab_test_pkg;
       rx_beat_times.delete();
       tx_beat_times.delete();
       record_beats = 1;
-      // the RTTs go rtts_ahead places ahead of the DATA IN frames, so the DATA OUT stream never waits for an RTT
+      // the RTTs go rtts_ahead places ahead of the DATA IN frames, so the DATA OUT stream never waits for an RTT,
+      // and take the tags in turn
       rtts_per_round = 8192 / rtt_bytes;
       rtt_total = 8 * rtts_per_round;
       rtt_next = 0;
       for (int round = -1; round < 8; round++) begin
         for (int last = round < 0 ? rtts_ahead : rtts_ahead + (round + 1) * rtts_per_round;
              rtt_next < last && rtt_next < rtt_total; rtt_next++)
-          send(rtt_frame(out_tags[(rtt_next / rtts_per_round) % 4],
-                         (rtt_next / rtts_per_round / 4) * 8192 + (rtt_next % rtts_per_round) * rtt_bytes, rtt_bytes));
+          send(rtt_frame(out_tags[rtt_next % 4], (rtt_next / 4) * rtt_bytes, rtt_bytes));
         if (round >= 0)
           send(data_in_frame(in_tags[round % 4], (round / 4) * 8192, 8192));
       end
