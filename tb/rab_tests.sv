@@ -763,7 +763,7 @@ package rab_test_pkg;
 
     function real test_budget(string name);
       case (name)
-        "workload": return 110000;
+        "workload": return 140000;
         "idle": return 12000;
         "random": return 90000;
         "hazard": return 80000;
@@ -994,8 +994,10 @@ package rab_test_pkg;
       end
       wait_quiet();
       record_beats = 0;
+      // the reads of the first 16 KB of RTTs are issued together and share the R channel, so their frames are
+      // left out of the window
       rx = beat_rate(rx_beat_times, 258, 258);
-      tx = beat_rate(tx_beat_times, 257, 257);
+      tx = beat_rate(tx_beat_times, 16384 / rtt_bytes * (rtt_bytes / 32 + 1), 257);
       $display("FIGURE rx%s_core_cycles_per_beat %0.4f", suffix, rx);
       $display("FIGURE tx%s_core_cycles_per_beat %0.4f", suffix, tx);
       // the goal of 4.0 is judged from the figures, and only a loss of more than 2.5% fails the run
@@ -1007,7 +1009,7 @@ package rab_test_pkg;
     // full rate within the NoC latencies that the specification allows for one slice's writes and for RTTs of 8 KB,
     // 4 KB and 2 KB: the memory answers a write 14 to 19 clk_fab cycles after its last W (28 to 38 core cycles to B)
     // and a read 483, 743 or 879 after its AR handshake (968, 1,488 or 1,760 core cycles to the first R beat), with
-    // DATA IN alongside for 8 KB and 4 KB RTTs
+    // DATA IN alongside, and for 2 KB RTTs also without it
     task test_workload();
       source_gap_percent = 0;
       sink_ready_percent = 100;
@@ -1024,8 +1026,13 @@ package rab_test_pkg;
       measure_throughput("_rtt4k", 0, 4096, 8);
       finish_all();
 
+      // each 8 KB DATA IN frame follows the four 2 KB RTTs of as many bytes, and holds back the next four while four
+      // frames leave, so the block must keep four RTTs waiting besides the eight whose reads cover the latency
       read_latency_low = 879;
       read_latency_high = 879;
+      measure_throughput("_rtt2k_both", 0, 2048, 0);
+      finish_all();
+
       measure_out("_rtt2k", 2048, 8);
       finish_all();
     endtask

@@ -49,7 +49,8 @@ module rab_rtt_queue #(
 
     localparam T = TAGS_PER_SLICE;
     localparam [4:0] T_LOCAL = TAGS_PER_SLICE[4:0];
-    localparam DEPTH = 8;
+    localparam DEPTH = 16;
+    localparam SLOTS = 8;
 
     wire flag_update = !fab_phase && !link_start;
 
@@ -57,17 +58,24 @@ module rab_rtt_queue #(
     reg  [31:0] entry_offset [0:DEPTH-1];
     reg  [13:0] entry_count [0:DEPTH-1];
     reg  [63:0] entry_fields [0:DEPTH-1];
-    reg  [8:0]  entry_base [0:DEPTH-1];
-    reg  [2:0]  entry_slice [0:DEPTH-1];
-    reg  [7:0]  reserved;
-    reg  [7:0]  dropped;
-    reg  [7:0]  lapsed;
+    reg  [15:0] reserved;
+    reg  [15:0] dropped;
+    reg  [15:0] lapsed;
 
-    reg  [2:0]  tail;
-    reg  [2:0]  judge;
-    reg  [2:0]  head;
-    reg  [3:0]  count;
-    reg  [3:0]  waiting;
+    reg  [3:0]  tail;
+    reg  [3:0]  judge;
+    reg  [3:0]  head;
+    reg  [4:0]  count;
+    reg  [4:0]  waiting;
+
+    // slots
+    // Entries are judged and freed in order, and at most eight lie between head and judge,
+    // so entry e and entry e + 8 never hold a slot at once and entry e uses slot e mod 8.
+    reg  [8:0]  slot_base_reg [0:SLOTS-1];
+    reg  [2:0]  slot_slice [0:SLOTS-1];
+
+    wire [3:0]  judged = judge - head;
+    wire        slot_free = !judged[3];
 
     // data-out space in beats
     reg  [9:0]  alloc_pointer;
@@ -115,7 +123,7 @@ module rab_rtt_queue #(
         if (!core_rst_n) begin
             candidate_valid <= 1'b0;
         end else begin
-            candidate_valid <= waiting != 4'd0 && !link_start;
+            candidate_valid <= waiting != 5'd0 && !link_start;
         end
     end
 
@@ -154,12 +162,12 @@ module rab_rtt_queue #(
     // An RTT whose tag stops taking RTTs while it waits is dropped when it is judged, even
     // if the tag is open again by then. A close holds the tag's bit low for at least 32 core
     // cycles, so the entries are checked in turn, one a cycle, in the judge's three steps.
-    reg  [2:0] scan;
-    reg  [2:0] scan_entry;
+    reg  [3:0] scan;
+    reg  [3:0] scan_entry;
     reg  [2:0] scan_slice;
     reg  [4:0] scan_local;
     reg        scan_valid;
-    reg  [2:0] check_entry;
+    reg  [3:0] check_entry;
     reg  [2:0] check_slice;
     reg        check_valid;
     reg  [7:0] check_open;
@@ -169,11 +177,11 @@ module rab_rtt_queue #(
 
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
-            scan <= 3'd0;
+            scan <= 4'd0;
             scan_valid <= 1'b0;
             check_valid <= 1'b0;
         end else begin
-            scan <= scan + 3'd1;
+            scan <= scan + 4'd1;
             scan_valid <= !(push_take && tail == scan);
             check_valid <= scan_valid && !(push_take && tail == scan_entry);
         end
@@ -197,37 +205,37 @@ module rab_rtt_queue #(
 
     wire       scan_lapse = check_valid && !check_open[check_slice] && !(push_take && tail == check_entry);
 
-    wire        judge_present = candidate_valid && link_start;
+    wire        judge_present = candidate_valid && link_start && slot_free;
     wire        judge_drop = judge_present && !candidate_open;
     wire        judge_reserve = judge_present && candidate_open && candidate_fits && desc_room[candidate_slice];
 
-    wire [3:0]  count_next = count + {3'd0, push_take} - {3'd0, free_take};
+    wire [4:0]  count_next = count + {4'd0, push_take} - {4'd0, free_take};
 
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
-            tail <= 3'd0;
-            judge <= 3'd0;
-            head <= 3'd0;
-            count <= 4'd0;
-            waiting <= 4'd0;
+            tail <= 4'd0;
+            judge <= 4'd0;
+            head <= 4'd0;
+            count <= 5'd0;
+            waiting <= 5'd0;
             alloc_pointer <= 10'd0;
             free_pointer <= 10'd0;
-            reserved <= 8'd0;
-            dropped <= 8'd0;
-            lapsed <= 8'd0;
+            reserved <= 16'd0;
+            dropped <= 16'd0;
+            lapsed <= 16'd0;
         end else begin
             if (push_take) begin
-                tail <= tail + 3'd1;
+                tail <= tail + 4'd1;
                 lapsed[tail] <= 1'b0;
             end
             if (scan_lapse) begin
                 lapsed[check_entry] <= 1'b1;
             end
             if (judge_drop || judge_reserve) begin
-                judge <= judge + 3'd1;
+                judge <= judge + 4'd1;
             end
             if (free_take) begin
-                head <= head + 3'd1;
+                head <= head + 4'd1;
                 reserved[head] <= 1'b0;
                 dropped[head] <= 1'b0;
             end
@@ -242,7 +250,7 @@ module rab_rtt_queue #(
                 free_pointer <= free_pointer + 10'd1;
             end
             count <= count_next;
-            waiting <= waiting + {3'd0, push_take} - {3'd0, judge_drop || judge_reserve};
+            waiting <= waiting + {4'd0, push_take} - {4'd0, judge_drop || judge_reserve};
         end
     end
 
@@ -254,8 +262,8 @@ module rab_rtt_queue #(
             entry_fields[tail] <= push_fields;
         end
         if (judge_reserve) begin
-            entry_base[judge] <= alloc_pointer[8:0];
-            entry_slice[judge] <= candidate_slice;
+            slot_base_reg[judge[2:0]] <= alloc_pointer[8:0];
+            slot_slice[judge[2:0]] <= candidate_slice;
         end
     end
 
@@ -280,29 +288,29 @@ module rab_rtt_queue #(
     assign desc_tag = candidate_local;
     assign desc_offset = entry_offset[judge];
     assign desc_count = judge_count;
-    assign desc_slot = judge;
+    assign desc_slot = judge[2:0];
     assign drop = judge_drop;
 
-    assign head_valid = count != 4'd0;
+    assign head_valid = count != 5'd0;
     assign head_reserved = reserved[head];
     assign head_dropped = dropped[head];
-    assign head_slot = head;
+    assign head_slot = head[2:0];
     assign head_tag = entry_tag[head];
     assign head_offset = entry_offset[head];
     assign head_count = entry_count[head];
     assign head_fields = entry_fields[head];
-    assign head_base = entry_base[head];
-    assign head_slice = entry_slice[head];
+    assign head_base = slot_base_reg[head[2:0]];
+    assign head_slice = slot_slice[head[2:0]];
 
     generate
-        for (g = 0; g < DEPTH; g = g + 1) begin : slot
-            assign slot_base[9*g+8:9*g] = entry_base[g];
+        for (g = 0; g < SLOTS; g = g + 1) begin : slot
+            assign slot_base[9*g+8:9*g] = slot_base_reg[g];
         end
     endgenerate
 
-    assign slot_reserved = reserved;
+    assign slot_reserved = reserved[7:0] | reserved[15:8];
 
-    assign idle = count == 4'd0;
+    assign idle = count == 5'd0;
 
 `ifndef SYNTHESIS
     // the open bit is selected two cycles ahead, so the judged entry must not change between
@@ -316,6 +324,12 @@ module rab_rtt_queue #(
     always @(posedge clk_core) begin
         if (core_rst_n && judge_present && judge_local_used != judge_local) begin
             $error("RTT queue: judged entry changed between link_start cycles");
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_rst_n && (reserved[7:0] & reserved[15:8]) != 8'd0) begin
+            $error("RTT queue: two entries hold one data-out slot");
         end
     end
 `endif
