@@ -69,6 +69,7 @@ module rab_axi_memory (
     int tag;
     bit refill;
     bit unexpected;
+    bit hold;
   endclass
 
   logic awready_q = 0;
@@ -117,6 +118,7 @@ module rab_axi_memory (
   longint cycle = 0;
   int seen_neighbor_resets = 0;
 
+  int error_holds = 0;
   bit aw_ready_now = 0;
   bit w_ready_now = 0;
   bit ar_ready_now = 0;
@@ -152,6 +154,7 @@ module rab_axi_memory (
     aw_waiting = 0;
     ar_waiting = 0;
     w_waiting = 0;
+    error_holds = 0;
   endfunction
 
   function automatic void check_request(string channel, bit [39:0] address, bit [7:0] length, bit [2:0] size,
@@ -241,6 +244,8 @@ module rab_axi_memory (
     w.address = cb.axi_awaddr;
     w.length = cb.axi_awlen;
     w.aw_time = $realtime;
+    if (hold_to_error && range_hit(write_errors, {cb.axi_awaddr[39:6], 6'd0}, {cb.axi_awaddr[39:6], 6'h3F}) >= 0)
+      error_holds++;
     w.valid_time = aw_valid_time;
     w.beats = 0;
     write_bursts.push_back(w);
@@ -282,6 +287,7 @@ module rab_axi_memory (
       end
       if (tags[r.tag].failed && ar_valid_time > tags[r.tag].fail_time + fail_slack_ns)
         fail($sformatf("tag %0d failed and still refills its PRDT", r.tag));
+      request_after_failure(tags[r.tag], ERROR_REFILL, $realtime);
       if (tags[r.tag].last_window_address == cb.axi_araddr && tags[r.tag].last_window_use == tags[r.tag].use_id)
         fail($sformatf("tag %0d fetches the window at %h twice in a row", r.tag, cb.axi_araddr));
       tags[r.tag].last_window_address = cb.axi_araddr;
@@ -294,6 +300,10 @@ module rab_axi_memory (
     r.due = cycle + (slow >= 0 ? slow_reads[slow].latency : random_range(read_latency_low, read_latency_high));
     if (range_hit(read_errors, r.address, r.address + 40'(16 * r.length + 15)) >= 0)
       r.error_beat = random_range(0, r.length);
+    if (hold_to_error && r.error_beat >= 0) begin
+      r.hold = 1;
+      error_holds++;
+    end
     read_responses.push_back(r);
     axi_outstanding++;
     axi_requests++;
@@ -313,6 +323,8 @@ module rab_axi_memory (
         read_responses.delete(i);
         break;
       end
+    if (r.hold)
+      error_holds--;
     if (r.unexpected)
       return;
     axi_outstanding--;
@@ -399,6 +411,8 @@ module rab_axi_memory (
         write_id_busy[b_now.id] = 0;
         axi_outstanding--;
         write_answered(b_now.handle, b_now.response != 0);
+        if (hold_to_error && b_now.response != 0)
+          error_holds--;
       end
       b_now = null;
     end
@@ -484,9 +498,9 @@ module rab_axi_memory (
 
     // next cycle
     // a slave may wait for valid before it raises ready, as AXI4 allows
-    aw_ready_now = !aw_hold && (!ready_after_valid || aw_waiting) && chance(aw_ready_percent);
+    aw_ready_now = !aw_hold && error_holds == 0 && (!ready_after_valid || aw_waiting) && chance(aw_ready_percent);
     w_ready_now = !w_hold && (!ready_after_valid || w_waiting) && chance(w_ready_percent);
-    ar_ready_now = !ar_hold && (!ready_after_valid || ar_waiting) && chance(ar_ready_percent);
+    ar_ready_now = !ar_hold && error_holds == 0 && (!ready_after_valid || ar_waiting) && chance(ar_ready_percent);
     cb.awready_q <= aw_ready_now;
     cb.wready_q <= w_ready_now;
     cb.arready_q <= ar_ready_now;

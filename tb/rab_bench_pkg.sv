@@ -19,6 +19,8 @@ package rab_bench_pkg;
   int read_latency_high = 24;
   bit read_interleave = 1;
   bit ready_after_valid = 0;
+  // awready and arready stay low from the address of a burst that will fail until its error response
+  bit hold_to_error = 0;
 
   class address_range;
     bit [39:0] low;

@@ -216,6 +216,9 @@ package rab_model_pkg;
     int reads_outstanding;
     bit unsettled;
     realtime fail_time;
+    realtime late_writes [$];
+    realtime late_reads [$];
+    realtime late_refills [$];
     realtime complete_time;
     realtime close_time;
     realtime open_time;
@@ -245,6 +248,13 @@ package rab_model_pkg;
   int accepted_frame_open = 0;
   realtime last_busy_time = 0;
   realtime fail_slack_ns = 120.0;
+
+  // address handshakes of a failed tag after fail_time: those already in the AXI master and
+  // those that its slice loads while the failure travels there
+  int late_write_limit = 5;
+  int late_read_limit = 5;
+  int late_refill_limit = 1;
+
   bit lenient_data_out_close = 0;
 
   // DATA IN frames of the racing tag taken while it closes may be accepted or dropped, so each
@@ -371,6 +381,39 @@ package rab_model_pkg;
     note($sformatf("tag %0d line %h mask %h issued", t.number, {w.line, 6'd0}, w.mask));
   endfunction
 
+  function automatic int count_after(realtime times [$], realtime since);
+    int count;
+    count = 0;
+    foreach (times[i])
+      if (times[i] > since)
+        count++;
+    return count;
+  endfunction
+
+  // handshakes are kept from the bench's failure on, because an overrun's fail_time is known only later
+  function automatic void check_after_failure(tag_state t);
+    int writes;
+    int reads;
+    int refills;
+    writes = count_after(t.late_writes, t.fail_time);
+    reads = count_after(t.late_reads, t.fail_time);
+    refills = count_after(t.late_refills, t.fail_time);
+    if (writes > late_write_limit || reads > late_read_limit || refills > late_refill_limit)
+      fail($sformatf("tag %0d failed at %0.3f ns and then passed %0d AW, %0d read and %0d refill handshakes",
+                     t.number, t.fail_time, writes, reads, refills));
+  endfunction
+
+  function automatic void request_after_failure(tag_state t, int source, realtime handshake);
+    if (!t.failed)
+      return;
+    case (source)
+      ERROR_WRITE: t.late_writes.push_back(handshake);
+      ERROR_READ: t.late_reads.push_back(handshake);
+      default: t.late_refills.push_back(handshake);
+    endcase
+    check_after_failure(t);
+  endfunction
+
   // an overrun is found when the frame is judged, long before the block meets it, so its time is left open
   // until STATUS shows the failure
   function automatic void fail_tag(tag_state t, int source, bit overrun);
@@ -381,6 +424,9 @@ package rab_model_pkg;
     use_failed[t.use_id] = 1;
     t.error_source = 2'(source);
     t.fail_time = overrun ? 1.0e15 : $realtime;
+    t.late_writes.delete();
+    t.late_reads.delete();
+    t.late_refills.delete();
     t.unsettled = 1;
     note($sformatf("tag %0d fails, source %0d", t.number, source));
     if (t.line_valid) begin
@@ -735,6 +781,7 @@ package rab_model_pkg;
       fail($sformatf("write of tag %0d carries AW ID %h", found.tag, id));
     if (tags[found.tag].failed && valid_time > tags[found.tag].fail_time + fail_slack_ns)
       fail($sformatf("tag %0d failed at %0.3f ns and still writes", found.tag, tags[found.tag].fail_time));
+    request_after_failure(tags[found.tag], ERROR_WRITE, aw_time);
     if (!write_history.exists(line))
       write_history[line] = new;
     foreach (write_history[line].items[i]) begin
@@ -778,6 +825,7 @@ package rab_model_pkg;
         void'(read_queue[slice].pop_front());
         if (tags[r.tag].failed && valid_time > tags[r.tag].fail_time + fail_slack_ns)
           fail($sformatf("tag %0d failed at %0.3f ns and still reads", r.tag, tags[r.tag].fail_time));
+        request_after_failure(tags[r.tag], ERROR_READ, $realtime);
         tags[r.tag].reads_outstanding++;
         return r.tag;
       end

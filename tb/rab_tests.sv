@@ -145,6 +145,7 @@ package rab_test_pkg;
           t.unsettled = 0;
           if (t.fail_time > answered)
             t.fail_time = answered;
+          check_after_failure(t);
         end
       end else begin
         if (t.failed && t.fail_time < sent - margin_ns)
@@ -1670,6 +1671,38 @@ package rab_test_pkg;
       wait_quiet();
       list.push_back(healthy);
       list.push_back(queued);
+
+      // the AXI master's queues full of the failing tag's requests when its error response comes
+      begin
+        int writer;
+        bit [39:0] address;
+        reader = pick_tag(4);
+        writer = pick_tag(5);
+        setup_plain(reader, 1, 2048, 0);
+        setup_plain(writer, 0, 2048, 0);
+        void'(map_offset(tags[reader], 64, address));
+        add_range(read_errors, address, address);
+        add_range(slow_reads, address, address, 30);
+        void'(map_offset(tags[writer], 1024, address));
+        add_range(write_errors, address, address);
+        add_range(slow_writes, address, address, 30);
+        hold_to_error = 1;
+        aw_hold = 1;
+        send(data_in_frame(writer, 0, 2048));
+        wait_source_idle();
+        send(rtt_frame(reader, 0, 2048));
+        aw_hold = 0;
+        wait_status(reader, 4, 1);
+        wait_status(writer, 4, 1);
+        wait_quiet();
+        hold_to_error = 0;
+        read_errors.delete();
+        write_errors.delete();
+        slow_reads.delete();
+        slow_writes.delete();
+        list.push_back(reader);
+        list.push_back(writer);
+      end
 
       reader = pick_tag(3);
       setup_plain(reader, 1, 16384, 0);
