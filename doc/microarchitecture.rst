@@ -12,7 +12,7 @@ Parser (``rab_parser``, ``clk_link``). Registers ``tl_rx_``, decodes the header 
 
 Data-in staging (``rab_stage_in``). A FIFO of 1,024 words of 256 bits over four bank pairs of ``fakeram_256x128`` (word *i* in pair *i* mod 4, row *i* / 4). Each bank takes its write in the core cycle marked by ``link_phase`` and its reads in the other three, never two in consecutive cycles, so a push and a pop never meet on one bank. The flags are registered and handle a push and a pop in one cycle one word from full or from empty, as worked through in the forum thread "Syncronous FIFO - flag generation", with the two pointers of the circular buffer in "Inferred FIFO" (Hamsterworks Wiki, the version using distributed RAM). A frame side queue of 32 entries holds each accepted frame's slice, beat count and last-beat byte count. Broadcast reads staging in FIFO order and sends each beat, with one cycle of valid for its slice, on a 256-bit bus registered in the channels, when that slice has a beat credit. One channel register serves the two south rows of slices and one the two north rows, and the descriptors share them.
 
-RTT queue and data-out reservation (``rab_rtt_queue``). RTTs are queued in arrival order in eight entries, and an entry's index is its data-out slot. In each ``link_start`` cycle the oldest waiting RTT is judged again against the accept bits, from registers loaded since the queue last changed. It is dropped and counted if its tag no longer takes RTTs or stopped taking them while the RTT waited, and otherwise it is given space when the data-out staging has room for its ceil(count / 32) beats and its slice has a descriptor credit. The entry then holds its base beat and its descriptor goes to its slice. A later RTT is never given space before an earlier one. Each entry has a lapsed bit, cleared when the RTT arrives and set when its tag's accept bit is found at 0. The entries are checked in turn, one a cycle and each every eight cycles, through the same registered steps as the judgement, which is enough because a close holds the bit at 0 for at least 32 core cycles. The slot's progress (dwords written, failed, outstanding reads) is kept by the data-out assembler.
+RTT queue and data-out reservation (``rab_rtt_queue``). RTTs are queued in arrival order in 16 entries. At most eight of them hold data-out space at once, so entry *e* uses data-out slot *e* mod 8, and the slot keeps the base beat and the slice. In each ``link_start`` cycle the oldest waiting RTT is judged again against the accept bits, from registers loaded since the queue last changed. It is dropped and counted if its tag no longer takes RTTs or stopped taking them while the RTT waited, and otherwise it is given space when the data-out staging has room for its ceil(count / 32) beats and its slice has a descriptor credit. Its descriptor then goes to its slice. A later RTT is never given space before an earlier one. Each entry has a lapsed bit, cleared when the RTT arrives and set when its tag's accept bit is found at 0. The entries are checked in turn, one a cycle and each every 16 cycles, through the same registered steps as the judgement, which is enough because a close holds the bit at 0 for at least 32 core cycles. The slot's progress (dwords written, failed, outstanding reads) is kept by the data-out assembler.
 
 AXI master (``rab_axi_master``, ``clk_fab``). Round-robin AW arbitration over the eight slices, the W multiplexer following a queue of AW grants so that W beats keep AW order and follow one another with no idle cycle, AR arbitration over the slices and the PRDT refill engine, B routing by ``bid[5:3]`` and R routing by ``rid[2:0]`` (0 to data-out, 1 to the PRDT cache) and ``rid[5:3]``. Each request channel takes at most one request a cycle from the slices, with ``ready`` driven to the slices from registers and queue credits, into a two-entry queue that feeds the port register. B and R enter through port registers, and a B or R whose ID has nothing outstanding is counted and dropped there. A write, a slice read or a refill counts as outstanding from its address handshake on the port, not from its take from the slice, so a response that comes while the request still waits in a queue or at the port is counted and dropped as well.
 

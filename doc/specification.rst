@@ -342,7 +342,7 @@ Read data. The R channel has the same 2(*N* + 1) beats for each DATA OUT frame. 
 
 4.0 core cycles a beat holds in both directions together under these conditions:
 
-- DATA IN frames of 32 bytes to 8 KB, and RTTs of 8 KB down to the smallest size whose read latency allowance in the next table covers the NoC (30 core cycles for RTTs of 32 bytes),
+- DATA IN frames of 32 bytes to 8 KB, and RTTs of 8 KB down to the smallest size whose read latency allowance in the next table covers the NoC (30 core cycles for RTTs of 32 bytes), with DATA IN frames no longer than the table's RTT queue row allows for that size,
 - host segments that waste at most 32 bytes a frame in either direction, which 16-byte aligned buffers and entries always meet,
 - PRDT entries of at least 72 bytes (nine cycles at one beat every four), with *F* / *E*\ :sub:`in` + *F* / *E*\ :sub:`out` + (wasted bytes of a DATA OUT frame) / 16 at most 2, which entries at least as large as the frames meet when the segments are aligned,
 - frames and RTTs of each tag in offset order, since a frame away from the tag's position costs a PRDT walk,
@@ -375,6 +375,9 @@ Limits in flight. Each limit below covers a neighbor latency at full rate. The l
    * - 8 data-out slots and 16 KB data-out staging
      - RTTs from reservation until their last beat leaves
      - With RTTs of *F* bytes, *K* = min(8, 512 / (*F* / 32)) RTTs fit at once, and the reads of each start (*K* - 1) frame times before its frame is due, a frame time being 4(*F* / 32 + 1) core cycles. The block takes 33 core cycles of its own: 19 from the reservation to the AR handshake of the first read (15 to the AXI master's take and 4 in its output queue and port register), and 14 from the first R beat to its data beat on ``tl_tx_``. The reservation is made when the frame *K* places ahead leaves the data-out staging, 7 core cycles before the lead starts, or 11 for 8 KB RTTs, whose space is freed as that frame's last beat is read. The NoC's read latency (AR to first R beat) may therefore be that lead less 26 core cycles, or less 22 for 8 KB: 1,006 core cycles (947 ns) for 8 KB, 1,488 for 4 KB, 1,760 for 2 KB, 450 for 512 bytes, 226 for 256 bytes, 58 for 64 bytes and 30 for 32 bytes. These are 4 lower when one slice carries every RTT, except for 8 KB. The figures for 4 KB and 2 KB stand 34 core cycles below the count of 1,522 and 1,794, which also covers that case, because 2 KB RTTs spread over eight slices lose 0.2% at 1,794.
+   * - 16 RTT queue entries
+     - RTTs from the parser until their frame's last beat leaves, at most eight of them with data-out space
+     - An RTT that follows a DATA IN frame on ``tl_rx_`` reaches the queue only after that frame, so with both streams at full rate the queue must hold every RTT whose frame leaves within the read latency, the block's 33 core cycles and the DATA IN frame's 4(*N* + 1) core cycles. Behind 8 KB DATA IN frames that is 11 entries for 2 KB RTTs at 1,760 core cycles and 15 for 1 KB RTTs at 898. Smaller RTTs need shorter DATA IN frames: at most 150 data beats for 512-byte RTTs, 78 for 256 bytes, 24 for 64 bytes and 15 for 32 bytes.
    * - 256 read descriptors, shared by the slices
      - reads from their take by the AXI master until their last R beat
      - 256 reads of 64 bytes hold 16 KB, the whole data-out staging, so the staging sets the limit for every RTT size, also when one slice carries every RTT. Reads shorter than 64 bytes, at segment edges, hold less.
@@ -651,7 +654,7 @@ The reference model (``tb/rab_model.sv``) predicts host memory, DATA OUT frames 
    * - ``reset_both``
      - both resets together from a random start state in mid-traffic, at their minimum lengths
 
-The workload prints ``FIGURE rx_core_cycles_per_beat`` and ``FIGURE tx_core_cycles_per_beat``, each the core cycles between the first and last beat of a window of at least 1,000 consecutive beats, divided by the beats in it less one. Both must be at most 4.0. Its AXI memory answers every read, PRDT refills included, 968 core cycles after the AR handshake (to the first R beat), within the 1,006 that Limits in flight allows for 8 KB RTTs, and every write 28 to 38 core cycles after its last W (to B), within the 38 that it allows for one slice's writes. The streams start once the tags' first PRDT windows are in. The same run then measures 4 KB RTTs with DATA IN alongside and reads answered 1,488 core cycles after the handshake (``rx_rtt4k_core_cycles_per_beat`` and ``tx_rtt4k_core_cycles_per_beat``), and DATA OUT alone on a tag in every slice with 2 KB RTTs and 1,760 core cycles (``tx_rtt2k_core_cycles_per_beat``). The ``prdt`` run prints the same figures for 4 KB entries as ``rx_4k_core_cycles_per_beat`` and ``tx_4k_core_cycles_per_beat``, expected near the figures that Bandwidth derives for that case.
+The workload prints ``FIGURE rx_core_cycles_per_beat`` and ``FIGURE tx_core_cycles_per_beat``, each the core cycles between the first and last beat of a window of at least 1,000 consecutive beats, divided by the beats in it less one. Both must be at most 4.0. Its AXI memory answers every read, PRDT refills included, 968 core cycles after the AR handshake (to the first R beat), within the 1,006 that Limits in flight allows for 8 KB RTTs, and every write 28 to 38 core cycles after its last W (to B), within the 38 that it allows for one slice's writes. The streams start once the tags' first PRDT windows are in. The same run then measures 4 KB RTTs with reads answered 1,488 core cycles after the handshake (``rx_rtt4k_core_cycles_per_beat`` and ``tx_rtt4k_core_cycles_per_beat``) and 2 KB RTTs with 1,760 core cycles (``rx_rtt2k_both_core_cycles_per_beat`` and ``tx_rtt2k_both_core_cycles_per_beat``), both with DATA IN alongside, and 2 KB RTTs with DATA OUT alone on a tag in every slice (``tx_rtt2k_core_cycles_per_beat``). The ``prdt`` run prints the same figures for 4 KB entries as ``rx_4k_core_cycles_per_beat`` and ``tx_4k_core_cycles_per_beat``, expected near the figures that Bandwidth derives for that case.
 
 The per-tag ordering of the slice is model-checked in Murphi before its RTL, with one model of the messages and one of the context pipeline cycle by cycle. The model-check document gives what each model covers and leaves out, and what was decided while writing them. Each counterexample is a case in one of the runs above.
 
