@@ -251,11 +251,16 @@ module rab_tb;
     return n - $floor(n + 0.5) < 0.002 && $floor(n + 0.5) - n < 0.002;
   endfunction
 
+  // the divided clocks start two edges after the core synchronizer, which releases at the
+  // second or third clk_core edge after rst_core_n rises
   always @(posedge clk_fab_out) begin
     last_fab_edge_time = $realtime;
     if (!core_in_reset && !clock_checks_off) begin
       if (!on_core_edge($realtime))
         fail("clk_fab_out rises off a clk_core rising edge");
+      if (last_fab_edge < core_release_time && (core_edge_index($realtime) < 5 || core_edge_index($realtime) > 6))
+        fail($sformatf("clk_fab_out starts at clk_core edge %0d after rst_core_n rose, expected 5 or 6",
+                       core_edge_index($realtime)));
       if (fab_edges > 1 && ($realtime - last_fab_edge - 2 * period_ns > 0.002 ||
                             2 * period_ns - ($realtime - last_fab_edge) > 0.002))
         fail("clk_fab_out period is not two clk_core periods");
@@ -269,6 +274,9 @@ module rab_tb;
     if (!core_in_reset && !clock_checks_off) begin
       if (!on_core_edge($realtime))
         fail("clk_link_out rises off a clk_core rising edge");
+      if (last_link_edge < core_release_time && (core_edge_index($realtime) < 5 || core_edge_index($realtime) > 6))
+        fail($sformatf("clk_link_out starts at clk_core edge %0d after rst_core_n rose, expected 5 or 6",
+                       core_edge_index($realtime)));
       if (link_edges > 1 && ($realtime - last_link_edge - 4 * period_ns > 0.002 ||
                              4 * period_ns - ($realtime - last_link_edge) > 0.002))
         fail("clk_link_out period is not four clk_core periods");
@@ -281,9 +289,9 @@ module rab_tb;
     if (!test_mode_level && !rst_core_n && $realtime - core_assert_time > 5 * period_ns &&
         (clk_fab_out !== 1'b0 || clk_link_out !== 1'b0))
       fail("clk_fab_out or clk_link_out still runs five clk_core cycles into rst_core_n");
-    if (!test_mode_level && !core_in_reset && !clock_checks_off && $realtime - core_release_time > 3 * period_ns &&
-        $realtime - core_release_time < 4 * period_ns && (fab_edges == 0 || link_edges == 0))
-      fail("clk_fab_out or clk_link_out has not started three clk_core cycles after rst_core_n rose");
+    if (!test_mode_level && !core_in_reset && !clock_checks_off && $realtime - core_release_time > 5 * period_ns &&
+        $realtime - core_release_time < 6 * period_ns && (fab_edges == 0 || link_edges == 0))
+      fail("clk_fab_out or clk_link_out has not started five clk_core cycles after rst_core_n rose");
   end
 
   always @(negedge clk_core) begin

@@ -14,16 +14,17 @@ module rab_clock_gen (
 );
 
     // reset age
-    // The counter stops on its own second sample of core_sync_n, which falls without a
-    // clock. core_sync_n rises at a core edge, so it still starts the counter at once.
+    // The counter stops and starts on its own second sample of core_sync_n, which comes
+    // from the end of the core tree and so reaches these pin-clocked registers at no known
+    // edge. settled also reads the first sample, but only while count already holds 0.
     reg [4:0] reset_age;
 
     always @(posedge clk_core) begin
         reset_age <= {reset_age[3:0], core_sync_n};
     end
 
-    wire stopping = !core_sync_n && !reset_age[1];
-    wire settled = !core_sync_n && reset_age == 5'd0;
+    wire stopping = !reset_age[1];
+    wire settled = reset_age == 5'd0;
 
     // divider
     // counting down makes every rising edge of clk_link one of clk_fab as well, and on
