@@ -116,7 +116,7 @@ signoff: top
 
 # the project's own checks of what signoff does not measure (tests/README.rst); each runs
 # on its own, so that one miss does not hide the others
-OWN_CHECKS = check-four-state check-long-bench check-slvt check-utilization scan-flush check-scan-enable check-eco-cells check-clock-source \
+OWN_CHECKS = check-four-state check-long-bench check-clock-gen-sample check-slvt check-utilization scan-flush check-scan-enable check-eco-cells check-clock-source \
              flat-timing clock-trees check-idle-power
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -129,6 +129,10 @@ check-four-state:
 # testbench cases too long for the bench's runs (tests/long_bench.sh)
 check-long-bench:
 	bash tests/long_bench.sh
+
+# the clock generator's registers take the core reset only through their own sample
+check-clock-gen-sample:
+	bash tests/clock_gen_sample.sh
 
 check-slvt:
 	ODB="$(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb*8" openroad -no_init -exit tests/slvt_share.tcl
@@ -212,6 +216,7 @@ ci-function:
 	signoff run signoff/rab_slice.toml --only lock,design,bench,coverage -j 3 --out build/signoff/ci_slice
 	FOUR_STATE_OUT=build/ci/four_state bash tests/four_state_reset.sh
 	LONG_BENCH_OUT=build/ci/long_bench bash tests/long_bench.sh
+	CLOCK_GEN_SAMPLE_OUT=build/ci/clock_gen_sample bash tests/clock_gen_sample.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory global-place-slice SLICE_WORK=$(CI_SLICE_WORK)

@@ -142,6 +142,13 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # and has no hold check, since the synchronizers take them asynchronously
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# The clock generator runs on the clk_core pin, ahead of the trees that clock the core
+# synchronizer, and takes the synchronizer's output only at reset_age[0], which is resolved by
+# reset_age[1] before the counter uses it (tests/clock_gen_sample.sh), so that input is bounded
+# to one core cycle without clock latency
+set_max_delay 941 -ignore_clock_latency -to [get_pins {u_clock_gen.reset_age\[0\]$_DFF_P_/D}]
+# and has no hold check, since reset_age[0] samples it as an asynchronous level
+set_false_path -hold -to [get_pins {u_clock_gen.reset_age\[0\]$_DFF_P_/D}]
 
 # ring crossings
 # clk_ring is asynchronous to clk_core; every crossing passes a synchronizer or is held
