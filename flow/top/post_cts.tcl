@@ -10,6 +10,12 @@ clock_balance::run
 # forwarded clocks from their trees (flow/top/forward_clock.tcl)
 source $::env(FORWARD_CLOCK_SCRIPT)
 
+# the balance and the forwarded clocks move the port registers' arrival, so the port budgets
+# are read again from the final trees
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Hold chains: the clock generator's counter runs on the clk_core pin's own edge, ahead of every
 # tree, and the phase registers that it feeds (TOP_HOLD_CHAIN_PINS, their D pins) sit on the
 # trees, so their hold misses by about the trees' insertion delay (-1,057.5 ps on top_route2,
@@ -81,7 +87,7 @@ if {$mode eq "bounded"} {
   report_worst_slack -min -digits 1
   if {[info exists ::env(TOP_CTS_SETUP_REPAIR)] && $::env(TOP_CTS_SETUP_REPAIR)} {
     catch {
-      repair_timing -setup -setup_margin 0 -repair_tns 100 \
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning \
         -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT) -verbose
     } message
     puts "setup repair: $message"
