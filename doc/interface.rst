@@ -366,7 +366,7 @@ Resets
 
 ``rst_core_n`` resets every register of the ``clk_core``, ``clk_fab`` and ``clk_link`` domains, including every tag (all closed). ``rst_ring_n`` resets only the ring nodes' transport state (words in flight and pending responses). Both are asynchronous in assertion. Their minimum lengths are 8 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_ring`` cycles for ``rst_ring_n``.
 
-``clk_core`` must run while ``rst_core_n`` is asserted, and ``clk_ring`` while ``rst_ring_n`` is. ``clk_fab_out`` and ``clk_link_out`` run on through the second rising edge of ``clk_core`` after ``rst_core_n`` is asserted, then finish the ``clk_link_out`` period under way and stop low, each after a whole period and within five ``clk_core`` cycles of the assertion. They start again within three ``clk_core`` cycles after it rises.
+``clk_core`` must run while ``rst_core_n`` is asserted, and ``clk_ring`` while ``rst_ring_n`` is. ``clk_fab_out`` and ``clk_link_out`` run on through the second rising edge of ``clk_core`` after ``rst_core_n`` is asserted, then finish the ``clk_link_out`` period under way and stop low, each after a whole period and within five ``clk_core`` cycles of the assertion. They start again at the fifth or sixth rising edge of ``clk_core`` after it rises.
 
 After ``rst_core_n`` rises, the block holds ``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` at 0 for 32 ``clk_core`` cycles (two of them in the reset synchronizer), while the dividers start and the domains leave reset in the order ``clk_core``, ``clk_fab``, ``clk_link``. Each port's outputs are then released at the next rising edge of the port's own clock (``clk_fab`` for ``axi_``, ``clk_link`` for ``tl_``), so the first transfer can take place one period of that clock later: at the second ``clk_fab`` edge and the second ``clk_link`` edge after the 32 cycles. While ``rst_core_n`` is asserted these outputs are 0 as well, so no ``tl_`` or ``axi_`` port takes a transfer. While ``rst_ring_n`` is asserted ``ring_out_valid`` is 0 and words at ``ring_in_`` are dropped, and the other ports go on. The ring's reset synchronizer releases two or three ``clk_ring`` edges after ``rst_ring_n`` rises, so a word that arrives at an edge less than three ``clk_ring`` cycles after the rise may be dropped as well, and every later word enters.
 

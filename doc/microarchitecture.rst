@@ -4,7 +4,7 @@ Microarchitecture
 Top level
 ---------
 
-Clock generator (``rab_clock_gen``). A 2-bit counter on ``clk_core`` makes the divided clocks. Each of the three roots leaves through a clock mux wrapper (``rab_clock_mux``) that selects ``clk_core`` while ``test_mode`` is 1, the core root through a mux of the same kind and a buffer chain matched to the counter register's clock-to-output, so that the three roots start within about 20 ps. ``clk_fab`` is the counter's bit 0 and ``clk_link`` its bit 1 register, so both rise at rising edges of ``clk_core``, and the counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. The counter is held by the core reset synchronizer's output and never by ``rst_core_n`` directly. It stops on its own two-flop sample of that output, since the output falls without a clock, and starts on the output itself, which rises at a core edge. The divided clocks therefore stop and start only at core edges, and the neighbors on ``clk_fab_out`` and ``clk_link_out`` never see a short pulse. On assertion the counter runs on through the two edges of the sample, then to its next 0, and holds there, so both divided clocks finish their period and stay low. The counter is also cleared once the reset has lasted five core edges, by which time it has reached 0 in any case, so that it has a known value in four-state simulation. The generator also registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock, ``link_start``, 1 in the core cycle that begins on a rising edge of ``clk_link``, and one copy of ``fab_phase`` for each slice, placed beside the slice's pins. ``clk_link_out`` and ``clk_fab_out`` are driven from the divided roots through clock buffers.
+Clock generator (``rab_clock_gen``). A 2-bit counter on ``clk_core`` makes the divided clocks. Each of the three roots leaves through a clock mux wrapper (``rab_clock_mux``) that selects ``clk_core`` while ``test_mode`` is 1, the core root through a mux of the same kind and a buffer chain matched to the counter register's clock-to-output, so that the three roots start within about 20 ps. ``clk_fab`` is the counter's bit 0 and ``clk_link`` its bit 1 register, so both rise at rising edges of ``clk_core``, and the counter counts down, so every rising edge of ``clk_link`` is also one of ``clk_fab``. The counter is held by the core reset synchronizer's output and never by ``rst_core_n`` directly. It stops and starts on its own two-flop sample of that output, since the output falls without a clock and reaches the counter, which is clocked ahead of the core trees, from the end of the core tree. The divided clocks therefore stop and start only at core edges, and the neighbors on ``clk_fab_out`` and ``clk_link_out`` never see a short pulse. On assertion the counter runs on through the two edges of the sample, then to its next 0, and holds there, so both divided clocks finish their period and stay low. The counter is also cleared once the reset has lasted five core edges, by which time it has reached 0 in any case, so that it has a known value in four-state simulation. The generator also registers ``fab_phase`` and ``link_phase`` on ``clk_core``, each 1 in the core cycle that ends on a rising edge of its clock, ``link_start``, 1 in the core cycle that begins on a rising edge of ``clk_link``, and one copy of ``fab_phase`` for each slice, placed beside the slice's pins. ``clk_link_out`` and ``clk_fab_out`` are driven from the divided roots through clock buffers.
 
 Reset synchronizers (``rab_reset_sync``). One for each of ``clk_core``, ``clk_fab``, ``clk_link`` and ``clk_ring``: asynchronous assertion, two-flop synchronous release. A core-domain counter, started when the core synchronizer releases, holds the core release for 16 cycles and keeps the port handshakes closed until it reaches 30, so that they open 32 cycles after ``rst_core_n`` rises, at an edge that is not a ``clk_fab`` edge. The fab synchronizer releases at its second edge after the core release and the link synchronizer at its second edge after the fab release, which gives the order core, fab, link, all within 30 cycles of ``rst_core_n`` rising. In ``test_mode`` the synchronizer outputs are held inactive. Every other register in the block uses a synchronous reset, because the kit's scan flip-flops have no asynchronous reset.
 

@@ -221,7 +221,7 @@ Resets
 
 ``rst_core_n`` resets the ``clk_core``, ``clk_fab`` and ``clk_link`` domains and ``rst_ring_n`` the ``clk_ring`` domain. Each domain has a reset synchronizer that asserts at once, without a clock, and releases at an edge of its own clock. The gates that hold the port handshake outputs at 0 act without a clock too. Every other register resets synchronously, because the kit's scan flip-flops have no asynchronous reset, so it needs edges of its clock while its reset is asserted. ``clk_core`` must run while ``rst_core_n`` is asserted, and ``clk_ring`` while ``rst_ring_n`` is.
 
-Release. The clock generator's counter is held through the core synchronizer's output. It takes the assertion from its own two-flop sample of that output, because the output falls without a clock and, taken directly, could change both counter bits inside a core edge's setup window. It takes the release, which comes at a core edge, directly. On assertion the counter runs on through the two edges of the sample, then to its next 0, and holds there, so both divided clocks finish their period and stop low, and ``clk_fab_out`` and ``clk_link_out`` stop with them. It starts again when the core synchronizer releases, two core cycles after ``rst_core_n`` rises. A core counter then holds the core domain's release for 16 cycles. The ``clk_fab`` domain releases at its second edge after the core domain, and the ``clk_link`` domain at its second edge after that, so all three are out of reset within 30 cycles. The core domain, which every crossing reaches or leaves, comes out first. No work can start before the ports open, and by then all three domains are out of reset. The ports stay closed for the time that *Samothrace-RAB interface* gives under Resets, which covers 16 edges of ``clk_fab_out`` and 8 of ``clk_link_out``. A neighbor that is reset with the block and resets synchronously on those clocks can do so in that window.
+Release. The clock generator's counter is held through the core synchronizer's output. It takes both the assertion and the release from its own two-flop sample of that output, because the output falls without a clock and comes from the end of the core clock tree, while the counter is clocked ahead of the trees, so taken directly it could change both counter bits inside a core edge's setup window. On assertion the counter runs on through the two edges of the sample, then to its next 0, and holds there, so both divided clocks finish their period and stop low, and ``clk_fab_out`` and ``clk_link_out`` stop with them. The core synchronizer releases two core cycles after ``rst_core_n`` rises, and the counter starts three core edges later, so both divided clocks first rise at the fifth core edge after the rise. A core counter then holds the core domain's release for 16 cycles. The ``clk_fab`` domain releases at its second edge after the core domain, and the ``clk_link`` domain at its second edge after that, so all three are out of reset within 30 cycles. The core domain, which every crossing reaches or leaves, comes out first. No work can start before the ports open, and by then all three domains are out of reset. The ports stay closed for the time that *Samothrace-RAB interface* gives under Resets, in which ``clk_fab_out`` rises 15 times and ``clk_link_out`` 8 times, up to and including the edge that opens each port. A neighbor that is reset with the block and resets synchronously on those clocks can do so in that window.
 
 Closed ports. A gate after the output registers forces 0 onto the valid and ready outputs of the ``tl_`` and ``axi_`` ports (``tl_rx_ready``, ``tl_tx_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready``). Each port has its own gate register on its own clock (``clk_link`` or ``clk_fab``), because a ``clk_core`` register that changes one core cycle before a port's edge leaves no room for the port budget. A gate closes at once, through an asynchronous clear from the core synchronizer's output, when ``rst_core_n`` is asserted. It opens at the first edge of its clock after the 32 core cycles of the hold, so the first transfer comes one period of that clock later. ``ring_out_valid`` has the same gate from the ring synchronizer. The gates are needed because the output registers reset only at a clock edge, and the divided clocks do not run during the assertion. Words that arrive at ``ring_in_`` while ``rst_ring_n`` is asserted are dropped. A ring request for a node whose core side is in reset passes on unchanged and leaves as a refused request. No port therefore takes a transfer while the logic behind it is in reset.
 
