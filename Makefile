@@ -199,17 +199,16 @@ CI_SLICE_WORK = build/ci/slice
 CI_SLICE_RESULTS = $(CI_SLICE_WORK)/results/asap7/rab_slice/$(SLICE_VARIANT)
 CI_TOP_WORK = build/ci/top
 CI_TOP_RESULTS = $(CI_TOP_WORK)/results/asap7/rab_top/$(TOP_VARIANT)
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-function ci-flow
 
-# the last lines repeat the mutant check's items of the top's run, so that its figures close the log
+# The top's mutant check is left to its whole sign-off run: with 256 read descriptors its two
+# Yosys proof preparations each passed 20 GB resident and 33 GB virtual, still mapping after
+# 32 minutes, which a machine of 47 GB without swap cannot hold side by side
 ci:
 	signoff lock
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
-	python3 -c 'import json; c = json.load(open("build/signoff/ci_top/report.json"))["checks"].get("mutants"); \
-	  print("mutants of rab_top:", c["status"] if c else "not in this run"); \
-	  [print("  " + i["name"] + ": " + i["status"] + ": " + i["text"]) for i in (c["items"] if c else [])]'
 
 ci-function:
 	signoff run signoff/rab_top.toml --only $(CI_CHECKS) -j 4 --out build/signoff/ci_top
