@@ -109,10 +109,6 @@ export FORWARD_CLOCK_SCRIPT = flow/top/forward_clock.tcl
 export FORWARD_CLOCKS = clk_fab_out:clk_fab:axi_* clk_link_out:clk_link:tl_*
 export FORWARD_CLOCK_RADIUS = 60
 export SKIP_CTS_REPAIR_TIMING = 1
-# No repair may clone a clock gate. The tree step builds trees only on the nets that it listed
-# before the repair, so a clone's registers would hang on its output with no tree (top_s13: two
-# clones after placement drove 205 and 264 flip-flops at 2.5 ns slew, and hold missed by 1.1 ns).
-export SKIP_GATE_CLONING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = flow/top/post_cts.tcl
 # The stock repair after the trees stalled (top_trunk: -871.8 ps at parser_drop, 2,040

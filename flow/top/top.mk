@@ -70,7 +70,7 @@ eco-top:
 	  ECO_REPAIRS=hold ECO_HOLD_SKIP_PINS=D ECO_PRE_REPAIR_TCL=flow/top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_shift run
 	$(TOP_FLOW) $(ECO) ECO_INPUT=5_4_eco_shift ECO_OUTPUT=5_4_eco ECO_SDC=constraints/rab_top_func.sdc \
 	  "ECO_REPAIRS=design setup hold" ECO_PRE_REPAIR_TCL=flow/top/eco_clock.tcl $(TOP_ECO_MARGINS) \
-	  ECO_DESIGN_FREE_CASE=test_mode=0 "ECO_SETUP_ARGS=-max_iterations 300" \
+	  ECO_DESIGN_FREE_CASE=test_mode=0 "ECO_SETUP_ARGS=-max_iterations 300 -skip_gate_cloning" \
 	  RUN_LOG_NAME_STEM=5_4_eco_func run
 	$(TOP_FLOW) $(ECO_ROUTE) run
 
