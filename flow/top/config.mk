@@ -117,8 +117,11 @@ export POST_CTS_TCL = flow/top/post_cts.tcl
 # half of -1,021 ns over 8,023 endpoints (top_route2), so it stops at 5% new buffers.
 export TOP_CTS_REPAIR = bounded
 export TOP_CTS_HOLD_BUFFER_PERCENT = 5
-# with the spine's trunks (flow/top/cts.tcl) setup is repaired after the trees too
-export TOP_CTS_SETUP_REPAIR = 1
+# Setup waits for the repair on the routed top. After the trees of top_s14 the bounded setup
+# repair took 16 minutes for its first 20 steps, all on the enable of a clock gate that the tree
+# builder had cloned (-641 ps, 3,127 endpoints), and on top_s13 it spent 82 minutes on the core
+# reset into the clock generator, which the constraints now bound as a crossing.
+export TOP_CTS_SETUP_REPAIR = 0
 # the phase registers that the clock generator's counter feeds from the clk_core pin's edge
 export TOP_HOLD_CHAIN_PINS = fab_phase$$_DFF_P_/D link_phase$$_DFF_P_/D
 export HOLD_SLACK_MARGIN = 10
