@@ -265,7 +265,7 @@ A write of ``CONTROL.CLOSE`` sets ``CLOSING``. The close is ordered behind every
 Errors
 ~~~~~~
 
-A tag fails when a PRDT refill, one of its writes or one of its reads returns an error, or when a frame needs an entry past the last that the PRDT has. A tag opened with ``PRDT_ENTRIES`` 0 fails at the ``OPEN``, with source 0 and ``OVERRUN`` clear. A failed tag sets ``FAILED`` and the error source in its status, issues no new AXI requests, still takes its beats from staging (DATA IN frames already accepted), and sends zeros for every data byte of its DATA OUT frames that was not already in staging. The tag stays failed until it is closed. The status keeps the source of the first failure, and ``OVERRUN`` is set only by a failure that it causes. After the handshake of the failing B response or of the last R beat of the failing read, at most five AW requests of the tag with their W beats, five of its reads and one PRDT refill still pass their address handshake. For bytes past the last entry the same bound counts from the ring response to the first ``STATUS`` read that shows ``FAILED``. A failing PRDT refill has no such bound.
+A tag fails when a PRDT refill, one of its writes or one of its reads returns an error, or when a frame needs an entry past the last that the PRDT has. A tag opened with ``PRDT_ENTRIES`` 0 fails at the ``OPEN``, with source 0 and ``OVERRUN`` clear. A failed tag sets ``FAILED`` and the error source in its status, issues no new AXI requests, still takes its beats from staging (DATA IN frames already accepted), and sends zeros for every data byte of its DATA OUT frames that was not already in staging. The tag stays failed until it is closed. The status keeps the source of the first failure, and ``OVERRUN`` is set only by a failure that it causes. After the handshake of the failing B response or of the last R beat of the failing read, at most five AW requests of the tag with their W beats, five of its reads and one PRDT refill still pass their address handshake. For bytes past the last entry and for a failing PRDT refill the same bound, five AW requests with their W beats, five reads and one PRDT refill, counts from the ring response to the first ``STATUS`` read that shows ``FAILED``.
 
 Drain and idle
 ~~~~~~~~~~~~~~
