@@ -268,8 +268,42 @@ foreach name $nets {
   absorb_buffers [$block findNet $name]
 }
 
+# The tree builder clones the driver of a clock net, and every clock gate below it, once for
+# each group of sinks that a long Steiner edge parts from the rest, and builds no tree on a
+# clone's net when the clock nets are named: on top_s14 it cloned the trunk buffer
+# clk_core_gates_4_east and the framer's capture gate, whose clone then drove 201 clock pins
+# with 2.35 ns of slew and put clk_core at u_framer.capture 1,743 ps late (hold -851.5 ps).
+# It leaves a fixed driver alone, so the drivers of the domain's nets and every clock gate are
+# FIRM while it runs, and PLACED again before the detailed placement.
+set firm {}
+foreach name $nets {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    lappend firm [$driver getInst]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend firm $inst
+  }
+}
+set held {}
+foreach inst [lsort -unique $firm] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+set firm $held
+puts "cts: [llength $firm] clock net drivers and clock gates held FIRM for the tree builder"
+
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_TREE_ARGS) -clk_nets $nets
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
+}
+set clones [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clone_*]]
+puts "cts: $clones instances named clone_* after the tree builder"
 estimate_parasitics -placement
 detailed_placement
 
