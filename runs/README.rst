@@ -326,6 +326,28 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - 29,830 in the router's count
      - 
      - die 375.0 x 750.0 um
+   * - top_s14
+     - top, slices as views of slice_s13's tree
+     - RTL of 68faff1 (256 read descriptors, 16 RTT queue entries), flow of b523f32 (the steps of ``make top-early``, ``NUM_CORES=8``)
+     - trees, bounded repair, global route, one detailed pass (``runs/layout_s15.rst``)
+     - -641.1 after the repair, -751.8 at global route
+     - -214,055 at global route
+     - -851.7 after 6,713 hold buffers (the cap); -924.7 at global route
+     - 121 (M6 87)
+     - 51,137 in the router's count
+     - 
+     - die 375.0 x 750.0 um
+   * - top_s15
+     - top, slices as views of slice_s13's tree
+     - top_s14's placement, trees and route with the flow of aa98b4c (clock net drivers held ``FIRM`` for the tree builder)
+     - trees, bounded repair, global route, one detailed pass (``runs/layout_s15.rst``)
+     - -333.3 after the repair, -343.2 at global route
+     - -125,127 at global route
+     - -208.6 after 1,046 hold buffers; -220.6 at global route
+     - 145 (M6 91)
+     - 51,030 in the router's count
+     - 
+     - die 375.0 x 750.0 um
 
 Records
 -------
@@ -350,4 +372,5 @@ Records
 - ``slice_cts_split.rst``: where the slice's tree puts its insertion, and trials of the tree step with the clock gates split by place and stronger root gates, from which the flow takes the split at 128 pins and ``ICGx5`` root gates.
 - ``rebuild_s11.rst``: the slice and the top built again from the checkout on a new machine (slice_s11, top_s11), the top's trees with views of the slice's tree, trials of the spine's buffer and layer, and a repair session with both modes; ``slice_s11.png`` is slice_s11's final database (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
 - ``layout_s13.rst``: the slice of the repaired RTL through its final route and whole sign-off (slice_full_s13), and the top through its first detailed pass on views of that slice's tree (top_s13); ``slice_s13.png`` is slice_s13's final database (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
+- ``layout_s15.rst``: the top of the final RTL through its first detailed pass (top_s14), the tree builder's clones without a tree that set its hold, and the trees built again with the clock nets' drivers held in place, through global route and one detailed pass (top_s15); ``top_s15.png`` is top_s15 after that pass (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``5_route.odb``, reduced to 64 colours with ImageMagick).
 - ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s13 (written by the sign-off command, not by hand).

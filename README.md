@@ -10,7 +10,7 @@ The databases of those runs were on a machine that has since been replaced. From
 
 The RTL, constraints and flow have since been repaired. In the slice, each RTT read completion is credited to the oldest RTT with reads left, a failed tag's lines and requests are dropped in the slice and its partial lines no longer keep the slice busy, `XFER_COUNT` counts only since the tag's `OPEN`, positions and entry starts hold offsets up to 2^32 - 1, and `OVERRUN` is set only by the failure that it causes. At the top, 256 read descriptors shared by the slices hold the whole 16 KB data-out staging, so the staging sets the NoC read latency for every RTT size, and 16 RTT queue entries let RTTs that follow a DATA IN frame wait in the queue and not in the parser, which gives 4.0 core cycles a beat with 2 KB RTTs at 1,760 core cycles of read latency with DATA IN alongside. An RTT whose tag stopped taking RTTs while it waited for data-out space is dropped, requests count as outstanding from their AXI handshake, and the clock generator takes the core reset, for its stop and its start, only through its own two-flop sample, whose input the func constraints bound as a crossing (`tests/clock_gen_sample.sh` shows that nothing else there samples it). The `tl_` and `axi_` ports are timed at the pins against the forwarded clocks, which the tree step takes from the trees at the port registers' mean arrival (`flow/top/forward_clock.tcl`, `runs/top_forward_s12.rst`), shift mode gives `clk_ring`'s family a clock of its own, no repair clones a clock gate, and `make top` writes the top's LEF and Liberty views.
 
-The repaired slice has been laid out (slice_s13, `runs/layout_s13.rst`, `runs/slice_s13.png`), and its whole sign-off (slice_full_s13) ends in SIGNOFF FAIL on IR drop (0.744% on VDD against 0.5%), with routing, DRC, LVS, slack, clocks and electrical open; the table gives its figures beside the earlier slices'. The top of the repair has been laid out only as a trial of the flow, through its first detailed pass on views of that slice's tree with 128 read descriptors (top_s13), which showed the clock-gate clones, the port budgets read before the forwarded clocks and the clock generator's reset path that the changes above remove. A top of the final RTL was started on the same views (top_s14) and has not been recorded, so every top layout and sign-off figure below comes from the earlier RTL and flow of the runs named. With 256 read descriptors and 16 RTT queue entries the top synthesizes to 87,325 cells in sign-off's count, against the 45,000 that its size check allows.
+The repaired slice has been laid out (slice_s13, `runs/layout_s13.rst`, `runs/slice_s13.png`), and its whole sign-off (slice_full_s13) ends in SIGNOFF FAIL on IR drop (0.744% on VDD against 0.5%), with routing, DRC, LVS, slack, clocks and electrical open; the table gives its figures beside the earlier slices'. The top of the repair has been laid out only as a trial of the flow, through its first detailed pass on views of that slice's tree with 128 read descriptors (top_s13), which showed the clock-gate clones, the port budgets read before the forwarded clocks and the clock generator's reset path that the changes above remove. The top of the final RTL (68faff1) has been taken on the same views through its trees, global route and one detailed pass twice (`runs/layout_s15.rst`): top_s14 missed hold by 851.7 ps after 6,713 hold buffers, because the tree builder had cloned a trunk buffer and the framer's capture clock gate and built no tree under the clone (201 clock pins on one gate output); with the clock nets' drivers held in place while the builder runs (aa98b4c), top_s15 reads setup -343.2 ps, hold -220.6 ps and 145 overflowing units at global route and 51,030 violations after its one pass (`runs/top_s15.png`). Neither has had the repair on its routed wires or a sign-off run, so every top sign-off figure below comes from the earlier RTL and flow of the runs named. With 256 read descriptors and 16 RTT queue entries the top synthesizes to 87,325 cells in sign-off's count, against the 45,000 that its size check allows.
 
 ## Targets and results
 
