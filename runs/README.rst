@@ -348,6 +348,17 @@ Each run that decided something, with its stage, figures and source. Slack is se
      - 51,030 in the router's count
      - 
      - die 375.0 x 750.0 um
+   * - top_s16
+     - top, slices as slice_s13's routed views
+     - top_s15's first detailed pass with ``make eco-top`` and the final steps of f802598 (repairs ``NUM_CORES=6``, route ``NUM_CORES=14``)
+     - repair on the routed wires (shift, func), global route of every net, two detailed passes, GDS, the top's views; sign-off without DRC, LVS and mutants (``runs/layout_s16.rst``)
+     - -207.7 after the func repair (flow's view); sign-off func SS -472.8, outputs -546.1 (top_timing_s16)
+     - -204.2 ns in sign-off (3,183 endpoints)
+     - -57.3 at SS, -116.3 at FF in sign-off
+     - 143 (M6 82)
+     - 8,143 in the router's count, 7,331 in sign-off's and 610 shorts (top_routing_s16)
+     - 132,050 standard cells in the top after the route
+     - 201,216 um\ :sup:`2` of cells, 73%
 
 Records
 -------
@@ -373,4 +384,5 @@ Records
 - ``rebuild_s11.rst``: the slice and the top built again from the checkout on a new machine (slice_s11, top_s11), the top's trees with views of the slice's tree, trials of the spine's buffer and layer, and a repair session with both modes; ``slice_s11.png`` is slice_s11's final database (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
 - ``layout_s13.rst``: the slice of the repaired RTL through its final route and whole sign-off (slice_full_s13), and the top through its first detailed pass on views of that slice's tree (top_s13); ``slice_s13.png`` is slice_s13's final database (``flow/slice/image.tcl`` on ``6_final.odb``, reduced to half size and 128 colours with ImageMagick).
 - ``layout_s15.rst``: the top of the final RTL through its first detailed pass (top_s14), the tree builder's clones without a tree that set its hold, and the trees built again with the clock nets' drivers held in place, through global route and one detailed pass (top_s15); ``top_s15.png`` is top_s15 after that pass (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``5_route.odb``, reduced to 64 colours with ImageMagick).
+- ``layout_s16.rst``: the top of the final RTL (top_s15) repaired on its routed wires, routed again in two passes and taken to GDS and its views (top_s16), its sign-off runs of their own and own checks, and the causes read in their reports; ``top_s16.png`` is its final database (``flow/top/image.tcl`` with ``TOP_IMAGE_ROUTING=1`` on ``6_final.odb``, reduced to 64 colours with ImageMagick).
 - ``signoff.csv``: the figures that ``signoff run --record`` writes and its ``record`` check compares; it holds the slice's row from slice_full_s13 (written by the sign-off command, not by hand).

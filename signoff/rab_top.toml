@@ -74,11 +74,9 @@ scheme = "other"
 from = ["u_slice*.scan_out", "u_ring_node.ring_alive"]
 reason = "scan chain connections from the slices' chains, and from the last flip-flop of the top's clk_ring chain (u_ring_node.ring_alive in top_route's placement) to scan_out[103], which func times against clk_core; they carry data only in shift, where every clock pin takes the shift clock (scan_in is 0 in func, so no crossing starts from it)"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift"]
-reason = "the scan enable into the test enables of the clk_ring family's clock gates in shift; it is timed against the clk_core family's shift clock, changes only between shift and capture, and its paths into the clk_ring family keep the shift constraints' bound of one shift period"
+# scan_en into the clk_ring family in shift has no entry: the crossings check holds scan_en at 0
+# ([[inserted]]), searches no path from it and fails an entry that matches nothing (top_layout_s16);
+# the shift constraints bound those paths to one shift period (constraints/rab_top_shift.sdc)
 
 [[allow]]
 what = "latch"
