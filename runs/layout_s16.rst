@@ -153,7 +153,15 @@ the whole run with ``--record`` were not run.
 - ``lock,design,bench,goals,levels`` (top_misc_s16, ``-j 2``, 1 min): lock, design, bench (16 of 16)
   and goals pass; levels open: the slice's last whole run (slice_full_s13) ended in FAIL and is
   older than the top RTL files that changed after it.
-- ``clocks,sdc,constrained,exceptions`` (top_clocks_s16, ``-j 3``): had not reported when this record was written.
+- ``clocks,sdc,constrained,exceptions`` (top_clocks_s16, ``-j 3``, 97 min): sdc,
+  constrained and exceptions pass; clocks passes 14 of 22 items (top_eco2 9 of 19). It misses
+  the clock generator's 8 registers with no tree between them and the ``clk_core`` pin (func
+  and shift), ``clk_core``'s port registers' spread at SS (50.8 ps against 47.1 ps,
+  ``u_stage_in.held_lo[2][64]`` at 0.871 ns against a mean of 0.922 ns; 1 of 3 over), clock slew
+  at TT (74 of 19,794 pins over 60 ps, worst 339.2 ps at ``wake[2]``, in both modes) and the shift
+  clock's port registers' spread (819.5 ps at SS, 622.0 ps at TT, 512.6 ps at FF against 500 ps;
+  ``u_clock_gen.reset_age[2]`` at the pin, 7 of 18,948 over). ``clk_fab``'s port registers, which
+  top_eco2 missed at every corner, pass.
 
 What the misses come from, read in the reports:
 
@@ -192,4 +200,4 @@ Own checks on the same databases with slice_s13's (scripts of f802598):
 - ``make flat-func-SS`` (10 min): setup -546.1 ps (TNS -420.5 ns), hold -57.3 ps (TNS
   -0.57 ns).
 - ``make flat-func-FF``: setup +75.9 ps, hold -116.2 ps (TNS -42.7 ns). ``make flat-shift-SS``:
-  setup -3,016.7 ps (``scan_en`` into the slices, as on top_route3), hold -57.3 ps. ``make flat-shift-FF`` had not reported when this record was written.
+  setup -3,016.7 ps (``scan_en`` into the slices, as on top_route3), hold -57.3 ps. ``make flat-shift-FF``: setup -179.3 ps, hold -116.2 ps.

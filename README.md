@@ -4,17 +4,17 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_s16.png)
 
-The design is **not signed off**. The latest layout is the top of the final RTL (68faff1), repaired on its routed wires, routed again in two passes and taken to GDS and its LEF and Liberty views on the slice of the same RTL (top_s16 on slice_s13, `runs/layout_s16.rst`, the picture above); its sign-off runs, each on its own, miss routing (7,331 violations and 610 shorts), slack (func SS setup -472.8 ps, outputs -546.1 ps, FF hold -116.3 ps), electrical (330 slew pins), IR drop (5.63%), macros and levels, with DRC, LVS and mutants not run on it (the Status section below). Earlier, both levels had been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). Run on their own since, DRC (top_drc_s9: 2,742 markers), gate-level simulation and RTL (top_sim_s9: pass), bench and goals (top_bg_s9: pass) and levels (open, as the slice's run is) have reported on top_route3 too; LVS has no verdict on its metal trace on any database of the top. The top repaired on its routed wires and routed again in two passes (top_eco, `runs/top_eco.rst`, `runs/top_eco.png`) has a much cleaner route (2,353 violations and 206 shorts in sign-off's count) but worse setup and slew, from weak buffers that the repair inserted. Repaired again with that fixed and with the divided clocks' source chains kept out of the repair (top_eco2, `runs/top_eco2.rst`, the picture above), the top has the cleanest route so far (1,769 violations and 124 shorts), hold misses at 50 endpoints (-182.4 ps) in place of 1,051, 479 slew pins, 9 of 19 clock items met, and `clk_fab` at a mean insertion of 1,007.2 ps in place of top_eco's 1,450.1 ps, but func setup at -903.7 ps, from hold cells that the shift session put on D paths; the flow now leaves those to the func session (b8f38e6), which has been run up to the route and not routed. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
+The design is **not signed off**. The latest layout is the top of the final RTL (68faff1), repaired on its routed wires, routed again in two passes and taken to GDS and its LEF and Liberty views on the slice of the same RTL (top_s16 on slice_s13, `runs/layout_s16.rst`, the picture above); its sign-off runs, each on its own, miss routing (7,331 violations and 610 shorts), slack (func SS setup -472.8 ps, outputs -546.1 ps, FF hold -116.3 ps), electrical (330 slew pins), clocks (14 of 22 items), IR drop (5.63%), macros and levels, with DRC, LVS and mutants not run on it (the Status section below). Earlier, both levels had been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). Run on their own since, DRC (top_drc_s9: 2,742 markers), gate-level simulation and RTL (top_sim_s9: pass), bench and goals (top_bg_s9: pass) and levels (open, as the slice's run is) have reported on top_route3 too; LVS has no verdict on its metal trace on any database of the top. The top repaired on its routed wires and routed again in two passes (top_eco, `runs/top_eco.rst`, `runs/top_eco.png`) has a much cleaner route (2,353 violations and 206 shorts in sign-off's count) but worse setup and slew, from weak buffers that the repair inserted. Repaired again with that fixed and with the divided clocks' source chains kept out of the repair (top_eco2, `runs/top_eco2.rst`, the picture above), the top has the cleanest route so far (1,769 violations and 124 shorts), hold misses at 50 endpoints (-182.4 ps) in place of 1,051, 479 slew pins, 9 of 19 clock items met, and `clk_fab` at a mean insertion of 1,007.2 ps in place of top_eco's 1,450.1 ps, but func setup at -903.7 ps, from hold cells that the shift session put on D paths; the flow now leaves those to the func session (b8f38e6), which has been run up to the route and not routed. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
 
-The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps), and its clocks check, which slice_eco passed, misses on one clock pin at 61.59 ps against the 60 ps clock slew limit at TT. The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair and 249 overflowing units at global route; the top has not been routed in detail again, so the top's layout and sign-off figures below come from top_eco2 and the earlier runs named, on databases that no longer exist and that `make signoff` builds anew with the present flow.
+The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps), and its clocks check, which slice_eco passed, misses on one clock pin at 61.59 ps against the 60 ps clock slew limit at TT. The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair and 249 overflowing units at global route; the databases of top_eco2 and the earlier runs named below no longer exist, and `make signoff` builds the present RTL anew with the present flow, as top_s16 was built (the stages of `make top` run one by one).
 
 The RTL, constraints and flow have since been repaired. In the slice, each RTT read completion is credited to the oldest RTT with reads left, a failed tag's lines and requests are dropped in the slice and its partial lines no longer keep the slice busy, `XFER_COUNT` counts only since the tag's `OPEN`, positions and entry starts hold offsets up to 2^32 - 1, and `OVERRUN` is set only by the failure that it causes. At the top, 256 read descriptors shared by the slices hold the whole 16 KB data-out staging, so the staging sets the NoC read latency for every RTT size, and 16 RTT queue entries let RTTs that follow a DATA IN frame wait in the queue and not in the parser, which gives 4.0 core cycles a beat with 2 KB RTTs at 1,760 core cycles of read latency with DATA IN alongside. An RTT whose tag stopped taking RTTs while it waited for data-out space is dropped, requests count as outstanding from their AXI handshake, and the clock generator takes the core reset, for its stop and its start, only through its own two-flop sample, whose input the func constraints bound as a crossing (`tests/clock_gen_sample.sh` shows that nothing else there samples it). The `tl_` and `axi_` ports are timed at the pins against the forwarded clocks, which the tree step takes from the trees at the port registers' mean arrival (`flow/top/forward_clock.tcl`, `runs/top_forward_s12.rst`), shift mode gives `clk_ring`'s family a clock of its own, no repair clones a clock gate, and `make top` writes the top's LEF and Liberty views.
 
-The repaired slice has been laid out (slice_s13, `runs/layout_s13.rst`, `runs/slice_s13.png`), and its whole sign-off (slice_full_s13) ends in SIGNOFF FAIL on IR drop (0.744% on VDD against 0.5%), with routing, DRC, LVS, slack, clocks and electrical open; the table gives its figures beside the earlier slices'. The top of the final RTL (68faff1) was taken on views of that slice's tree through its trees, global route and one detailed pass twice (`runs/layout_s15.rst`): top_s14 missed hold by 851.7 ps after 6,713 hold buffers, because the tree builder had cloned a trunk buffer and the framer's capture clock gate and built no tree under the clone; with the clock nets' drivers held in place while the builder runs (aa98b4c), top_s15 read setup -343.2 ps, hold -220.6 ps and 145 overflowing units at global route. top_s15 was then repaired on its routed wires and routed again (top_s16, `runs/layout_s16.rst`, flow of f802598): the shift session put 4,675 hold cells on the scan and output paths, the func session took the flow's setup from -378.1 ps to -207.7 ps and hold to -113.1 ps, and the route from a global route of every net (143 overflowing units) left 8,143 violations after two passes (1 h 20 min on 14 threads). Sign-off of its final database, check by check (top_*_s16, configuration of f802598): func SS setup -472.8 ps (3,183 endpoints) and outputs -546.1 ps, both through `HB4xp67` hold cells of the repair on the routed wires, hold -57.3 ps at SS, -80.3 ps at TT and -116.3 ps at FF, shift setup -1,470.5 ps (`scan_en`), 330 slew pins, routing 7,331 violations and 610 shorts with no open net, IR drop 5.63% on VDD at a PRDT cache SRAM, and the `rab_slice` LEF in the database (the slice's tree views) differing from the routed slice's at the row ends; lock, design, bench, gate-level simulation, RTL, placement, grid, structure, crossings (after its stale `scan_en` entry was taken out), equiv, power, corners, parasitics and goals pass. Flat, `clk_core` reaches its latest sink at 1,180.0 ps (mean 925.4 ps) against 595 ps. The top's views hold no arcs for the `tl_` and `axi_` ports, which are timed against the forwarded clocks (OpenSTA's timing model writer gives an output clock only its own tree arcs). With 256 read descriptors and 16 RTT queue entries the top synthesizes to 87,325 cells in sign-off's count, against the 45,000 that its size check allows.
+The repaired slice has been laid out (slice_s13, `runs/layout_s13.rst`, `runs/slice_s13.png`), and its whole sign-off (slice_full_s13) ends in SIGNOFF FAIL on IR drop (0.744% on VDD against 0.5%), with routing, DRC, LVS, slack, clocks and electrical open; the table gives its figures beside the earlier slices'. The top of the final RTL (68faff1) was taken on views of that slice's tree through its trees, global route and one detailed pass twice (`runs/layout_s15.rst`): top_s14 missed hold by 851.7 ps after 6,713 hold buffers, because the tree builder had cloned a trunk buffer and the framer's capture clock gate and built no tree under the clone; with the clock nets' drivers held in place while the builder runs (aa98b4c), top_s15 read setup -343.2 ps, hold -220.6 ps and 145 overflowing units at global route. top_s15 was then repaired on its routed wires and routed again (top_s16, `runs/layout_s16.rst`, flow of f802598): the shift session put 4,675 hold cells on the scan and output paths, the func session took the flow's setup from -378.1 ps to -207.7 ps and hold to -113.1 ps, and the route from a global route of every net (143 overflowing units) left 8,143 violations after two passes (1 h 20 min on 14 threads). Sign-off of its final database, check by check (top_*_s16, configuration of f802598): func SS setup -472.8 ps (3,183 endpoints) and outputs -546.1 ps, both through `HB4xp67` hold cells of the repair on the routed wires, hold -57.3 ps at SS, -80.3 ps at TT and -116.3 ps at FF, shift setup -1,470.5 ps (`scan_en`), 330 slew pins, routing 7,331 violations and 610 shorts with no open net, IR drop 5.63% on VDD at a PRDT cache SRAM, and the `rab_slice` LEF in the database (the slice's tree views) differing from the routed slice's at the row ends; clocks passes 14 of 22 items (the clock generator's registers at the pin, `clk_core`'s port registers by 3.7 ps at SS, 74 clock pins over the slew limit at TT, the shift clock's spread); lock, design, bench, gate-level simulation, RTL, placement, grid, structure, crossings (after its stale `scan_en` entry was taken out), equiv, power, corners, parasitics, sdc, constrained, exceptions and goals pass. Flat, `clk_core` reaches its latest sink at 1,180.0 ps (mean 925.4 ps) against 595 ps. The top's views hold no arcs for the `tl_` and `axi_` ports, which are timed against the forwarded clocks (OpenSTA's timing model writer gives an output clock only its own tree arcs). With 256 read descriptors and 16 RTT queue entries the top synthesizes to 87,325 cells in sign-off's count, against the 45,000 that its size check allows.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench and coverage figures of both levels come from the RTL of 0274ed7 (top_func14 and slice_func14, `signoff run signoff/NAME.toml --only lock,design,bench,coverage`), and the figures of slice_s13 from `make abstract-slice NUM_CORES=10 ECO_ROUTE_PASSES=1` with the flow of db7f41a on the slice RTL of 461d8ad, which has not changed since, and from its whole sign-off slice_full_s13 (configuration of db7f41a), and the top's mutant figures from 39900b6, on the RTL before the repair (`--only mutants` on 82b7188 was still in its equivalence proofs after 100 minutes and gave no verdict here; CI runs it); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5), on the RTL before the repair, and have not been run on the repaired RTL. The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2. The figures of top_s16 (RTL of 68faff1; its placement and trees from top_s15, flow of aa98b4c; repair, route, final steps and views with the flow of f802598, unchanged since) come from top_routing_s16, top_timing_s16, top_layout_s16, top_power_s16, top_sim_s16, top_misc_s16 and top_clocks_s16 (configuration and constraints of f802598) and from `make clock-trees`, `make flat-func-SS`, `flat-func-FF` and `flat-shift-SS` with the scripts of f802598; the crossings figure from top_cross_s16, on the configuration of the commit that records them.
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench and coverage figures of both levels come from the RTL of 0274ed7 (top_func14 and slice_func14, `signoff run signoff/NAME.toml --only lock,design,bench,coverage`), and the figures of slice_s13 from `make abstract-slice NUM_CORES=10 ECO_ROUTE_PASSES=1` with the flow of db7f41a on the slice RTL of 461d8ad, which has not changed since, and from its whole sign-off slice_full_s13 (configuration of db7f41a), and the top's mutant figures from 39900b6, on the RTL before the repair (`--only mutants` on 82b7188 was still in its equivalence proofs after 100 minutes and gave no verdict here; CI runs it); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5), on the RTL before the repair, and have not been run on the repaired RTL. The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2. The figures of top_s16 (RTL of 68faff1; its placement and trees from top_s15, flow of aa98b4c; repair, route, final steps and views with the flow of f802598, unchanged since) come from top_routing_s16, top_timing_s16, top_layout_s16, top_power_s16, top_sim_s16, top_misc_s16 and top_clocks_s16 (configuration and constraints of f802598) and from `make clock-trees` and the four sessions of `make flat-timing` with the scripts of f802598; the crossings figure from top_cross_s16, on the configuration of the commit that records them.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | idle against full-load standard-cell power | at most 15% | not met: 16.6% on the final netlists with their SPEF (idle 21.945 mW, full 132.445 mW; the top's own cells 15.044 mW idle, 53.8% of their full load); 12.4% on the placed netlists without parasitics or trees | `make check-idle-power TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `tests/idle_power.sh` (5ea1e71) |
 | SLVT share | at most 32% | 11.82% of 618,483 functional cells, the top with eight slices (`make check-slvt`; 11.91% on `top_route`); 12.41% in the slice; 11.26% in slice_s11 (8,391 of 74,505) | `top_route2`, `slice_eco`; `slice_s11` (`tests/slvt_share.tcl`, ad3403b) |
 | top utilization and channels | channels at most 12 um | 11.34% utilization of the free core, widest channel 11.892 um (`make check-utilization`) | `top_route2` |
-| flat timing across the hierarchy | no negative slack | not met: on `top_s16` with slice_s13 func SS setup -546.1 ps, hold -57.3 ps, func FF hold -116.2 ps (setup met), shift SS setup -3,016.7 ps (`scan_en`), hold -57.3 ps (`make flat-func-SS`, `flat-func-FF`, `flat-shift-SS`, f802598); earlier, func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -2,064.7 ps (`scan_en`'s daisy chains), hold -1,183.3 ps; shift FF hold -752.5 ps, with every register timed (the clock gates' SE pins kept free of `test_mode`'s case analysis); on `top_route3` with the func constraints of 5c48758: func SS setup -319.8 ps (within the top and into the slices; inside a slice -125.2 ps), hold -299.7 ps; func FF setup +35.3 ps, hold -225.2 ps; shift SS setup -3,371.7 ps (`scan_en` into the slices), hold -330.1 ps; shift FF setup -103.5 ps, hold -225.2 ps (before the change func SS setup read -1,143.4 ps from `scan_in[95]`); on `top_eco2`: func SS setup -903.7 ps, hold -187.8 ps; func FF setup -52.3 ps, hold -200.8 ps; shift SS setup -3,251.8 ps, hold -230.0 ps; shift FF setup -41.6 ps, hold -200.8 ps | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `make flat-timing TOP_WORK=build/topH` on `top_route3` (5c48758); `make flat-timing TOP_WORK=build/topI TOP_VARIANT=clk` on `top_eco2` (c0390d2) |
+| flat timing across the hierarchy | no negative slack | not met: on `top_s16` with slice_s13 func SS setup -546.1 ps, hold -57.3 ps, func FF hold -116.2 ps (setup met), shift SS setup -3,016.7 ps (`scan_en`), hold -57.3 ps, shift FF setup -179.3 ps, hold -116.2 ps (`make flat-timing`, its four sessions, f802598); earlier, func SS setup -1,291.7 ps, hold -1,186.0 ps; func FF setup -573.1 ps, hold -756.1 ps; shift SS setup -2,064.7 ps (`scan_en`'s daisy chains), hold -1,183.3 ps; shift FF hold -752.5 ps, with every register timed (the clock gates' SE pins kept free of `test_mode`'s case analysis); on `top_route3` with the func constraints of 5c48758: func SS setup -319.8 ps (within the top and into the slices; inside a slice -125.2 ps), hold -299.7 ps; func FF setup +35.3 ps, hold -225.2 ps; shift SS setup -3,371.7 ps (`scan_en` into the slices), hold -330.1 ps; shift FF setup -103.5 ps, hold -225.2 ps (before the change func SS setup read -1,143.4 ps from `scan_in[95]`); on `top_eco2`: func SS setup -903.7 ps, hold -187.8 ps; func FF setup -52.3 ps, hold -200.8 ps; shift SS setup -3,251.8 ps, hold -230.0 ps; shift FF setup -41.6 ps, hold -200.8 ps | `make flat-timing TOP_WORK=build/topG` on `top_route2` with `slice_eco` (ecb1118); `make flat-timing TOP_WORK=build/topH` on `top_route3` (5c48758); `make flat-timing TOP_WORK=build/topI TOP_VARIANT=clk` on `top_eco2` (c0390d2) |
 
 ## Status
 
