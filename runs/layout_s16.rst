@@ -98,8 +98,8 @@ Sign-off of the final database
 
 Runs of their own on ``build/top/results/asap7/rab_top/base`` (signoff 1.6d, configuration and
 constraints of f802598; ``--only``, each with its own ``--out``), started from 16:07 UTC beside
-each other. DRC (about three hours on the top), LVS (no verdict on any top so far), mutants and
-the whole run with ``--record`` were not run.
+each other; DRC followed at 17:38 UTC. LVS (no verdict on any top so far), mutants and the whole
+run with ``--record`` were not run.
 
 - ``routing,antenna`` (top_routing_s16, ``-j 4``, 42 min, 24.7 GB at most in one process): routing open, 7,331 violations in
   33 rule and layer pairs (3,045 Lef58EolKeepOut on M2, 1,305 Metal_Spacing on M3, 650
@@ -153,6 +153,13 @@ the whole run with ``--record`` were not run.
 - ``lock,design,bench,goals,levels`` (top_misc_s16, ``-j 2``, 1 min): lock, design, bench (16 of 16)
   and goals pass; levels open: the slice's last whole run (slice_full_s13) ended in FAIL and is
   older than the top RTL files that changed after it.
+- ``drc`` (top_drc_s16, ``-j 11``, 53 min, 9.6 GB at most in one process): open, 3 of 17 items
+  pass. The deck ran on 570 of the die's 2,850 windows with the slices' GDS inside
+  (``fakeram_256x128`` taken as its LEF pins) and found 2,246 markers of 12 rules that stock
+  blocks keep: 943 of M4.S.2, 691 of V4.S.1-2-3, 254 of M4.S.1, 186 of M4.AUX.3, 120 of M5.S.2,
+  19 of V3.S.2, 11 of M3.S.6, 8 of V3.S.1, 6 of M7.S.2, 4 of V3.W.1, 2 of M2.S.6 and 2 of M6.S.2;
+  253,540 markers of 19 rules that stock blocks break
+  too are not judged. top_eco2 had 2,274 markers of 13 rules (top_drc_s10).
 - ``clocks,sdc,constrained,exceptions`` (top_clocks_s16, ``-j 3``, 97 min): sdc,
   constrained and exceptions pass; clocks passes 14 of 22 items (top_eco2 9 of 19). It misses
   the clock generator's 8 registers with no tree between them and the ``clk_core`` pin (func

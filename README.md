@@ -4,17 +4,17 @@ Samothrace-RAB (`rab_top`) is the UFS host data-unit reassembly buffer of an app
 
 ![routed top level](runs/top_s16.png)
 
-The design is **not signed off**. The latest layout is the top of the final RTL (68faff1), repaired on its routed wires, routed again in two passes and taken to GDS and its LEF and Liberty views on the slice of the same RTL (top_s16 on slice_s13, `runs/layout_s16.rst`, the picture above); its sign-off runs, each on its own, miss routing (7,331 violations and 610 shorts), slack (func SS setup -472.8 ps, outputs -546.1 ps, FF hold -116.3 ps), electrical (330 slew pins), clocks (14 of 22 items), IR drop (5.63%), macros and levels, with DRC, LVS and mutants not run on it (the Status section below). Earlier, both levels had been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). Run on their own since, DRC (top_drc_s9: 2,742 markers), gate-level simulation and RTL (top_sim_s9: pass), bench and goals (top_bg_s9: pass) and levels (open, as the slice's run is) have reported on top_route3 too; LVS has no verdict on its metal trace on any database of the top. The top repaired on its routed wires and routed again in two passes (top_eco, `runs/top_eco.rst`, `runs/top_eco.png`) has a much cleaner route (2,353 violations and 206 shorts in sign-off's count) but worse setup and slew, from weak buffers that the repair inserted. Repaired again with that fixed and with the divided clocks' source chains kept out of the repair (top_eco2, `runs/top_eco2.rst`, the picture above), the top has the cleanest route so far (1,769 violations and 124 shorts), hold misses at 50 endpoints (-182.4 ps) in place of 1,051, 479 slew pins, 9 of 19 clock items met, and `clk_fab` at a mean insertion of 1,007.2 ps in place of top_eco's 1,450.1 ps, but func setup at -903.7 ps, from hold cells that the shift session put on D paths; the flow now leaves those to the func session (b8f38e6), which has been run up to the route and not routed. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
+The design is **not signed off**. The latest layout is the top of the final RTL (68faff1), repaired on its routed wires, routed again in two passes and taken to GDS and its LEF and Liberty views on the slice of the same RTL (top_s16 on slice_s13, `runs/layout_s16.rst`, the picture above); its sign-off runs, each on its own, miss routing (7,331 violations and 610 shorts), slack (func SS setup -472.8 ps, outputs -546.1 ps, FF hold -116.3 ps), electrical (330 slew pins), clocks (14 of 22 items), IR drop (5.63%), DRC (2,246 markers of 12 judged rules), macros and levels, with LVS and mutants not run on it (the Status section below). Earlier, both levels had been taken to GDS: the slice after a timing repair on its routed database and one final routing pass (slice_eco, 27,744 violations in sign-off's count), the top on the frozen RTL with its clock generator at the spine's south end, trunks up the spine and one routing pass (top_route3, `runs/top_route3.rst`; 11,987 violations in sign-off's count). The slice's whole `signoff run` has reached its end twice, the second time with `--record` (slice_full_s6: SIGNOFF OPEN, 21 checks pass, and its figures are in `runs/signoff.csv`). The top's whole run has not: on top_route2 (top_full_s6) it was stopped in its routing check, whose trace had passed 86 GB, and on top_route3 (top_full_s8) after 93 minutes with memory and swap full, before its mutants, gate-level simulation, RTL, routing, DRC, LVS, levels and goals checks had reported; the other checks reported there, and the routing check has since reached its verdict on its own (top_routing_s8, 49 minutes, 18.3 GB), so no check of the top is left to the tool's row (`runs/top_signoff3.rst`). Run on their own since, DRC (top_drc_s9: 2,742 markers), gate-level simulation and RTL (top_sim_s9: pass), bench and goals (top_bg_s9: pass) and levels (open, as the slice's run is) have reported on top_route3 too; LVS has no verdict on its metal trace on any database of the top. The top repaired on its routed wires and routed again in two passes (top_eco, `runs/top_eco.rst`, `runs/top_eco.png`) has a much cleaner route (2,353 violations and 206 shorts in sign-off's count) but worse setup and slew, from weak buffers that the repair inserted. Repaired again with that fixed and with the divided clocks' source chains kept out of the repair (top_eco2, `runs/top_eco2.rst`, the picture above), the top has the cleanest route so far (1,769 violations and 124 shorts), hold misses at 50 endpoints (-182.4 ps) in place of 1,051, 479 slew pins, 9 of 19 clock items met, and `clk_fab` at a mean insertion of 1,007.2 ps in place of top_eco's 1,450.1 ps, but func setup at -903.7 ps, from hold cells that the shift session put on D paths; the flow now leaves those to the func session (b8f38e6), which has been run up to the route and not routed. A complete route of the slice with up to 20 router passes (slice_route3, `runs/slice_route3.rst`) was stopped after pass 4 with 4,514 violations; it wrote no database, and the slice's figures stay slice_eco's. Every miss found is in `signoff/pending`.
 
 The databases of those runs were on a machine that has since been replaced. From the checkout the slice has been built again with a shorter clock tree (run slice_s11, `runs/rebuild_s11.rst`, `runs/slice_s11.png`): synthesized clock gates over 128 clock pins split by place and stronger root gates give `clk_core` a mean insertion of 397.2 ps at its tree in place of 458.7 ps (`runs/slice_cts_split.rst`). After the repair on its routed wires and one final routing pass, that slice misses setup by more than slice_eco did (func SS -368.5 ps against -109.8 ps, with 46,765 violations after the pass against 40,898) and hold by less (func FF -4.9 ps, shift -20.2 ps), and its clocks check, which slice_eco passed, misses on one clock pin at 61.59 ps against the 60 ps clock slew limit at TT. The top has been placed again and its trees built with views of that slice's tree (top_s11), with setup at -445.0 ps and hold at -280.9 ps after the trees' bounded repair and 249 overflowing units at global route; the databases of top_eco2 and the earlier runs named below no longer exist, and `make signoff` builds the present RTL anew with the present flow, as top_s16 was built (the stages of `make top` run one by one).
 
 The RTL, constraints and flow have since been repaired. In the slice, each RTT read completion is credited to the oldest RTT with reads left, a failed tag's lines and requests are dropped in the slice and its partial lines no longer keep the slice busy, `XFER_COUNT` counts only since the tag's `OPEN`, positions and entry starts hold offsets up to 2^32 - 1, and `OVERRUN` is set only by the failure that it causes. At the top, 256 read descriptors shared by the slices hold the whole 16 KB data-out staging, so the staging sets the NoC read latency for every RTT size, and 16 RTT queue entries let RTTs that follow a DATA IN frame wait in the queue and not in the parser, which gives 4.0 core cycles a beat with 2 KB RTTs at 1,760 core cycles of read latency with DATA IN alongside. An RTT whose tag stopped taking RTTs while it waited for data-out space is dropped, requests count as outstanding from their AXI handshake, and the clock generator takes the core reset, for its stop and its start, only through its own two-flop sample, whose input the func constraints bound as a crossing (`tests/clock_gen_sample.sh` shows that nothing else there samples it). The `tl_` and `axi_` ports are timed at the pins against the forwarded clocks, which the tree step takes from the trees at the port registers' mean arrival (`flow/top/forward_clock.tcl`, `runs/top_forward_s12.rst`), shift mode gives `clk_ring`'s family a clock of its own, no repair clones a clock gate, and `make top` writes the top's LEF and Liberty views.
 
-The repaired slice has been laid out (slice_s13, `runs/layout_s13.rst`, `runs/slice_s13.png`), and its whole sign-off (slice_full_s13) ends in SIGNOFF FAIL on IR drop (0.744% on VDD against 0.5%), with routing, DRC, LVS, slack, clocks and electrical open; the table gives its figures beside the earlier slices'. The top of the final RTL (68faff1) was taken on views of that slice's tree through its trees, global route and one detailed pass twice (`runs/layout_s15.rst`): top_s14 missed hold by 851.7 ps after 6,713 hold buffers, because the tree builder had cloned a trunk buffer and the framer's capture clock gate and built no tree under the clone; with the clock nets' drivers held in place while the builder runs (aa98b4c), top_s15 read setup -343.2 ps, hold -220.6 ps and 145 overflowing units at global route. top_s15 was then repaired on its routed wires and routed again (top_s16, `runs/layout_s16.rst`, flow of f802598): the shift session put 4,675 hold cells on the scan and output paths, the func session took the flow's setup from -378.1 ps to -207.7 ps and hold to -113.1 ps, and the route from a global route of every net (143 overflowing units) left 8,143 violations after two passes (1 h 20 min on 14 threads). Sign-off of its final database, check by check (top_*_s16, configuration of f802598): func SS setup -472.8 ps (3,183 endpoints) and outputs -546.1 ps, both through `HB4xp67` hold cells of the repair on the routed wires, hold -57.3 ps at SS, -80.3 ps at TT and -116.3 ps at FF, shift setup -1,470.5 ps (`scan_en`), 330 slew pins, routing 7,331 violations and 610 shorts with no open net, IR drop 5.63% on VDD at a PRDT cache SRAM, and the `rab_slice` LEF in the database (the slice's tree views) differing from the routed slice's at the row ends; clocks passes 14 of 22 items (the clock generator's registers at the pin, `clk_core`'s port registers by 3.7 ps at SS, 74 clock pins over the slew limit at TT, the shift clock's spread); lock, design, bench, gate-level simulation, RTL, placement, grid, structure, crossings (after its stale `scan_en` entry was taken out), equiv, power, corners, parasitics, sdc, constrained, exceptions and goals pass. Flat, `clk_core` reaches its latest sink at 1,180.0 ps (mean 925.4 ps) against 595 ps. The top's views hold no arcs for the `tl_` and `axi_` ports, which are timed against the forwarded clocks (OpenSTA's timing model writer gives an output clock only its own tree arcs). With 256 read descriptors and 16 RTT queue entries the top synthesizes to 87,325 cells in sign-off's count, against the 45,000 that its size check allows.
+The repaired slice has been laid out (slice_s13, `runs/layout_s13.rst`, `runs/slice_s13.png`), and its whole sign-off (slice_full_s13) ends in SIGNOFF FAIL on IR drop (0.744% on VDD against 0.5%), with routing, DRC, LVS, slack, clocks and electrical open; the table gives its figures beside the earlier slices'. The top of the final RTL (68faff1) was taken on views of that slice's tree through its trees, global route and one detailed pass twice (`runs/layout_s15.rst`): top_s14 missed hold by 851.7 ps after 6,713 hold buffers, because the tree builder had cloned a trunk buffer and the framer's capture clock gate and built no tree under the clone; with the clock nets' drivers held in place while the builder runs (aa98b4c), top_s15 read setup -343.2 ps, hold -220.6 ps and 145 overflowing units at global route. top_s15 was then repaired on its routed wires and routed again (top_s16, `runs/layout_s16.rst`, flow of f802598): the shift session put 4,675 hold cells on the scan and output paths, the func session took the flow's setup from -378.1 ps to -207.7 ps and hold to -113.1 ps, and the route from a global route of every net (143 overflowing units) left 8,143 violations after two passes (1 h 20 min on 14 threads). Sign-off of its final database, check by check (top_*_s16, configuration of f802598): func SS setup -472.8 ps (3,183 endpoints) and outputs -546.1 ps, both through `HB4xp67` hold cells of the repair on the routed wires, hold -57.3 ps at SS, -80.3 ps at TT and -116.3 ps at FF, shift setup -1,470.5 ps (`scan_en`), 330 slew pins, routing 7,331 violations and 610 shorts with no open net, IR drop 5.63% on VDD at a PRDT cache SRAM, DRC 2,246 markers of 12 judged rules (top_drc_s16), and the `rab_slice` LEF in the database (the slice's tree views) differing from the routed slice's at the row ends; clocks passes 14 of 22 items (the clock generator's registers at the pin, `clk_core`'s port registers by 3.7 ps at SS, 74 clock pins over the slew limit at TT, the shift clock's spread); lock, design, bench, gate-level simulation, RTL, placement, grid, structure, crossings (after its stale `scan_en` entry was taken out), equiv, power, corners, parasitics, sdc, constrained, exceptions and goals pass. Flat, `clk_core` reaches its latest sink at 1,180.0 ps (mean 925.4 ps) against 595 ps. The top's views hold no arcs for the `tl_` and `axi_` ports, which are timed against the forwarded clocks (OpenSTA's timing model writer gives an output clock only its own tree arcs). With 256 read descriptors and 16 RTT queue entries the top synthesizes to 87,325 cells in sign-off's count, against the 45,000 that its size check allows.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench and coverage figures of both levels come from the RTL of 0274ed7 (top_func14 and slice_func14, `signoff run signoff/NAME.toml --only lock,design,bench,coverage`), and the figures of slice_s13 from `make abstract-slice NUM_CORES=10 ECO_ROUTE_PASSES=1` with the flow of db7f41a on the slice RTL of 461d8ad, which has not changed since, and from its whole sign-off slice_full_s13 (configuration of db7f41a), and the top's mutant figures from 39900b6, on the RTL before the repair (`--only mutants` on 82b7188 was still in its equivalence proofs after 100 minutes and gave no verdict here; CI runs it); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5), on the RTL before the repair, and have not been run on the repaired RTL. The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2. The figures of top_s16 (RTL of 68faff1; its placement and trees from top_s15, flow of aa98b4c; repair, route, final steps and views with the flow of f802598, unchanged since) come from top_routing_s16, top_timing_s16, top_layout_s16, top_power_s16, top_sim_s16, top_misc_s16 and top_clocks_s16 (configuration and constraints of f802598) and from `make clock-trees` and the four sessions of `make flat-timing` with the scripts of f802598; the crossings figure from top_cross_s16, on the configuration of the commit that records them.
+Figures come from the runs named, on the commits named; the run table is in `runs/README.rst`. The figures of slice_s11 come from `make abstract-slice NUM_CORES=12 ECO_ROUTE_PASSES=1` with the flow of b6ea4db and from sign-off runs (signoff 1.6d) with the configuration of c78f94a; those of top_s11 from the top's placement and tree steps of c78f94a (`runs/rebuild_s11.rst`). The bench and coverage figures of both levels come from the RTL of 0274ed7 (top_func14 and slice_func14, `signoff run signoff/NAME.toml --only lock,design,bench,coverage`), and the figures of slice_s13 from `make abstract-slice NUM_CORES=10 ECO_ROUTE_PASSES=1` with the flow of db7f41a on the slice RTL of 461d8ad, which has not changed since, and from its whole sign-off slice_full_s13 (configuration of db7f41a), and the top's mutant figures from 39900b6, on the RTL before the repair (`--only mutants` on 82b7188 was still in its equivalence proofs after 100 minutes and gave no verdict here; CI runs it); the slice's mutant figures come from the bench of the commit that added its tests for the survivors (`--only mutants`, after slice_full_s5), on the RTL before the repair, and have not been run on the repaired RTL. The slice's layout figures come from run `slice_eco` (flow of ffd9163 on the first routing pass of `slice_route`), the routed top's from `top_route` (RTL of 9ba8d6d, flow of ffd9163) and `top_route2` (placement of top_place_f on the frozen RTL 39900b6, flow of 1e1c6d6), and the top's placement on the frozen RTL from `top_place_f` (39900b6, flow of e1c1a98). The top's sign-off figures come from the whole run top_full_s8 on top_route3's final database (configuration of e001035) and the routing check top_routing_s8 on the same database (506e87f), with DRC from the run on top_route3's database alone (top_drc_s9, 447fb48; `runs/top_signoff3.rst`) and LVS from the runs on top_route2's and top_route3's (top_lvs_s6, 2ad6f18, `runs/top_signoff.rst`; top_lvs_s8); the own checks' figures on top_route2 from the scripts of ecb1118, and on top_route3 from those of b05dc4c (clock trees) and 5c48758 (flat timing, scan enable). The figures of top_eco (repair stage of 0230e32 to 6dc92d7, route of 447fb48) come from top_timing_s9, top_layout_s9, top_power_s9, top_routing_s9 and top_grid_s9 (sign-off configuration and constraints of 5c48758), and those of the fixed repair from slice_eco2 (7d94fa5). The figures of top_eco2 (`make eco-top` and route of 7a61d11) come from top_timing_s10, top_routing_s10, top_layout_s10, top_power_s10, top_clocks_s10 and top_sim_s10 (configuration and constraints of 7a61d11) and from `make clock-trees` and `make flat-timing` (its four sessions run one by one) with the scripts of c0390d2. The figures of top_s16 (RTL of 68faff1; its placement and trees from top_s15, flow of aa98b4c; repair, route, final steps and views with the flow of f802598, unchanged since) come from top_routing_s16, top_timing_s16, top_layout_s16, top_power_s16, top_sim_s16, top_misc_s16, top_clocks_s16 and top_drc_s16 (configuration and constraints of f802598) and from `make clock-trees` and the four sessions of `make flat-timing` with the scripts of f802598; the crossings figure from top_cross_s16, on the configuration of the commit that records them.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Figures come from the runs named, on the commits named; the run table is in `run
 | slice routed, sign-off timing | no negative slack | not met: func SS setup -109.8 ps (575 endpoints, -8.1 ns), output -24.4 ps; func FF hold -12.5 ps (3, `scan_in[3]`); shift hold -14.4 ps (21 at FF); from -135.9 ps setup and -285.6 ps shift hold before the repair; the same with the func constraints' exceptions on SI (5c48758); slice_s11: func SS setup -368.5 ps (757 endpoints, -59.1 ns), TT -106.0 ps; func FF hold -4.9 ps (1, `wake`); shift hold -20.2 ps at SS; slice_s13: func SS setup -167.2 ps (380 endpoints, -13.1 ns), output -82.5 ps, TT -15.3 ps; func FF hold -0.5 ps (1, `aw_ready`); shift hold -42.3 ps at SS (18, `fab_rst_n`) | whole run slice_full_s13 (db7f41a); `signoff run --only slack,electrical,clocks,parasitics,corners` on `slice_eco` (configuration of ffd9163); `--only slack,constrained,exceptions` slice_timing_s8d; `--only slack,electrical,clocks,sdc,constrained,exceptions` on `slice_s11` (slice_timing_s11, c78f94a) |
 | slice slew and capacitance | 320 ps, 23.04 fF | not met: 154 pins over the slew limit at SS (worst 823.7 ps), 12 over the capacitance limit; slice_s11: 270 over the slew limit at SS (worst 1.235 ns), 2 over capacitance (worst 50.37 fF); slice_s13: 192 over the slew limit at SS (worst 1.128 ns), none over capacitance | same run; slice_timing_s11; slice_full_s13 |
 | top routing | no overflow, no DRC violation | not met: `top_s16` (final RTL; repair on the routed wires, global route of every net with 143 overflowing units, two passes): 8,143 in the router's count, 7,331 in sign-off's in 33 rule and layer pairs (3,045 Lef58EolKeepOut on M2, 1,305 Metal_Spacing on M3) and 610 shorts, none of 138,129 signal nets open; earlier, 50,167 overflowing units at global route (44,393 on M6) and 30,562 violations after one pass in `top_route`; with M6 at full capacity over the slices, 331 overflowing units at global route and 17,755 violations after one pass (69 min on 12 threads, 28.3 GB); sign-off's routing check gave no verdict on it in the whole run, whose trace passed 86 GB; with the trunks up the spine, 193 overflowing units at global route and 18,276 violations after one pass (2 h 13 min on 6 threads beside the slice's route), and in sign-off's routing check 11,987 violations in 36 rule and layer pairs (4,575 Lef58EolKeepOut on M2, 1,465 shorts on M2) and 2,080 shorts in the trace, with none of 69,506 signal nets open; after the repair on the routed wires and a route from the guides in two passes (`top_eco`), 2,867 in the router's count and in sign-off's check 2,353 violations in 31 rule and layer pairs (692 Metal_Spacing on M3, 582 Lef58EolKeepOut on M2) and 206 shorts, with none of 76,510 signal nets open; `top_eco2` (repair with the clocks' sources kept, global route of every net with 323 overflowing units, two passes): 2,214 in the router's count, 1,769 in sign-off's in 28 rule and layer pairs (549 Lef58EolKeepOut on M2, 424 Metal_Spacing on M3) and 124 shorts, none of 76,951 signal nets open | `top_route`, `top_route2` (1e1c6d6), top_full_s6; `top_route3` (b05dc4c), top_routing_s8 (506e87f); `top_eco` (447fb48), top_routing_s9; `top_eco2` (7a61d11), top_routing_s10; `top_s16` (f802598), top_routing_s16 |
-| top DRC and LVS | no marker; no open, short or missing label | not met: on `top_route3` 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,144 of M4.S.2, 717 of V4.S.1-2-3; top_drc_s9, 447fb48); on `top_eco2` 2,274 of 13 (1,138 of M4.S.2, 585 of V4.S.1-2-3; top_drc_s10, 7a61d11); on `top_route2` 2,714 of 18 (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
+| top DRC and LVS | no marker; no open, short or missing label | not met: on `top_s16` 2,246 markers of 12 judged rules in 570 windows, the slices' GDS included (943 of M4.S.2, 691 of V4.S.1-2-3; top_drc_s16, f802598), LVS not run on it; earlier, on `top_route3` 2,742 markers of 19 judged rules in 570 of the die's 2,850 windows, the slices' GDS included (1,144 of M4.S.2, 717 of V4.S.1-2-3; top_drc_s9, 447fb48); on `top_eco2` 2,274 of 13 (1,138 of M4.S.2, 585 of V4.S.1-2-3; top_drc_s10, 7a61d11); on `top_route2` 2,714 of 18 (1,194 of M4.S.2, 710 of V4.S.1-2-3); LVS: the GDS holds the database's wires and cells, every n-well reaches a tap and all 1,310 ports carry their labels; the metal trace to the pins stopped for memory (MemoryError at 18.8 GB under a cap of 22 GB) | top_drc_s6, top_lvs_s6 on `top_route2` (2ad6f18) |
 | top routed, sign-off timing | no negative slack | not met: top_s16 (final RTL, repaired on its routed wires and routed again): func SS setup -472.8 ps (3,183 endpoints, -204.2 ns; `link_phase` to a staging SRAM's address through two hold cells), outputs -546.1 ps (250, `axi_wstrb[6]`), hold -57.3 ps (27), pulse width -15.8 ps, TT setup -48.3 ps and hold -80.3 ps, FF hold -116.3 ps (472), shift setup -1,470.5 ps (`scan_en`), recovery, removal and output hold met; on the frozen RTL, with slew and hold repair after the trees only: func SS setup -1,269.6 ps (3,792 endpoints, -832.3 ns), hold -1,186.0 ps (3,668, -354.2 ns), outputs -576.7 ps (setup) and -94.7 ps (hold), recovery -196.6 ps, pulse width -203.8 ps; shift hold -1,183.3 ps, shift setup met; top_route3 (trunks up the spine, b05dc4c; top_timing_s7): setup -779.5 ps (1,618 endpoints, -123.5 ns; -478.6 ps into the clock generator's counter among registers), hold -330.1 ps (1,105, -69.5 ns), outputs -270.0 ps, removal -31.6 ps, pulse width -43.4 ps, shift setup -194.0 ps; with `scan_in` at 0 and the paths into SI bounded to a core cycle in func (e001035): setup -319.7 ps (1,599 endpoints, -119.5 ns; the core reset synchronizer into the clk_fab divider), hold -299.7 ps (1,051), outputs -270.0 ps, TT setup -74.4 ps, FF setup met, FF hold -225.2 ps, shift hold -330.1 ps; top_eco (top_route3 repaired on its routed wires without the list of cells not to use, routed again): setup -2,393.6 ps (3,506 endpoints), hold -430.7 ps (302), shift hold -319.5 ps (66), removal and output hold met; top_eco2 (repaired with the clocks' sources kept): setup -903.7 ps (2,022 endpoints, -282.9 ns; the shift session's hold cells on D paths), hold -182.4 ps (50), outputs -296.8 ps, recovery -56.7 ps, TT setup -189.0 ps, FF setup met, FF hold -200.8 ps (252), shift setup -84.3 ps, shift hold -230.0 ps (55), removal and output hold met | whole run top_full_s6 on `top_route2` (ecb1118), as `--only slack,electrical` (top_timing_s5); `--only slack,electrical` top_timing_s7 on `top_route3` (b05dc4c); whole run top_full_s8 on `top_route3` (e001035); top_timing_s9 on `top_eco` (447fb48); top_timing_s10 on `top_eco2` (7a61d11); top_timing_s16 on `top_s16` (f802598) |
 | top slew and capacitance | 320 ps, 92.16 fF | not met: top_s16: 330 pins over the slew limit at SS (worst 658.7 ps), 2 over capacitance (28.1 fF at a hold cell against its 23.04 fF); earlier, 1,508 pins over the slew limit at SS (worst 4.68 ns), 4 over the capacitance limit (worst 103.7 fF), with no repair after routing; top_route3: 1,070 pins over the slew limit at SS (worst 3.797 ns, the inverter of `test_mode`), 5 over capacitance (worst 57.4 fF); top_eco2: 479 over the slew limit at SS (worst 891.6 ps at a hold cell), 4 over capacitance (worst 37.9 fF) | top_full_s6 on `top_route2`; top_timing_s7 and top_full_s8 on `top_route3`; top_timing_s10 on `top_eco2`; top_timing_s16 on `top_s16` |
 | scan chains | at most about 2,000 flip-flops, separate clk_core and clk_ring chains | slice: 11 of 1,764 to 1,765 and one of 155 | `slice_route` |
